@@ -1,0 +1,526 @@
+Temari-D2D interface
+====================
+
+This manual gives every pin of the top and of the port partition, the ring
+frame format, the register map and the outcome wherever two requests meet on
+one address or resource. Formats of vectors and flits are in the
+specification.
+
+Top pins
+--------
+
+All ``core_clk`` pins are sampled and driven on the rising edge. Handshake
+outputs come from flops, and ``out_ready`` goes only into flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.41 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - link clock, 1.25 GHz
+   * - ``tx_clk90``
+     - in
+     - 1
+     -
+     - link clock, 200 ps after ``tx_clk``
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - reset of both transmit clocks, low active
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, low active
+   * - ``in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a vector is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the vector is accepted at this edge if ``in_valid`` is high
+   * - ``in_data``
+     - in
+     - 2048
+     - ``core_clk``
+     - containers
+   * - ``in_bitmap``
+     - in
+     - 64
+     - ``core_clk``
+     - valid bitmap
+   * - ``in_profile``
+     - in
+     - 8
+     - ``core_clk``
+     - profile ID
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a vector leaves
+   * - ``out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the switch takes the vector at this edge
+   * - ``out_data``
+     - out
+     - 2048
+     - ``core_clk``
+     - containers
+   * - ``out_bitmap``
+     - out
+     - 64
+     - ``core_clk``
+     - stored bitmap OR receive default map
+   * - ``out_profile``
+     - out
+     - 8
+     - ``core_clk``
+     - profile ID
+   * - ``out_err``
+     - out
+     - 1
+     - ``core_clk``
+     - the vector was lost or damaged on the link
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``txP_lane``
+     - out
+     - 64
+     - ``txP_fclk``
+     - transmit lanes of port P (P = 0 to 3), DDR
+   * - ``txP_fclk``
+     - out
+     - 1
+     -
+     - forwarded clock of port P
+   * - ``rxP_lane``
+     - in
+     - 64
+     - ``rxP_fclk``
+     - receive lanes of port P, DDR, center-aligned
+   * - ``rxP_fclk``
+     - in
+     - 1
+     -
+     - receive clock of port P, from the sibling
+   * - ``rxP_rst_n``
+     - in
+     - 1
+     - async
+     - reset of port P's receive clock domain, low active
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 40
+     -
+     - scan chain inputs: 8 for the top, 8 for each port
+   * - ``scan_out``
+     - out
+     - 40
+     -
+     - scan chain outputs
+
+Port partition pins
+-------------------
+
+Every bus that crosses the top to port boundary leaves a flop on one side and
+enters a flop on the other. All ``dn_*``, ``up_*`` and ``cr_*`` pins belong to
+``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Function
+   * - ``dn_valid``
+     - in
+     - 1
+     - a beat is sent to the port; the top sends a beat only with beat credit
+   * - ``dn_beat``
+     - in
+     - 2
+     - beat number
+   * - ``dn_seq``
+     - in
+     - 8
+     - sequence number
+   * - ``dn_profile``
+     - in
+     - 8
+     - profile ID
+   * - ``dn_bitmap``
+     - in
+     - 64
+     - masked bitmap of the whole vector
+   * - ``dn_data``
+     - in
+     - 512
+     - the beat's 16 containers; containers not in the bitmap are ignored
+   * - ``dn_ready``
+     - out
+     - 1
+     - the port's core side is out of reset and its link is READY
+   * - ``up_valid``
+     - out
+     - 1
+     - a beat leaves the port
+   * - ``up_ready``
+     - in
+     - 1
+     - the top takes the beat at this edge
+   * - ``up_beat``
+     - out
+     - 2
+     - beat number, 0 to 3 in order
+   * - ``up_seq``
+     - out
+     - 8
+     - sequence number
+   * - ``up_profile``
+     - out
+     - 8
+     - profile ID
+   * - ``up_bitmap``
+     - out
+     - 64
+     - bitmap of the whole vector, zero with ``up_err``
+   * - ``up_data``
+     - out
+     - 512
+     - the beat's 16 containers in position, absent containers zero
+   * - ``up_last``
+     - out
+     - 1
+     - beat 3
+   * - ``up_err``
+     - out
+     - 1
+     - with ``up_last``: the vector was damaged
+   * - ``cr_beat_ret``
+     - out
+     - 1
+     - one beat credit returned
+   * - ``cr_slot_ret``
+     - out
+     - 4
+     - flit slots returned in this cycle
+   * - ``cr_release``
+     - in
+     - 8
+     - the die's release count, stamped into outgoing flits
+   * - ``cr_next_seq``
+     - in
+     - 8
+     - the die's next sequence number, carried by idle flits
+   * - ``cr_rnum``
+     - in
+     - 4
+     - the die's restart number
+   * - ``cr_prop``
+     - in
+     - 1
+     - the die's propose flag
+   * - ``cr_flush``
+     - in
+     - 1
+     - one-cycle pulse: window restart, the link leaves READY
+   * - ``cr_peer_valid``
+     - out
+     - 1
+     - one-cycle pulse: a good training flit was received; its fields follow
+   * - ``cr_peer_rnum``
+     - out
+     - 4
+     - the sibling's restart number from that flit
+   * - ``cr_peer_prop``
+     - out
+     - 1
+     - the sibling's propose flag from that flit
+   * - ``cr_peer_release``
+     - out
+     - 8
+     - release count of the newest good idle, start or data flit; 0 after the
+       link leaves READY
+   * - ``cr_seen_next``
+     - out
+     - 8
+     - newest next sequence number seen (see Head timer); 0 after the link
+       leaves READY
+   * - ``cr_port_id``
+     - in
+     - 2
+     - the port's number, tied at the top; sets its ring node
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - north edge
+   * - ``tx_clk``, ``tx_clk90``, ``tx_rst_n``
+     - in
+     - 1
+     - south edge
+   * - ``rx_fclk``, ``rx_rst_n``
+     - in
+     - 1
+     - south edge
+   * - ``tx_lane``, ``tx_fclk``
+     - out
+     - 64, 1
+     - south edge, west half
+   * - ``rx_lane``
+     - in
+     - 64
+     - south edge, east half
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 1, 1, 8, 1
+     - west edge
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - east edge
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - west edge
+   * - ``scan_out``
+     - out
+     - 8
+     - west edge
+
+Ring
+----
+
+The ring is byte wide on ``ring_clk``. It runs from ``ring_in_*`` through the top
+node (node 0), ports 0 to 3 (nodes 1 to 4) and back through one register in
+the top to ``ring_out_*``. Every node delays the byte stream by exactly 16 ring
+cycles and acts on the frames addressed to it, so the ring's latency is 81
+cycles whatever it carries.
+
+A frame is 12 bytes with ``valid`` high, and frames are separated by at least
+one byte with ``valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - bits 3:0 node, bits 5:4 operation (0 read, 1 write), bits 7:6 zero
+   * - 1, 2
+     - register address, high byte first
+   * - 3 to 10
+     - data, least significant byte first: write data, or read data on return
+   * - 11
+     - status: 0 sent, 1 done, 2 no such register, 3 not done in time
+
+A node takes the address from bytes 1 and 2 and starts a read at once. A write
+starts once byte 10 has arrived. The node replaces the data bytes of a read
+and the status byte of every frame addressed to it as they leave. An access
+that is not finished when its bytes leave returns status 3 and is abandoned if
+it has not started; a write that has started completes. Frames for other nodes
+pass unchanged.
+
+Core-domain registers and memories are reached by a request and acknowledge
+crossing, which takes at most 6 ring cycles when the core does not stall it.
+
+Top registers (node 0)
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``0x0000`` to ``0x00FF``
+     - ``MASK_MAP``
+     - RW
+     - all ones
+     - mask of profile ``address[7:0]``
+   * - ``0x0100`` to ``0x01FF``
+     - ``DEFAULT_MAP``
+     - RW
+     - zero
+     - receive default map of profile ``address[7:0]``
+   * - ``0x0200``
+     - ``HEAD_TIMEOUT``
+     - RW
+     - 1024
+     - bits 15:0, head timeout in ``core_clk`` cycles
+   * - ``0x0201``
+     - ``WINDOW_STATUS``
+     - RO
+     -
+     - 7:0 ``next_seq``, 15:8 ``peer_released``, 23:16 ``head``, 27:24 restart
+       number, 28 propose, 35:32 ``dn_ready`` of ports 0 to 3
+   * - ``0x0202``
+     - ``VECTORS_IN``
+     - RO
+     - 0
+     - vectors accepted, 32 bits, wrapping
+   * - ``0x0203``
+     - ``VECTORS_OUT``
+     - RO
+     - 0
+     - vectors that left, 32 bits
+   * - ``0x0204``
+     - ``VECTORS_LOST``
+     - RO
+     - 0
+     - vectors that left with ``out_err``
+   * - ``0x0205``
+     - ``BEATS_LATE``
+     - RO
+     - 0
+     - beats dropped by the epoch check
+   * - ``0x0206``
+     - ``RESTARTS``
+     - RO
+     - 0
+     - window restarts
+
+The maps are initialized by ``core_rst_n``, and a map access waits for the end
+of initialization. The counters are reset by ``core_rst_n``.
+
+Port registers (node 1 + P)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``0x0000``
+     - ``LINK_CONTROL``
+     - RW
+     - 1
+     - bit 0 link enable; while 0 the link stays in TRAIN
+   * - ``0x0001``
+     - ``LINK_STATUS``
+     - RO
+     -
+     - 1:0 state (0 TRAIN, 1 SYNC, 2 OPEN, 3 READY), 3:2 bit-time offset,
+       4 aligned, 11:8 sibling's restart number, 15:12 open count
+   * - ``0x0002``
+     - ``FLITS_SENT``
+     - RO
+     - 0
+     - vector flits sent, 32 bits, wrapping
+   * - ``0x0003``
+     - ``FLITS_RECEIVED``
+     - RO
+     - 0
+     - good vector flits received
+   * - ``0x0004``
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - flits that failed their CRC while aligned
+   * - ``0x0005``
+     - ``RETRAINS``
+     - RO
+     - 0
+     - times the link left READY
+   * - ``0x0006``
+     - ``VECTORS_DROPPED``
+     - RO
+     - 0
+     - vectors dropped at the port while the link was not READY
+   * - ``0x0007``
+     - ``FLITS_DISCARDED``
+     - RO
+     - 0
+     - data flits discarded by the extractor
+
+The port's settings and counters are reset by ``core_rst_n``.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - mask map
+     - ring read or write against the ingress
+     - ``in_ready`` is low in the cycle of the ring access. A vector accepted
+       before it uses the old word, one accepted after it the new word.
+   * - receive default map
+     - ring access against the egress
+     - the egress read waits one cycle. A vector that leaves after a ring
+       write uses the new word.
+   * - one macro pair
+     - several stations, or a station and the cross bus
+     - one write per macro per cycle; the order among writers is free
+   * - one bank
+     - egress read against station writes
+     - the egress read goes first; the writes wait
+   * - bitmap macro
+     - egress read against a beat 0 write
+     - the egress read goes first; the write waits
+   * - one entry
+     - a late beat of a timed-out vector
+     - dropped by the epoch check and counted in ``BEATS_LATE``
+   * - release and seen reports
+     - several ports report for one sibling
+     - the top takes the report furthest ahead within the window

@@ -1,0 +1,564 @@
+Temari-D2D specification
+========================
+
+Temari-D2D carries packet header vectors between the two dies of a switch.
+A header vector is 64 containers of 32 bits, a 64-bit valid bitmap and an
+8-bit profile ID. The block takes one vector per core cycle from the switch
+core, masks its containers by a per-profile map, and steers whole vectors to
+four port partitions. Each port packs the valid containers into 256-bit flits
+and sends them over 64 DDR lanes with a forwarded clock. The same block on the
+sibling die checks the flits, rebuilds the vectors and releases them to its
+core in sequence order.
+
+The pins, registers and ring frames are given in the interface manual. The
+integration manual covers clocks, resets, bumps and hand-off views. The review
+table of the design lists the faults found in the plan and how they were
+fixed.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``temari_d2d``
+     - 1
+     - ingress, mask map, steering, sequence window, down stations, up
+       stations, reassembly memories, entry control, egress, top ring node
+   * - port partition
+     - ``temari_port``
+     - ``u_port0`` to ``u_port3``
+     - packing, flit builder, transmit buffer, serializer, lane launch and
+       capture, receive buffer, expansion, link control, port ring node
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``B``
+     - 8 to 16, set from the first synthesis
+     - containers packed per core cycle in a port
+   * - transmit buffer
+     - 32 flits
+     - dual-clock FIFO from ``core_clk`` to ``tx_clk``
+   * - receive buffer
+     - 32 flits
+     - dual-clock FIFO from ``rx_fclk`` to ``core_clk``
+   * - port input buffer
+     - 8 beats
+     - two whole vectors, held by beat credit
+   * - sequence window
+     - 128 vectors
+     - outstanding vectors from this die to the sibling
+   * - reassembly entries
+     - 128
+     - entry ``e`` is the sequence number modulo 128
+
+Vector format
+-------------
+
+Container ``i`` occupies bits ``32*i+31`` to ``32*i`` of ``in_data`` and
+``out_data``. Bit ``i`` of the bitmap marks container ``i`` valid. A vector
+moves inside the block as four beats of 16 containers. Beat ``b`` carries
+containers ``16*b`` to ``16*b+15``, with container ``16*b+j`` at bits
+``32*j+31`` to ``32*j`` of the beat's 512-bit data field.
+
+Flit format
+-----------
+
+A flit is eight 32-bit slots, 256 bits. Slot ``s`` occupies flit bits
+``32*s+31`` to ``32*s``. Slot 0 is the header and slot 7 is the CRC.
+
+.. list-table:: Header (slot 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 1:0
+     - kind
+     - 0 idle, 1 training, 2 start, 3 data
+   * - 9:2
+     - sequence
+     - the vector's sequence number; in an idle flit the sender's next
+       sequence number; zero in a training flit
+   * - 17:10
+     - profile or index
+     - profile ID in a start flit, flit index (1 to 10) in a data flit, zero
+       otherwise
+   * - 23:18
+     - finished count
+     - the sender's cumulative count of flits that it has finished on this
+       link, modulo 64
+   * - 31:24
+     - release count
+     - the sender die's cumulative count of released reassembly entries,
+       modulo 256
+
+Bits 31:18 are the count fields. They are written by the serializer as the
+flit leaves, and every other field is written by the flit builder.
+
+A start flit carries the vector's masked bitmap in slot 1 (bits 31:0) and
+slot 2 (bits 63:32), and the first ``s`` valid containers of the vector in
+slots 3 to 6, where ``s = min(4, popcount(bitmap[15:0]))``. A data flit
+carries the next six valid containers in slots 1 to 6. Valid containers are
+taken in increasing container number. Unused slots are zero. A vector with
+``k`` valid containers therefore takes
+
+    ``flits(bitmap) = 1 + ceil(max(0, k - s) / 6)``
+
+flits, from one flit for an empty vector to 11 flits for a full one. The top,
+the ports and the reference model use this formula. The start flit is built
+from beat 0 alone, so the flit count does not depend on when the packer
+produced each container.
+
+An idle flit has zero in slots 1 to 6 and carries the sender's next sequence
+number, which is the sequence number that the sender's top will give to the
+next vector it accepts.
+
+A training flit carries the link state in slot 1.
+
+.. list-table:: Training payload (slot 1 of a training flit)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 3:0
+     - restart number
+     - the die's restart number, 0 while the die is fresh
+   * - 4
+     - propose
+     - the die has started this restart number and waits for the sibling to
+       take it
+   * - 6:5
+     - link state
+     - 0 TRAIN, 1 SYNC, 2 OPEN
+   * - 31:7
+     - zero
+     -
+
+Slots 2 to 6 of a training flit hold ``32'hA5C3_5A3C`` each, so that the lanes
+toggle during alignment.
+
+CRC
+^^^
+
+Slot 7 is the CRC-32 of slots 0 to 6, with the IEEE 802.3 polynomial
+``0x04C11DB7``. The register starts at ``0xFFFFFFFF``. The 224-bit message
+``{slot6, slot5, slot4, slot3, slot2, slot1, slot0}`` is shifted in from its
+most significant bit, without reflection, and the register is stored without
+a final inversion. With ``crc_next = {crc[30:0], 1'b0} ^ (crc[31] ^ m ? 32'h04C11DB7 : 0)``
+for each message bit ``m``, slot 7 is the register after the last bit
+(slot 0 bit 0).
+
+The CRC is affine in the message, so the flit builder computes a partial CRC
+with the count fields at zero, and the serializer adds the contribution of
+the count fields, which is the same register update started from zero over a
+message that holds only the count bits. The two results are XORed.
+
+Lane order
+^^^^^^^^^^
+
+A flit takes four bit times on the 64 lanes, two ``tx_clk`` cycles. Flit bit
+``j`` is sent on lane ``j mod 64`` in bit time ``floor(j / 64)``. Bit time 0
+is launched by a rising ``tx_clk`` edge, bit time 1 by the next falling edge,
+and so on. The receiver finds the flit boundary among the four bit-time
+offsets during training.
+
+Data flow
+---------
+
+Ingress and mask
+^^^^^^^^^^^^^^^^
+
+A vector is accepted on the rising ``core_clk`` edge at which ``in_valid`` and
+``in_ready`` are both high. The same edge registers the vector and applies
+``in_profile`` to the mask map's address, so the map word is read out one cycle
+later. The masked bitmap is ``in_bitmap & mask_map[in_profile]``. Masked
+containers are never sent.
+
+``in_ready`` is a flop output, low when any of these holds in the cycle:
+
+* ``core_clk`` logic is in reset or the maps are being initialized,
+* the sequence window holds 128 vectors,
+* no port is eligible for steering,
+* the ring accesses the mask map in this cycle (read or write).
+
+Steering
+^^^^^^^^
+
+The port for the next vector is chosen from state alone, a cycle ahead of the
+vector. A port is eligible when its ``dn_ready`` is high, its down trunk can
+take four beats in the next four cycles, it has beat credit for a whole vector
+(4 beats), and the top's count of its free flit slots is at least 11. Among
+eligible ports, the one with the most free flit slots wins, and ties go round
+robin starting after the last port chosen. The accepted vector takes the next
+sequence number (8 bits). One cycle after acceptance the masked bitmap is
+known, and the chosen port's free slot count is charged with
+``flits(masked bitmap)``.
+
+The top keeps, per port, a free flit slot count (0 to 32, reset to 32) and a
+beat credit count (0 to 8, reset to 8). Slots come back through ``cr_slot_ret``
+and beat credits through ``cr_beat_ret``. A window restart or a port whose
+``dn_ready`` falls does not touch these counts: the port returns every slot and
+credit that it was charged, whether it sends or drops the vector.
+
+Down beats
+^^^^^^^^^^
+
+Ports 0 and 1 form the west half and ports 2 and 3 the east half. One 600-bit
+down trunk runs from the middle of the top to each half. A skewed staging line
+holds beats 1 to 3 of a vector while beat 0 leaves, and the trunk carries one
+beat per cycle to the down station of the chosen port. Every beat carries the
+vector's masked bitmap, sequence number and profile; the port takes them from
+beat 0. The four beats of a vector go out in order, on four consecutive cycles.
+The top therefore delivers two beats per cycle, at most one vector every two
+cycles.
+
+Port transmit
+^^^^^^^^^^^^^
+
+The port holds arriving beats in its input buffer and returns one beat credit
+for each beat that the packer takes. The packing network compacts the valid
+containers of each beat in order, ``B`` per cycle. The flit builder starts a
+vector with its start flit, which takes ``s`` containers from beat 0, fills
+data flits with six containers each, and computes the partial CRC of each
+flit. Flits go straight into the transmit buffer, which is the dual-clock FIFO
+into ``tx_clk``.
+
+Each flit in the transmit buffer carries the link's open count (2 bits) of the
+moment that its vector's beat 0 was taken. The serializer sends a vector flit
+only if its open count is the current one and the link is READY. A flit with an
+older open count is read out and discarded, so that a vector taken before the
+link left READY is never sent after the link returns. Every flit read from the
+transmit buffer, sent or discarded, returns one flit slot to the top.
+
+The serializer sends one flit every two ``tx_clk`` cycles. It stamps the
+current finished and release counts into the header as the flit leaves,
+completes the CRC, and sends a vector flit only while its credit allows (see
+Flow control). It sends an idle flit when the link is READY and it has no
+vector flit that it may send, and training flits when the link is not READY.
+
+Lane launch
+^^^^^^^^^^^
+
+Each lane's DDR output is two flops, one on each ``tx_clk`` edge, whose outputs
+meet in an XOR. The rising-edge flop takes ``bit ^ falling_flop`` and the
+falling-edge flop ``bit ^ rising_flop``, so the XOR shows each bit for one bit
+time. The forwarded clock ``tx_fclk`` uses the same structure on ``tx_clk90``
+with both flops toggling, so its edges sit 200 ps after the data transitions
+and data and clock leave through identical cells. When ``tx_clk`` logic is in
+reset the lanes and ``tx_fclk`` stop.
+
+Port receive
+^^^^^^^^^^^^
+
+Capture flops on both edges of ``rx_fclk`` sample every lane. The receive clock
+domain holds the capture flops, framing, the CRC check, header decoding and
+the write side of the receive buffer. Framing tries each of the four bit-time
+offsets in turn until four consecutive training flits pass their CRC, and
+then holds that offset. Four consecutive flits that fail their CRC lose the
+alignment. A flit that fails its CRC is discarded and counted.
+
+Good vector flits are written into the receive buffer while the link is OPEN.
+In the core domain the flit extractor reads them, and the expansion network
+rebuilds the vector's four beats with every container in its own position and
+absent containers zero. Beats leave on the up bus in order, with ``up_last`` on
+beat 3. The extractor follows one vector at a time.
+
+* A start flit begins a vector. Its flit count comes from its bitmap.
+* A data flit whose sequence number and index follow the current vector
+  continues it.
+* A start flit that arrives while the current vector is incomplete ends the
+  current vector with ``up_err`` and then begins its own vector.
+* A data flit that does not follow the current vector, or arrives with no
+  current vector, is discarded and counted. If a vector was current, it ends
+  with ``up_err``.
+
+A vector that ends with ``up_err`` still leaves as four beats, with its
+sequence number, its profile and zero data and bitmap.
+
+Reassembly
+^^^^^^^^^^
+
+Sixteen ``fakeram7_64x256`` macros in two banks hold the data of the 128
+entries. Entry ``e`` lies in bank ``e[0]`` at word ``e[6:1]``, and macro ``k`` of a
+bank holds containers ``8*k`` to ``8*k+7``. Pair ``k`` is macro ``k`` of both banks,
+mirrored about one channel. Pairs 0 to 3 (beats 0 and 1) lie over the west half
+and pairs 4 to 7 (beats 2 and 3) over the east half.
+
+Each port's up station writes a beat's two 256-bit words into the macros of
+its bank, and skips a word that holds no valid container. Inside a half every
+station has its own word bus to that half's pairs. One shared cross bus runs
+each way across the middle for words that belong to the other half. A macro
+takes one access per cycle. The egress read has priority over writes; among
+writers the order is free. A station whose word cannot be written holds
+``up_ready`` low.
+
+A beat with sequence number ``q`` is accepted only while ``(q - head) mod 256``
+is below 128, where ``head`` is the sequence number of the head entry. Any other
+beat belongs to an earlier lap, is dropped and is counted. This is the epoch
+check: bit 7 of the sequence number is the entry's epoch.
+
+Beat 0 writes the entry's bitmap, its profile ID and its epoch. Entries with
+an even number keep their bitmap in the ``fakeram7_128x64`` macro, and entries
+with an odd number keep it in a 64 x 64 flop array, so that the egress and
+the stations never wait for each other on one bitmap port for long. The
+macro's write waits for a cycle in which the egress does not read it. The
+beat with ``up_last`` marks the entry complete, with its error flag.
+
+Egress
+^^^^^^
+
+The head entry is read as soon as it is complete, whatever ``out_ready`` says,
+into a skid buffer, and vectors leave one per cycle while entries are complete
+and the skid buffer has room. The containers come from the eight macros of
+the head's bank, and the profile's receive default map is read in the same
+cycle. The output bitmap is the stored bitmap OR the default map word. A
+container valid only by default is zero, and so is every container that the
+stored bitmap does not mark.
+
+A vector whose entry carries the error flag, or whose head timer expired,
+leaves with ``out_err`` high, zero containers and a zero bitmap, with its
+profile if its start flit arrived and zero otherwise. Each vector that leaves
+frees its entry and counts one release.
+
+Head timer
+^^^^^^^^^^
+
+Each port reports the latest next sequence number that it has seen from the
+sibling: the sequence number of a start or data flit plus one, or the sequence
+field of an idle flit. The head timer runs while the head entry is not
+complete and some port's report ``n`` satisfies ``2 <= (n - head) mod 256 <= 128``,
+which means a later vector has been seen. It counts ``core_clk`` cycles and is
+cleared when the head moves. When it reaches the head timeout setting, the
+head leaves as a lost vector. Any beats of it that arrive later fail the
+epoch check.
+
+The timeout must exceed the longest legal link delay: a full transmit buffer
+(32 flits, 51.2 ns), a full receive buffer on the sibling (32 flits, 51.2 ns),
+the pipelines and synchronizers of both dies (about 20 ns) and the flight time.
+The reset value, 1024 cycles (726 ns), leaves a margin of about five for a
+flight time under 20 ns.
+
+Flow control
+------------
+
+Each link direction keeps two counts, both modulo 64. The sender's sent count
+counts every idle and vector flit sent while the link is READY. The receiver's
+finished count counts every flit received while the link is OPEN: an idle or
+failed flit at once, a vector flit when it leaves the receive buffer. Training
+flits are not counted. The receiver stamps its finished count into every flit
+that it sends the other way.
+
+The sender may send a vector flit only while ``(sent - heard) mod 64`` is below
+32, the receive buffer's depth, where ``heard`` is the finished count of the
+newest good flit from the receiver. Idle flits need no credit. Counts travel as
+cumulative values, so a discarded header loses nothing.
+
+The credit round trip is about 21 ns: a flit time and its flight, capture,
+CRC check and buffer write (5.6 ns), the pointer synchronizer into
+``core_clk`` and the read (2.8 ns), the finished count's synchronizer into
+``tx_clk`` (2.4 ns), a wait for the next flit slot (1.6 ns), the return flit
+and its flight (3.2 ns), and its capture, decode and synchronizer into
+``tx_clk`` (5.6 ns). That is 13 flit times, and a receive buffer of 32 flits
+keeps the link busy with a margin of 2.4.
+
+Both counts restart from zero each time the link opens (see Link state).
+
+Sequence window and releases
+----------------------------
+
+The top keeps at most 128 vectors outstanding. ``next_seq`` is the next
+sequence number to give; ``peer_released`` is the sibling's release count as
+heard on any link. Each port reports the release count of the newest good
+idle, start or data flit. The top takes the report ``r`` that is furthest ahead
+among those with ``(r - peer_released) mod 256 <= (next_seq - peer_released) mod 256``.
+The window is full when ``(next_seq - peer_released) mod 256 = 128``.
+
+The die's own release count is the head's sequence number. It goes to every
+port and is stamped into each outgoing flit.
+
+Link state
+----------
+
+Each link has these states, kept in the port's core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Sends
+   * - TRAIN
+     - after any reset, a flush, or a leave event below
+     - training flits with state TRAIN
+   * - SYNC
+     - the receiver is aligned and the sibling's restart number equals the
+       die's, and is not 0
+     - training flits with state SYNC
+   * - OPEN
+     - in SYNC and the sibling sends SYNC or OPEN; the receive buffer is empty
+       and the finished count restarts from 0
+     - training flits with state OPEN, at least two
+   * - READY
+     - in OPEN, two OPEN training flits sent, and the sibling shows OPEN (an
+       OPEN training flit, or any good idle or vector flit); the sent count
+       and the heard finished count restart from 0
+     - idle and vector flits
+
+A link leaves OPEN or READY for TRAIN when alignment is lost, when a training
+flit arrives with a state below OPEN or a restart number other than the die's,
+when the top flushes the ports, when the port's link enable setting is
+cleared, or when its ``tx_clk`` or ``rx_fclk`` logic is reset. ``dn_ready`` is
+high only in READY. After leaving READY the link stays out of READY for at least
+64 core cycles, so every beat that the top steered to it before ``dn_ready``
+fell has arrived and been dropped. The link's open count advances each time it
+enters READY.
+
+While the link is not READY, the port drops every vector that arrives on the
+down bus, returns its beat credits at once and its ``flits(bitmap)`` slots, and
+the serializer discards every flit in the transmit buffer. The receiver drops
+vector flits until it is OPEN again.
+
+The receiver starts its finished count at the first good idle or vector flit
+after it enters OPEN. A flit lost before that point is never counted on
+either side, so the credit can only be short by the flits damaged in that gap,
+and is exact again after the next retrain.
+
+Restart
+-------
+
+A window restart empties this die's sequence window, reassembly entries,
+skid buffer and counters (``next_seq``, ``peer_released``, ``head`` and every
+port's seen and release reports) and flushes every link of the die. The two
+dies agree on restarts through the restart number in training flits.
+
+The die keeps a restart number ``g`` (4 bits) and a propose flag in its core
+domain. A ``core_clk`` reset sets ``g = 0``, which means fresh: the die's window is
+empty and it needs the sibling to restart too. ``next(g)`` is ``g + 1``,
+skipping 0 (1 to 15). For each link the top also keeps a flag ``heard[p]``, set
+when the sibling has carried the die's current ``g`` on link ``p``, and cleared by
+a restart.
+
+For a good training flit on link ``p`` carrying the sibling's number ``h`` and
+propose flag ``hp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Flit
+     - Action
+   * - fresh
+     - ``h = 0``
+     - both dies are fresh: ``g = 1``, propose
+   * - fresh
+     - ``h != 0``, ``hp``
+     - take ``h``: ``g = h``, no propose
+   * - fresh
+     - ``h != 0``, not ``hp``
+     - none; the sibling must restart
+   * - ``g``
+     - ``h = g``
+     - ``heard[p] = 1``; a propose flag is cleared
+   * - ``g``, propose
+     - ``h = 0``
+     - none; the sibling has not taken ``g`` yet
+   * - ``g``, no propose
+     - ``h = 0``, ``heard[p]``
+     - the sibling was reset: restart, ``g = next(g)``, propose
+   * - ``g``, no propose
+     - ``h = 0``, not ``heard[p]``
+     - none; the flit was sent before the sibling took ``g``
+   * - ``g``
+     - ``h = next(g)``, ``hp``
+     - the sibling restarted: restart, ``g = h``, ``heard[p] = 1``
+   * - ``g``
+     - any other
+     - none
+
+Links carry vectors only between dies with equal, non-zero restart numbers,
+so a window restarts once for each reset of the sibling's ``core_clk``, however
+many links deliver the news and in whatever order. A ``tx_clk`` or ``rx_fclk``
+reset retrains links without a window restart, and the vectors it loses are
+released as lost by the sibling's head timer.
+
+Resets
+------
+
+Each clock domain has its own reset input. A reset synchronizer in the domain
+samples the input on two flops and drives the domain's synchronous reset, so
+both assertion and release are synchronous and every flop of the domain
+enters and leaves reset on one clock edge. The ready outputs and FIFO
+not-full signals are gated by the synchronized reset, so no interface accepts a
+transfer while the logic behind it is in reset.
+
+Each dual-clock FIFO and each request and acknowledge crossing takes both
+sides' synchronized resets. Either side's reset is carried into the other side
+by a synchronizer, and the FIFO stays empty and not ready until both sides are
+out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - empties the top and the ports' core sides, initializes both maps
+       (mask all ones, default zero) over 256 cycles, returns port settings
+       and counters to their reset values, sets the restart number to 0 and
+       takes every link through training; the sibling restarts its window
+   * - ``tx_rst_n``
+     - flushes every port's transmit buffer and serializer and stops the lanes
+       and forwarded clocks; every link retrains
+   * - ``rxP_rst_n``
+     - flushes port P's capture, framing and receive buffer; link P retrains
+   * - ``ring_rst_n``
+     - loses the ring frames in flight; settings and counters are kept
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - acceptance, mask read, steering charge, staging, trunk, station
+     - 3 ``core_clk`` cycles
+   * - port input, packing, flit builder, transmit buffer write
+     - 3 ``core_clk`` cycles
+   * - subtotal
+     - 4.25 ns
+   * - write pointer synchronizer with worst phase, read, slot alignment,
+       launch
+     - 6 ``tx_clk`` cycles, 4.8 ns
+   * - clock insertion and pin path
+     - about 0.5 ns
+   * - total at the worst clock phase
+     - about 9.6 ns, against 11 ns
+
+Throughput
+----------
+
+Typical fill is 32 valid containers after masking. Such a vector takes six
+flits (``s = 4``, then 28 containers in five data flits), so each link carries one
+vector per 9.6 ns and the four links 0.42 vectors per ns. The top delivers one
+vector every two cycles, 0.71 vectors per ns, and a port at ``B = 16`` packs a
+vector in four cycles.
+
+A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top sets the
+throughput when the four links together can carry more than 0.71 vectors per
+ns, which is when a vector takes fewer than 3.5 flits, that is at 15 valid
+containers or fewer. The up stations need one word per 8 valid containers per
+link, below one word a cycle in every case, and the cross buses carry at most
+half of two ports' words, so the receive side never limits below the top.

@@ -1,0 +1,301 @@
+module temari_ring_node #(
+  parameter int DELAY = 16
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst,
+  input  logic [3:0]  node_id,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [63:0] access_write_data,
+  input  logic        access_done,
+  input  logic [63:0] access_read_data,
+  input  logic        access_error
+);
+
+  localparam logic [1:0] STATUS_DONE = 2'd1;
+  localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
+  localparam logic [1:0] STATUS_LATE = 2'd3;
+
+  // input side frame decode
+  logic [3:0]  in_byte;
+  logic        in_mine;
+  logic        in_write;
+  logic [15:0] in_address;
+  logic [63:0] in_data;
+  logic        in_issued;
+
+  // delay line: byte, valid, issued tag
+  logic [7:0]  line_data [DELAY];
+  logic        line_valid [DELAY];
+  logic        line_issued [DELAY];
+
+  // access engine
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_BUSY,
+    ENGINE_DONE,
+    ENGINE_ORPHAN
+  } engine_t;
+
+  engine_t     engine;
+  logic        issue;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [63:0] request_data;
+  logic [63:0] result_data;
+  logic        result_error;
+
+  // crossing
+  logic        request_toggle;
+  logic        ack_toggle_at_ring;
+  logic        ack_toggle_seen;
+  logic        ring_hold;
+  logic        ring_clear;
+  logic        ring_done;
+  logic        ring_enter_hold;
+  logic        core_hold;
+  logic        core_clear;
+  logic        core_done;
+  logic        core_enter_hold;
+  logic        request_toggle_at_core;
+  logic        request_toggle_seen;
+  logic        ack_toggle;
+  logic [63:0] core_read_data;
+  logic        core_error;
+
+  // output side
+  logic [3:0]  out_byte;
+  logic        out_mine;
+  logic        out_read;
+  logic        out_late;
+  logic        out_result_ready;
+  logic [7:0]  line_tail;
+  logic        access_pending;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      in_byte <= '0;
+      in_mine <= 1'b0;
+      in_write <= 1'b0;
+      in_address <= '0;
+      in_data <= '0;
+    end else if (ring_in_valid) begin
+      in_byte <= (in_byte == 4'd11) ? 4'd0 : in_byte + 4'd1;
+      case (in_byte)
+        4'd0: begin
+          in_mine <= (ring_in_data[3:0] == node_id) && (ring_in_data[5:4] <= 2'd1);
+          in_write <= ring_in_data[4];
+        end
+        4'd1: in_address[15:8] <= ring_in_data;
+        4'd2: in_address[7:0] <= ring_in_data;
+        default: begin
+          if (in_byte <= 4'd10) begin
+            in_data[8*(in_byte-4'd3) +: 8] <= ring_in_data;
+          end
+        end
+      endcase
+    end else begin
+      in_byte <= '0;
+    end
+  end
+
+  // a read starts once the address is in, a write once its data is in
+  assign issue = ring_in_valid && in_mine && (engine == ENGINE_IDLE) && !ring_hold
+    && (((in_byte == 4'd3) && !in_write) || ((in_byte == 4'd11) && in_write));
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      in_issued <= 1'b0;
+    end else if (!ring_in_valid || (in_byte == 4'd11)) begin
+      in_issued <= 1'b0;
+    end else if (issue) begin
+      in_issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      for (int i = 0; i < DELAY; i++) begin
+        line_valid[i] <= 1'b0;
+        line_data[i] <= '0;
+        line_issued[i] <= 1'b0;
+      end
+    end else begin
+      line_valid[0] <= ring_in_valid;
+      line_data[0] <= ring_in_data;
+      line_issued[0] <= issue || in_issued;
+      for (int i = 1; i < DELAY; i++) begin
+        line_valid[i] <= line_valid[i-1];
+        line_data[i] <= line_data[i-1];
+        line_issued[i] <= line_issued[i-1];
+      end
+    end
+  end
+
+  assign line_tail = line_data[DELAY-1];
+
+  // output side frame decode
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      out_byte <= '0;
+      out_mine <= 1'b0;
+      out_read <= 1'b0;
+      out_late <= 1'b0;
+    end else if (line_valid[DELAY-1]) begin
+      out_byte <= (out_byte == 4'd11) ? 4'd0 : out_byte + 4'd1;
+      if (out_byte == 4'd0) begin
+        out_mine <= (line_tail[3:0] == node_id) && (line_tail[5:4] <= 2'd1);
+        out_read <= (line_tail[5:4] == 2'd0);
+        out_late <= 1'b0;
+      end else if (out_read && (out_byte >= 4'd3) && (out_byte <= 4'd10) && !out_result_ready) begin
+        out_late <= 1'b1;
+      end
+    end else begin
+      out_byte <= '0;
+    end
+  end
+
+  assign out_result_ready = line_issued[DELAY-1] && (engine == ENGINE_DONE);
+
+  always_comb begin
+    ring_out_valid = line_valid[DELAY-1];
+    ring_out_data = line_tail;
+    if (line_valid[DELAY-1] && out_mine && (out_byte != 4'd0)) begin
+      if (out_byte == 4'd11) begin
+        if (out_result_ready && !out_late) begin
+          ring_out_data = {6'd0, result_error ? STATUS_NO_REGISTER : STATUS_DONE};
+        end else begin
+          ring_out_data = {6'd0, STATUS_LATE};
+        end
+      end else if (out_read && (out_byte >= 4'd3)) begin
+        if (out_result_ready) begin
+          ring_out_data = result_data[8*(out_byte-4'd3) +: 8];
+        end else begin
+          ring_out_data = '0;
+        end
+      end
+    end
+  end
+
+  // access engine
+  always_ff @(posedge ring_clk) begin
+    if (ring_clear) begin
+      engine <= ENGINE_IDLE;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+      request_toggle <= 1'b0;
+      ack_toggle_seen <= 1'b0;
+      result_data <= '0;
+      result_error <= 1'b0;
+    end else if (ring_rst || ring_hold) begin
+      engine <= ENGINE_IDLE;
+    end else begin
+      case (engine)
+        ENGINE_IDLE: begin
+          if (issue) begin
+            engine <= ENGINE_BUSY;
+            request_write <= in_write;
+            request_address <= in_address;
+            request_data <= in_data;
+            request_toggle <= ~request_toggle;
+          end
+        end
+        ENGINE_BUSY, ENGINE_ORPHAN: begin
+          if (ack_toggle_at_ring != ack_toggle_seen) begin
+            ack_toggle_seen <= ack_toggle_at_ring;
+            result_data <= core_read_data;
+            result_error <= core_error;
+            engine <= (engine == ENGINE_ORPHAN) ? ENGINE_IDLE : ENGINE_DONE;
+          end else if (line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1]) begin
+            engine <= ENGINE_ORPHAN;
+          end
+        end
+        default: begin
+          if (line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1]) begin
+            engine <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // request and acknowledge crossing; each side clears its toggle only after
+  // the other has stopped, so a reset on one side never looks like a request
+  temari_fifo_reset u_ring_reset (
+    .clk(ring_clk),
+    .rst(ring_rst),
+    .peer_hold(core_hold),
+    .peer_clear(core_clear),
+    .peer_done(core_done),
+    .peer_pointer_zero(!ack_toggle_at_ring),
+    .hold(ring_hold),
+    .clear(ring_clear),
+    .done(ring_done),
+    .enter_hold(ring_enter_hold)
+  );
+
+  temari_fifo_reset u_core_reset (
+    .clk(core_clk),
+    .rst(core_rst),
+    .peer_hold(ring_hold),
+    .peer_clear(ring_clear),
+    .peer_done(ring_done),
+    .peer_pointer_zero(!request_toggle_at_core),
+    .hold(core_hold),
+    .clear(core_clear),
+    .done(core_done),
+    .enter_hold(core_enter_hold)
+  );
+
+  temari_sync u_sync_ack (
+    .clk(ring_clk),
+    .rst(1'b0),
+    .d(ack_toggle),
+    .q(ack_toggle_at_ring)
+  );
+
+  temari_sync u_sync_request (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d(request_toggle),
+    .q(request_toggle_at_core)
+  );
+
+  // core side: request fields are stable while the toggles differ
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      request_toggle_seen <= 1'b0;
+      ack_toggle <= 1'b0;
+      access_pending <= 1'b0;
+      core_read_data <= '0;
+      core_error <= 1'b0;
+    end else if (!core_hold) begin
+      if (access_pending) begin
+        if (access_done) begin
+          access_pending <= 1'b0;
+          core_read_data <= access_read_data;
+          core_error <= access_error;
+          ack_toggle <= ~ack_toggle;
+        end
+      end else if (request_toggle_at_core != request_toggle_seen) begin
+        request_toggle_seen <= request_toggle_at_core;
+        access_pending <= 1'b1;
+      end
+    end
+  end
+
+  assign access_valid = access_pending && !core_hold;
+  assign access_write = request_write;
+  assign access_address = request_address;
+  assign access_write_data = request_data;
+
+endmodule
