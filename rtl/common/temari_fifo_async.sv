@@ -33,37 +33,33 @@ module temari_fifo_async #(
   logic [POINTER_BITS-1:0] read_pointer_seen;
   logic [POINTER_BITS-1:0] write_pointer_at_read;
 
+  logic [1:0] write_state;
+  logic [1:0] read_state;
   logic write_clear;
-  logic write_done;
   logic write_enter_hold;
   logic read_clear;
-  logic read_done;
   logic read_enter_hold;
 
   // reset handshake
   temari_fifo_reset u_write_reset (
     .clk(write_clk),
     .rst(write_rst),
-    .peer_hold(read_hold),
-    .peer_clear(read_clear),
-    .peer_done(read_done),
+    .peer_state(read_state),
     .peer_pointer_zero(read_gray_at_write == '0),
+    .state(write_state),
     .hold(write_hold),
     .clear(write_clear),
-    .done(write_done),
     .enter_hold(write_enter_hold)
   );
 
   temari_fifo_reset u_read_reset (
     .clk(read_clk),
     .rst(read_rst),
-    .peer_hold(write_hold),
-    .peer_clear(write_clear),
-    .peer_done(write_done),
+    .peer_state(write_state),
     .peer_pointer_zero(write_gray_at_read == '0),
+    .state(read_state),
     .hold(read_hold),
     .clear(read_clear),
-    .done(read_done),
     .enter_hold(read_enter_hold)
   );
 

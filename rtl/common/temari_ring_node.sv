@@ -57,13 +57,13 @@ module temari_ring_node #(
   logic        request_toggle;
   logic        ack_toggle_at_ring;
   logic        ack_toggle_seen;
+  logic [1:0]  ring_state;
   logic        ring_hold;
   logic        ring_clear;
-  logic        ring_done;
   logic        ring_enter_hold;
+  logic [1:0]  core_state;
   logic        core_hold;
   logic        core_clear;
-  logic        core_done;
   logic        core_enter_hold;
   logic        request_toggle_at_core;
   logic        request_toggle_seen;
@@ -233,26 +233,22 @@ module temari_ring_node #(
   temari_fifo_reset u_ring_reset (
     .clk(ring_clk),
     .rst(ring_rst),
-    .peer_hold(core_hold),
-    .peer_clear(core_clear),
-    .peer_done(core_done),
+    .peer_state(core_state),
     .peer_pointer_zero(!ack_toggle_at_ring),
+    .state(ring_state),
     .hold(ring_hold),
     .clear(ring_clear),
-    .done(ring_done),
     .enter_hold(ring_enter_hold)
   );
 
   temari_fifo_reset u_core_reset (
     .clk(core_clk),
     .rst(core_rst),
-    .peer_hold(ring_hold),
-    .peer_clear(ring_clear),
-    .peer_done(ring_done),
+    .peer_state(ring_state),
     .peer_pointer_zero(!request_toggle_at_core),
+    .state(core_state),
     .hold(core_hold),
     .clear(core_clear),
-    .done(core_done),
     .enter_hold(core_enter_hold)
   );
 
