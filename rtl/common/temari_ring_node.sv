@@ -31,27 +31,30 @@ module temari_ring_node #(
   logic [15:0] in_address;
   logic [63:0] in_data;
   logic        in_issued;
+  logic        in_tag;
 
   // delay line: byte, valid, issued tag
   logic [7:0]  line_data [DELAY];
   logic        line_valid [DELAY];
   logic        line_issued [DELAY];
+  logic        line_tag [DELAY];
 
-  // access engine
-  typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_BUSY,
-    ENGINE_DONE,
-    ENGINE_ORPHAN
-  } engine_t;
-
-  engine_t     engine;
+  // access engine and results; a frame's bytes carry the tag of its access,
+  // so a result is only ever matched with the frame that asked for it
+  logic        busy;
+  logic        busy_tag;
+  logic        orphan;
   logic        issue;
+  logic        issue_tag;
   logic        request_write;
   logic [15:0] request_address;
   logic [63:0] request_data;
-  logic [63:0] result_data;
-  logic        result_error;
+  logic [1:0]  result_count;
+  logic        result_tag [2];
+  logic [63:0] result_data [2];
+  logic        result_error [2];
+  logic        frame_end;
+  logic        acknowledged;
 
   // crossing
   logic        request_toggle;
@@ -108,16 +111,18 @@ module temari_ring_node #(
   end
 
   // a read starts once the address is in, a write once its data is in
-  assign issue = ring_in_valid && in_mine && (engine == ENGINE_IDLE) && !ring_hold
+  assign issue = ring_in_valid && in_mine && !busy && (result_count != 2'd2) && !ring_hold && !ring_rst
     && (((in_byte == 4'd3) && !in_write) || ((in_byte == 4'd11) && in_write));
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       in_issued <= 1'b0;
+      in_tag <= 1'b0;
     end else if (!ring_in_valid || (in_byte == 4'd11)) begin
       in_issued <= 1'b0;
     end else if (issue) begin
       in_issued <= 1'b1;
+      in_tag <= issue_tag;
     end
   end
 
@@ -127,15 +132,18 @@ module temari_ring_node #(
         line_valid[i] <= 1'b0;
         line_data[i] <= '0;
         line_issued[i] <= 1'b0;
+        line_tag[i] <= 1'b0;
       end
     end else begin
       line_valid[0] <= ring_in_valid;
       line_data[0] <= ring_in_data;
       line_issued[0] <= issue || in_issued;
+      line_tag[0] <= issue ? issue_tag : in_tag;
       for (int i = 1; i < DELAY; i++) begin
         line_valid[i] <= line_valid[i-1];
         line_data[i] <= line_data[i-1];
         line_issued[i] <= line_issued[i-1];
+        line_tag[i] <= line_tag[i-1];
       end
     end
   end
@@ -163,7 +171,8 @@ module temari_ring_node #(
     end
   end
 
-  assign out_result_ready = line_issued[DELAY-1] && (engine == ENGINE_DONE);
+  assign out_result_ready = line_issued[DELAY-1] && (result_count != 2'd0)
+    && (result_tag[0] == line_tag[DELAY-1]);
 
   always_comb begin
     ring_out_valid = line_valid[DELAY-1];
@@ -171,13 +180,13 @@ module temari_ring_node #(
     if (line_valid[DELAY-1] && out_mine && (out_byte != 4'd0)) begin
       if (out_byte == 4'd11) begin
         if (out_result_ready && !out_late) begin
-          ring_out_data = {6'd0, result_error ? STATUS_NO_REGISTER : STATUS_DONE};
+          ring_out_data = {6'd0, result_error[0] ? STATUS_NO_REGISTER : STATUS_DONE};
         end else begin
           ring_out_data = {6'd0, STATUS_LATE};
         end
       end else if (out_read && (out_byte >= 4'd3)) begin
         if (out_result_ready) begin
-          ring_out_data = result_data[8*(out_byte-4'd3) +: 8];
+          ring_out_data = result_data[0][8*(out_byte-4'd3) +: 8];
         end else begin
           ring_out_data = '0;
         end
@@ -186,45 +195,80 @@ module temari_ring_node #(
   end
 
   // access engine
+  assign issue_tag = ~busy_tag;
+  assign acknowledged = busy && (ack_toggle_at_ring != ack_toggle_seen);
+  assign frame_end = line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1];
+
   always_ff @(posedge ring_clk) begin
     if (ring_clear) begin
-      engine <= ENGINE_IDLE;
+      busy <= 1'b0;
+      busy_tag <= 1'b0;
+      orphan <= 1'b0;
       request_write <= 1'b0;
       request_address <= '0;
       request_data <= '0;
       request_toggle <= 1'b0;
       ack_toggle_seen <= 1'b0;
-      result_data <= '0;
-      result_error <= 1'b0;
+      result_count <= '0;
+      for (int i = 0; i < 2; i++) begin
+        result_tag[i] <= 1'b0;
+        result_data[i] <= '0;
+        result_error[i] <= 1'b0;
+      end
     end else if (ring_rst || ring_hold) begin
-      engine <= ENGINE_IDLE;
+      busy <= 1'b0;
+      orphan <= 1'b0;
+      result_count <= '0;
     end else begin
-      case (engine)
-        ENGINE_IDLE: begin
-          if (issue) begin
-            engine <= ENGINE_BUSY;
-            request_write <= in_write;
-            request_address <= in_address;
-            request_data <= in_data;
-            request_toggle <= ~request_toggle;
+      if (issue) begin
+        busy <= 1'b1;
+        busy_tag <= issue_tag;
+        request_write <= in_write;
+        request_address <= in_address;
+        request_data <= in_data;
+        request_toggle <= ~request_toggle;
+      end else if (acknowledged) begin
+        busy <= 1'b0;
+        ack_toggle_seen <= ack_toggle_at_ring;
+      end
+
+      // a frame that leaves before its result arrives drops the result
+      if (frame_end && busy && (busy_tag == line_tag[DELAY-1]) && !acknowledged) begin
+        orphan <= 1'b1;
+      end else if (acknowledged) begin
+        orphan <= 1'b0;
+      end
+
+      // result buffer: the head is released by its frame's last byte
+      if (frame_end && out_result_ready) begin
+        result_tag[0] <= result_tag[1];
+        result_data[0] <= result_data[1];
+        result_error[0] <= result_error[1];
+        if (acknowledged && !orphan) begin
+          if (result_count == 2'd2) begin
+            result_tag[1] <= busy_tag;
+            result_data[1] <= core_read_data;
+            result_error[1] <= core_error;
+          end else begin
+            result_tag[0] <= busy_tag;
+            result_data[0] <= core_read_data;
+            result_error[0] <= core_error;
           end
+        end else begin
+          result_count <= result_count - 2'd1;
         end
-        ENGINE_BUSY, ENGINE_ORPHAN: begin
-          if (ack_toggle_at_ring != ack_toggle_seen) begin
-            ack_toggle_seen <= ack_toggle_at_ring;
-            result_data <= core_read_data;
-            result_error <= core_error;
-            engine <= (engine == ENGINE_ORPHAN) ? ENGINE_IDLE : ENGINE_DONE;
-          end else if (line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1]) begin
-            engine <= ENGINE_ORPHAN;
-          end
+      end else if (acknowledged && !orphan) begin
+        result_count <= result_count + 2'd1;
+        if (result_count == 2'd0) begin
+          result_tag[0] <= busy_tag;
+          result_data[0] <= core_read_data;
+          result_error[0] <= core_error;
+        end else begin
+          result_tag[1] <= busy_tag;
+          result_data[1] <= core_read_data;
+          result_error[1] <= core_error;
         end
-        default: begin
-          if (line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1]) begin
-            engine <= ENGINE_IDLE;
-          end
-        end
-      endcase
+      end
     end
   end
 
