@@ -1,0 +1,59 @@
+rtl/common/temari_pkg.sv
+rtl/common/temari_clock_gate.sv
+rtl/common/temari_fifo_async.sv
+rtl/common/temari_fifo_reset.sv
+rtl/common/temari_reset_sync.sv
+rtl/common/temari_ring_node.sv
+rtl/common/temari_sync.sv
+rtl/memory/fakeram7_128x64.sv
+rtl/memory/fakeram7_64x256.sv
+rtl/memory/fakeram_256x64.sv
+rtl/memory/temari_ram_128x64.sv
+rtl/memory/temari_ram_256x64.sv
+rtl/memory/temari_ram_64x256.sv
+rtl/port/temari_port.sv
+rtl/port/temari_port_builder.sv
+rtl/port/temari_port_capture.sv
+rtl/port/temari_port_compact.sv
+rtl/port/temari_port_compact_select.sv
+rtl/port/temari_port_crc_xor.sv
+rtl/port/temari_port_credit.sv
+rtl/port/temari_port_expand.sv
+rtl/port/temari_port_extract.sv
+rtl/port/temari_port_framer.sv
+rtl/port/temari_port_input.sv
+rtl/port/temari_port_lane_launch.sv
+rtl/port/temari_port_link.sv
+rtl/port/temari_port_link_control.sv
+rtl/port/temari_port_link_count_cross.sv
+rtl/port/temari_port_link_crc.sv
+rtl/port/temari_port_link_handshake.sv
+rtl/port/temari_port_link_receive.sv
+rtl/port/temari_port_packer.sv
+rtl/port/temari_port_plan.sv
+rtl/port/temari_port_prefix.sv
+rtl/port/temari_port_registers.sv
+rtl/port/temari_port_rotate.sv
+rtl/port/temari_port_serializer.sv
+rtl/port/temari_port_start.sv
+rtl/port/temari_port_up.sv
+rtl/top/temari_d2d.sv
+rtl/top/temari_down_station.sv
+rtl/top/temari_down_trunk.sv
+rtl/top/temari_egress.sv
+rtl/top/temari_egress_control.sv
+rtl/top/temari_entry_control.sv
+rtl/top/temari_ingress.sv
+rtl/top/temari_reassembly.sv
+rtl/top/temari_reassembly_arbiter.sv
+rtl/top/temari_reassembly_cross.sv
+rtl/top/temari_reassembly_default_map.sv
+rtl/top/temari_restart.sv
+rtl/top/temari_steering.sv
+rtl/top/temari_top_registers.sv
+rtl/top/temari_up_station.sv
+rtl/top/temari_window.sv
+tb/temari_tb_pkg.sv
+tb/temari_scoreboard_pkg.sv
+tb/temari_sibling.sv
+tb/temari_tb.sv
