@@ -1,0 +1,52 @@
+# The four tools and their command lines. The Makefile and flow/ name only
+# synthesis, the router (layout), the simulator and the equivalence checker.
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+SYNTH_EXE := gatesyn
+LAYOUT_EXE := laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# layout scripts reach tool-specific steps through these hooks
+export HOOK_DIR := $(CURDIR)/tools/hooks
+
+# synthesis of one level into $(OUT)
+define run_synthesis
+	$(SYNTH_EXE) --run-record $(OUT)/reports/synth.run.json tools/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(OUT)/logs/1_synth.log; exit 1; }
+endef
+
+# a layout script ($(1)) with its log ($(2))
+define run_layout
+	$(LAYOUT_EXE) -exit -no_splash -threads $(NUM_CORES) $(1) > $(OUT)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(OUT)/logs/$(2).log; exit 1; }
+endef
+
+# equivalence of the last netlist ($(1), with its DEF $(2)) against the RTL;
+# the checker refuses paths through links, so it runs in the real folder
+EQUIV_DIR = $(OUT)/equiv
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
+	  $(foreach dir,$(VERILOG_INCLUDE_DIRS),-I $(dir)) \
+	  $(foreach pair,$(VERILOG_TOP_PARAMS),-G $(pair)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.findings \
+	  -o $(EQUIV_DIR)/in/reference.v $(VERILOG_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -30 $(EQUIV_DIR)/reference.log; exit 1; }
+	EQUIV_DEF=$(2) EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v $(call run_layout,flow/equiv_netlist.tcl,equiv_netlist)
+	cp -r $(OUT)/synth/hints $(EQUIV_DIR)/in/hints
+	python3 tools/equiv_job.py $(EQUIV_DIR) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+# one run of the level's bench in the simulator, four-state
+define run_simulation
+	mkdir -p $(BUILD)/sim
+	$(SIM_EXE) sim $(foreach dir,$(BENCH_INCLUDE_DIRS),-I $(dir)) --top $(BENCH_TOP) \
+	  $(BENCH_FILES) +test=$(1) > $(BUILD)/sim/$(1).log 2>&1 || { tail -30 $(BUILD)/sim/$(1).log; exit 1; }
+	tail -3 $(BUILD)/sim/$(1).log
+endef
