@@ -1,0 +1,15 @@
+run,level,stage,rtl,B,cells,area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,record
+s0,temari_port,synthesis,earlier draft,16,104817,15585,,-452 (estimate),,,,,first_synthesis.rst
+1,temari_port,synthesis,96a9f61b8048,16,64428,12667,,-289 (estimate),,,,,first_synthesis.rst
+1,temari_port,synthesis,96a9f61b8048,8,61820,12256,,-269 (estimate),,,,,first_synthesis.rst
+1,temari_d2d,synthesis,96a9f61b8048,,68265,38513,,-24 (estimate),,,,,first_synthesis.rst
+1,temari_port,placement,96a9f61b8048,16,73724 instances,15351,66.5,-185.5,-15546,-6.7,,,port_placement.rst
+1,temari_d2d,placement,edited after 96a9f61b8048,,155798 instances,142247,64.7,-2311.3,-3836417,-3798.4,,,top_first_global_route.rst
+1,temari_d2d,global route,edited after 96a9f61b8048,,155798 instances,142247,64.7,-2684.7,-5062683,-1836.9,2317,,top_first_global_route.rst
+2,temari_d2d,global route,edited after 96a9f61b8048,,154546 instances,142158,,-2856.4,-4435159,-1840.0,6000,,top_first_global_route.rst
+3,temari_d2d,placement,edited after 96a9f61b8048,,165150 instances,142916,,-2334.0,-2129421,-3782.7,,,top_first_global_route.rst
+3,temari_d2d,global route,edited after 96a9f61b8048,,165150 instances,142916,,-2737.9,-2821499,-1627.7,598,,top_first_global_route.rst
+4,temari_d2d,placement,edited after 96a9f61b8048,,163894 instances,142835,64.5,-2346.0,-2834929,-3788.0,,,top_first_global_route.rst
+4,temari_d2d,global route,edited after 96a9f61b8048,,163894 instances,142835,64.5,-2750.3,-3702747,-1630.4,3294,,top_first_global_route.rst
+5,temari_d2d,placement,96a9f61b8048,,152822 instances,142033,64.4,-2370.9,-3274571,-3788.0,,,top_first_global_route.rst
+5,temari_d2d,global route,96a9f61b8048,,152822 instances,142033,64.4,-2742.6,-4075370,-1630.3,3924,,top_first_global_route.rst
