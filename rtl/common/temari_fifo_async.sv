@@ -2,6 +2,8 @@ module temari_fifo_async #(
   parameter int WIDTH = 256,
   parameter int ADDRESS_BITS = 5
 ) (
+  input  logic                    test_enable,
+
   input  logic                    write_clk,
   input  logic                    write_rst,
   input  logic                    write_valid,
@@ -81,9 +83,19 @@ module temari_fifo_async #(
   assign write_ready = !write_hold
     && ((write_pointer ^ read_pointer_seen) != {1'b1, {ADDRESS_BITS{1'b0}}});
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid && write_ready) begin
-      storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  // one clock gate per entry, so the storage needs no load multiplexer
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    temari_clock_gate u_gate (
+      .clk(write_clk),
+      .enable(write_valid && write_ready && (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      storage[entry] <= write_data;
     end
   end
 
