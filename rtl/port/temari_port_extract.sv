@@ -1,0 +1,292 @@
+module temari_port_extract (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         link_open,
+
+  input  logic         rxbuf_valid,
+  input  logic [255:0] rxbuf_data,
+  output logic         rxbuf_take,
+  output logic         rxbuf_empty,
+
+  output logic         command_valid,
+  output logic [1:0]   command_kind,
+  output logic [191:0] command_slots,
+  output logic [7:0]   command_seq,
+  output logic [7:0]   command_profile,
+  output logic [383:0] command_hits,
+  output logic [3:0]   command_covers,
+  output logic [3:0]   command_beyond,
+  input  logic         command_take,
+
+  output logic         flit_discarded
+);
+
+  localparam logic [1:0] COMMAND_START = 2'd0;
+  localparam logic [1:0] COMMAND_DATA = 2'd1;
+  localparam logic [1:0] COMMAND_ABORT = 2'd2;
+
+  // flit register
+  logic         flit_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] flit;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         flit_consume;
+  logic [1:0]   flit_kind;
+  logic [7:0]   flit_seq;
+  logic [7:0]   flit_info;
+  logic [63:0]  flit_bitmap;
+  logic         is_start;
+  logic         is_data;
+  logic         follows;
+  logic         command_free;
+
+  // current vector
+  logic         active;
+  logic [7:0]   current_seq;
+  logic [3:0]   next_index;
+  logic [6:0]   next_rank;
+  logic [5:0]   remaining;
+  logic [6:0]   beat_base [5];
+  logic [7:0]   rank_offset [4];
+  logic [63:0]  vector_bitmap;
+  logic [3:0]   vector_ranks [64];
+
+  logic         issue_start;
+  logic         issue_data;
+  logic         issue_abort;
+
+  // start flit figures
+  logic [4:0]   beat_count [4];
+  logic [2:0]   start_count;
+  logic         start_more;
+  logic [3:0]   start_ranks [64];
+  logic         figures_pending;
+  logic [4:0]   vector_beat_count [4];
+  logic [2:0]   vector_start_count;
+  logic [6:0]   count_base [5];
+  logic [3:0]   start_covers;
+  logic [383:0] start_hits;
+
+  // data flit figures
+  logic [2:0]   data_count;
+  logic [6:0]   data_end;
+  logic [383:0] data_hits;
+  logic [3:0]   data_covers;
+  logic [3:0]   data_beyond;
+
+  // the command register takes a command only when empty, which keeps the
+  // expansion's take out of this stage; a flit every two cycles is above
+  // the link's one every 2.26
+  assign command_free = !command_valid;
+  assign rxbuf_take = rxbuf_valid && (!flit_valid || flit_consume);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_valid <= 1'b0;
+    end else if (!flit_valid || flit_consume) begin
+      flit_valid <= rxbuf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rxbuf_take) begin
+      flit <= rxbuf_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rxbuf_empty <= 1'b1;
+    end else begin
+      rxbuf_empty <= !rxbuf_valid && !flit_valid;
+    end
+  end
+
+  assign flit_kind = flit[1:0];
+  assign flit_seq = flit[9:2];
+  assign flit_info = flit[17:10];
+  assign flit_bitmap = flit[95:32];
+  assign is_start = (flit_kind == temari_pkg::KIND_START);
+  assign is_data = (flit_kind == temari_pkg::KIND_DATA);
+  assign follows = active && (flit_seq == current_seq) && (flit_info == {4'd0, next_index});
+
+  // extractor rules; a start flit that meets an incomplete vector first ends
+  // it and is taken in the next cycle
+  always_comb begin
+    issue_start = 1'b0;
+    issue_data = 1'b0;
+    issue_abort = 1'b0;
+    flit_consume = 1'b0;
+    flit_discarded = 1'b0;
+    if (!link_open) begin
+      issue_abort = active && command_free;
+      flit_consume = flit_valid && (!active || command_free);
+    end else if (flit_valid) begin
+      if (is_start) begin
+        issue_abort = active && command_free;
+        issue_start = !active && command_free;
+        flit_consume = issue_start;
+      end else if (is_data) begin
+        if (follows) begin
+          issue_data = command_free;
+          flit_consume = command_free;
+        end else begin
+          issue_abort = active && command_free;
+          flit_consume = !active || command_free;
+          flit_discarded = flit_consume;
+        end
+      end else begin
+        flit_consume = 1'b1;
+      end
+    end
+  end
+
+  // figures of a start flit; the vector has data flits when beat 0 holds
+  // more than four containers or a later beat holds any
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      beat_count[b] = temari_pkg::popcount16(flit_bitmap[16*b +: 16]);
+    end
+    start_count = (beat_count[0] > 5'd4) ? 3'd4 : beat_count[0][2:0];
+    start_more = (beat_count[0] > 5'd4) || (flit_bitmap[63:16] != 48'd0);
+  end
+
+  // beat bases from the counts registered with the start flit, each its own sum
+  for (genvar b = 0; b <= 4; b++) begin : g_count_base
+    always_comb begin
+      count_base[b] = '0;
+      for (int c = 0; c < b; c++) begin
+        count_base[b] = count_base[b] + 7'(vector_beat_count[c]);
+      end
+    end
+  end
+
+  // ranks of each position within its beat
+  for (genvar b = 0; b < 4; b++) begin : g_beat_ranks
+    logic [63:0] below;
+    temari_port_prefix #(.WIDTH(16), .COUNT_BITS(4)) u_ranks (
+      .bits(flit_bitmap[16*b +: 16]),
+      .below(below)
+    );
+    for (genvar x = 0; x < 16; x++) begin : g_position
+      assign start_ranks[16*b + x] = below[4*x +: 4];
+    end
+  end
+
+  // beat b is complete with the start flit alone when beats 1 to b are empty
+  for (genvar b = 0; b < 4; b++) begin : g_start_covers
+    localparam logic [63:0] LATER_BEATS = ((64'd1 << (16 * b + 16)) - 64'd1) & ~64'hFFFF;
+    assign start_covers[b] = (beat_count[0] <= 5'd4) && ((flit_bitmap & LATER_BEATS) == 64'd0);
+  end
+
+  // start containers of beat 0 sit in slots 3 to 6 by rank
+  always_comb begin
+    start_hits = '0;
+    for (int x = 0; x < 16; x++) begin
+      for (int k = 2; k < 6; k++) begin
+        start_hits[6*x + k] = flit_bitmap[x] && (start_ranks[x] == 4'(k - 2));
+      end
+    end
+  end
+
+  // figures of a data flit: slot k + 1 carries rank next_rank + k, which is
+  // local rank rank_offset + k in beat b
+  always_comb begin
+    data_count = (remaining > 6'd6) ? 3'd6 : remaining[2:0];
+    data_end = next_rank + 7'(data_count);
+    for (int b = 0; b < 4; b++) begin
+      for (int x = 0; x < 16; x++) begin
+        for (int k = 0; k < 6; k++) begin
+          data_hits[96*b + 6*x + k] = vector_bitmap[16*b + x] && (3'(k) < data_count)
+            && (rank_offset[b] + 8'(k) == {4'd0, vector_ranks[16*b + x]});
+        end
+      end
+      data_covers[b] = (data_end >= beat_base[b+1]);
+      data_beyond[b] = (data_end > beat_base[b+1]);
+    end
+  end
+
+  // current vector; the figures of a new vector settle in the cycle after
+  // its start flit, in which the command register is still full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      figures_pending <= 1'b0;
+    end else begin
+      figures_pending <= issue_start;
+      if (issue_abort) begin
+        active <= 1'b0;
+      end else if (issue_start) begin
+        active <= start_more;
+      end else if (issue_data) begin
+        active <= (remaining > 6'd6);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_start) begin
+      current_seq <= flit_seq;
+      next_index <= 4'd1;
+      vector_beat_count <= beat_count;
+      vector_start_count <= start_count;
+      vector_bitmap <= flit_bitmap;
+      vector_ranks <= start_ranks;
+    end else if (figures_pending) begin
+      next_rank <= 7'(vector_start_count);
+      remaining <= 6'(7'(vector_beat_count[0]) + 7'(vector_beat_count[1]) + 7'(vector_beat_count[2])
+        + 7'(vector_beat_count[3]) - 7'(vector_start_count));
+      beat_base <= count_base;
+      for (int b = 0; b < 4; b++) begin
+        rank_offset[b] <= 8'(vector_start_count) - {1'b0, count_base[b]};
+      end
+    end else if (issue_data) begin
+      next_index <= next_index + 4'd1;
+      next_rank <= next_rank + 7'd6;
+      remaining <= remaining - 6'(data_count);
+      for (int b = 0; b < 4; b++) begin
+        rank_offset[b] <= rank_offset[b] + 8'd6;
+      end
+    end
+  end
+
+  // command register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+    end else if (issue_start || issue_data || issue_abort) begin
+      command_valid <= 1'b1;
+    end else if (command_take) begin
+      command_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_start || issue_data || issue_abort) begin
+      command_slots <= flit[223:32];
+      command_seq <= flit_seq;
+      command_profile <= flit_info;
+      if (issue_abort) begin
+        command_kind <= COMMAND_ABORT;
+      end else if (issue_start) begin
+        command_kind <= COMMAND_START;
+      end else begin
+        command_kind <= COMMAND_DATA;
+      end
+      if (issue_start) begin
+        command_hits <= start_hits;
+        command_covers <= start_covers;
+        command_beyond <= '0;
+      end else begin
+        command_hits <= data_hits;
+        command_covers <= data_covers;
+        command_beyond <= data_beyond;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (issue_start || issue_data || issue_abort) |-> !command_valid);
+  assert property (@(posedge clk) disable iff (rst) figures_pending |-> !issue_data);
+
+endmodule

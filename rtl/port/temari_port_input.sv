@@ -1,0 +1,198 @@
+module temari_port_input #(
+  parameter int B = 16,
+  parameter int CHUNKS = (B >= 16) ? 1 : 2,
+  parameter int STAGES = $clog2(B)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  dn_valid,
+  input  logic [1:0]            dn_beat,
+  input  logic [7:0]            dn_seq,
+  input  logic [7:0]            dn_profile,
+  input  logic [63:0]           dn_bitmap,
+  input  logic [511:0]          dn_data,
+
+  input  logic                  link_ready,
+  input  logic [1:0]            open_count,
+
+  output logic                  head_valid,
+  output logic [1:0]            head_beat,
+  output logic [2:0]            head_entry,
+  output logic [223:0]          head_start_slots,
+  output logic [63:0]           head_bitmap,
+  output logic [31:0]           head_start_crc,
+  output logic [1:0]            head_open_count,
+  output logic [4*CHUNKS*5-1:0] head_plan,
+  output logic [2:0]            head_first_low,
+  output logic [2:0]            head_second_low,
+  output logic [STAGES*B-1:0]   head_first_gaps,
+  input  logic                  head_take,
+
+  input  logic [2:0]            read_entry,
+  output logic [511:0]          read_data,
+
+  output logic                  beat_dropped,
+  output logic                  vector_dropped,
+  output logic [4*CHUNKS*5-1:0] dropped_plan
+);
+
+  logic                  pin_valid;
+  logic [1:0]            pin_beat;
+  logic [7:0]            pin_seq;
+  logic [7:0]            pin_profile;
+  logic [63:0]           pin_bitmap;
+  logic [15:0]           pin_select_bits;
+  logic [511:0]          pin_data;
+
+  logic                  dropping;
+  logic                  drop_now;
+  logic                  accept;
+  logic                  accept_vector;
+
+  logic [223:0]          start_slots;
+  logic [31:0]           start_crc;
+  logic [4*CHUNKS*5-1:0] plan;
+  logic [2:0]            first_low;
+  logic [2:0]            second_low;
+  logic [STAGES*B-1:0]   first_gaps;
+
+  logic [511:0]          beat_data [8];
+  logic [223:0]          info_start_slots [2];
+  logic [31:0]           info_start_crc [2];
+  logic [1:0]            info_open_count [2];
+  logic [4*CHUNKS*5-1:0] info_plan [2];
+  logic [2:0]            info_first_low [2];
+  logic [2:0]            info_second_low [2];
+  logic [STAGES*B-1:0]   info_first_gaps [2];
+  logic [3:0]            write_pointer;
+  logic [3:0]            read_pointer;
+  logic [3:0]            count;
+  logic                  read_vector;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= dn_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_beat <= dn_beat;
+    pin_seq <= dn_seq;
+    pin_profile <= dn_profile;
+    pin_bitmap <= dn_bitmap;
+    pin_select_bits <= dn_bitmap[15:0];
+    pin_data <= dn_data;
+  end
+
+  // a vector is kept or dropped as a whole, by the link state at its beat 0
+  assign drop_now = (pin_beat == 2'd0) ? !link_ready : dropping;
+  assign accept = pin_valid && !drop_now;
+  assign accept_vector = accept && (pin_beat == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropping <= 1'b0;
+    end else if (pin_valid && (pin_beat == 2'd0)) begin
+      dropping <= !link_ready;
+    end
+  end
+
+  assign beat_dropped = pin_valid && drop_now;
+  assign vector_dropped = pin_valid && (pin_beat == 2'd0) && !link_ready;
+
+  // start flit and packing plan of each vector, straight from the pins; the
+  // container choice has its own copy of beat 0's bitmap, because this path
+  // sets the latency to the transmit buffer and the bitmap has a wide load
+  temari_port_start u_start (
+    .bitmap(pin_bitmap),
+    .select_bits(pin_select_bits),
+    .beat(pin_data),
+    .seq(pin_seq),
+    .profile(pin_profile),
+    .slots(start_slots),
+    .crc(start_crc)
+  );
+
+  temari_port_plan #(.B(B)) u_plan (
+    .bitmap(pin_bitmap),
+    .data_count(plan),
+    .first_low(first_low),
+    .second_low(second_low)
+  );
+
+  assign dropped_plan = plan;
+
+  // invalid containers below each one in the vector's first chunk, for the
+  // packing network, which takes that chunk in the first cycle it can
+  temari_port_prefix #(.WIDTH(B), .COUNT_BITS(STAGES)) u_first_gaps (
+    .bits(~pin_bitmap[B-1:0]),
+    .below(first_gaps)
+  );
+
+  // beat buffer: vector v holds entries 4v to 4v+3 and info v
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_data[write_pointer[2:0]] <= pin_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_vector) begin
+      info_start_slots[write_pointer[2]] <= start_slots;
+      info_start_crc[write_pointer[2]] <= start_crc;
+      info_open_count[write_pointer[2]] <= open_count;
+      info_plan[write_pointer[2]] <= plan;
+      info_first_low[write_pointer[2]] <= first_low;
+      info_second_low[write_pointer[2]] <= second_low;
+      info_first_gaps[write_pointer[2]] <= first_gaps;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_vector <= 1'b0;
+      count <= '0;
+    end else begin
+      if (accept) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (head_take) begin
+        read_pointer <= read_pointer + 4'd1;
+        read_vector <= (read_pointer[2:0] == 3'd7) ? 1'b0 : (read_pointer[2] || (read_pointer[1:0] == 2'd3));
+      end
+      count <= count + 4'(accept) - 4'(head_take);
+    end
+  end
+
+  // head beat
+  assign head_valid = (count != 4'd0);
+  assign head_beat = read_pointer[1:0];
+  assign head_entry = read_pointer[2:0];
+  assign head_start_slots = info_start_slots[read_pointer[2]];
+
+  // a copy of the head's vector slot selects the bitmap alone, which the
+  // packer counts in the cycle it reads it
+  assign head_bitmap = info_start_slots[read_vector][95:32];
+  assign head_start_crc = info_start_crc[read_pointer[2]];
+  assign head_open_count = info_open_count[read_pointer[2]];
+  assign head_plan = info_plan[read_pointer[2]];
+  assign head_first_low = info_first_low[read_pointer[2]];
+  assign head_second_low = info_second_low[read_pointer[2]];
+  assign head_first_gaps = info_first_gaps[read_pointer[2]];
+
+  // the packer reads a taken beat a cycle later; its entry is written again
+  // only after the credit has gone round the top, several cycles on
+  assign read_data = beat_data[read_entry];
+
+  // the top sends a vector's beats in order and only with beat credit
+  assert property (@(posedge clk) disable iff (rst) accept |-> (pin_beat == write_pointer[1:0]));
+  assert property (@(posedge clk) disable iff (rst) accept |-> (count != 4'd8) || head_take);
+  assert property (@(posedge clk) disable iff (rst) head_take |-> head_valid);
+
+endmodule
