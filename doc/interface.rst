@@ -293,12 +293,18 @@ enters a flop on the other. All ``dn_*``, ``up_*`` and ``cr_*`` pins belong to
      - out
      - 8
      - release count of the newest good idle, start or data flit; 0 after the
-       link leaves READY
+       link leaves OPEN
    * - ``cr_seen_next``
      - out
      - 8
      - newest next sequence number seen (see Head timer); 0 after the link
-       leaves READY
+       leaves OPEN
+   * - ``cr_report_valid``
+     - out
+     - 1
+     - ``cr_peer_release`` and ``cr_seen_next`` come from a good idle, start
+       or data flit received since the link entered OPEN; low after the link
+       leaves OPEN, and the top ignores both reports while it is low
    * - ``cr_port_id``
      - in
      - 2
@@ -507,8 +513,9 @@ Shared resources
        before it uses the old word, one accepted after it the new word.
    * - receive default map
      - ring access against the egress
-     - the egress read waits one cycle. A vector that leaves after a ring
-       write uses the new word.
+     - the egress read waits one cycle. A vector read from its entry after
+       the write uses the new word; up to three vectors already in the skid
+       buffer keep the old one.
    * - one macro pair
      - several stations, or a station and the cross bus
      - one write per macro per cycle; the order among writers is free

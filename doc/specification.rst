@@ -282,9 +282,12 @@ beat 3. The extractor follows one vector at a time.
 * A data flit that does not follow the current vector, or arrives with no
   current vector, is discarded and counted. If a vector was current, it ends
   with ``up_err``.
+* When the link leaves OPEN, the current vector is dropped without ``up_err``
+  (see Link state).
 
 A vector that ends with ``up_err`` still leaves as four beats, with its
-sequence number, its profile and zero data and bitmap.
+sequence number and profile. Beats completed before the damage carry their
+data; the rest are zero, and the top discards the data of an error vector.
 
 Reassembly
 ^^^^^^^^^^
@@ -336,12 +339,18 @@ Head timer
 
 Each port reports the latest next sequence number that it has seen from the
 sibling: the sequence number of a start or data flit plus one, or the sequence
-field of an idle flit. The head timer runs while the head entry is not
-complete and some port's report ``n`` satisfies ``2 <= (n - head) mod 256 <= 128``,
-which means a later vector has been seen. It counts ``core_clk`` cycles and is
-cleared when the head moves. When it reaches the head timeout setting, the
-head leaves as a lost vector. Any beats of it that arrive later fail the
-epoch check.
+field of an idle flit. Only flits that arrive while the port's link is OPEN or
+READY count. Until such a flit has arrived after the link entered OPEN, the
+port's report is not valid and the top ignores it, together with the port's
+release count. The
+head timer runs while the head entry is not complete and some port's report
+``n`` satisfies ``1 <= (n - head) mod 256 <= 128``, which means the sibling has
+accepted the head vector. It counts ``core_clk`` cycles and is cleared when the
+head moves. When the timer starts, the furthest report ``m`` is captured. When
+the timer reaches the head timeout setting, the head and every following entry
+below ``m`` that is not complete leave as lost vectors, one per cycle, because
+the sibling accepted all of them at least one timeout earlier. Any beats of
+them that arrive later fail the epoch check.
 
 The timeout must exceed the longest legal link delay: a full transmit buffer
 (32 flits, 51.2 ns), a full receive buffer on the sibling (32 flits, 51.2 ns),
@@ -415,19 +424,32 @@ Each link has these states, kept in the port's core domain.
        and the heard finished count restart from 0
      - idle and vector flits
 
-A link leaves OPEN or READY for TRAIN when alignment is lost, when a training
-flit arrives with a state below OPEN or a restart number other than the die's,
-when the top flushes the ports, when the port's link enable setting is
-cleared, or when its ``tx_clk`` or ``rx_fclk`` logic is reset. ``dn_ready`` is
-high only in READY. After leaving READY the link stays out of READY for at least
-64 core cycles, so every beat that the top steered to it before ``dn_ready``
-fell has arrived and been dropped. The link's open count advances each time it
+A link in OPEN leaves for TRAIN when a training flit arrives with state TRAIN
+or with a restart number other than the die's. A SYNC flit in OPEN is the
+expected lag of a sibling that has not yet seen this die's OPEN. A link in
+READY leaves for TRAIN when a training flit arrives with a state below OPEN or
+a restart number other than the die's. In SYNC, OPEN or READY the link also
+leaves for TRAIN when alignment is lost, when the top flushes the ports, when
+the port's link enable setting is cleared, or when its ``tx_clk`` or ``rx_fclk``
+logic is reset. After leaving, the link sends at least four TRAIN flits before
+it sends SYNC again, so that the sibling sees the retrain. ``dn_ready`` is high
+only in READY. After leaving READY the link stays out of READY for at least 64
+core cycles, so every beat that the top steered to it before ``dn_ready`` fell
+has arrived and been dropped. The link's open count advances each time it
 enters READY.
 
 While the link is not READY, the port drops every vector that arrives on the
 down bus, returns its beat credits at once and its ``flits(bitmap)`` slots, and
-the serializer discards every flit in the transmit buffer. The receiver drops
-vector flits until it is OPEN again.
+the serializer discards every flit in the transmit buffer. A flush of the
+transmit buffer by a reset returns the slots of every flit in it.
+
+When the link leaves OPEN, the port drains its receive buffer, drops the
+extractor's current vector and every beat that the top has not yet taken,
+without sending them, and drops vector flits until it is OPEN again. Beats of
+a dropped vector that already reached the top leave its entry incomplete, and
+the head timer releases it as lost. The release count and the next sequence
+number reported to the top come only from flits that arrive while the link is
+OPEN or READY.
 
 The receiver starts its finished count at the first good idle or vector flit
 after it enters OPEN. A flit lost before that point is never counted on
@@ -439,7 +461,9 @@ Restart
 
 A window restart empties this die's sequence window, reassembly entries,
 skid buffer and counters (``next_seq``, ``peer_released``, ``head`` and every
-port's seen and release reports) and flushes every link of the die. The two
+port's seen and release reports) and flushes every link of the die. The top
+ignores beats on the up buses for 16 cycles after a restart, while the ports
+drop what they hold. The two
 dies agree on restarts through the restart number in training flits.
 
 The die keeps a restart number ``g`` (4 bits) and a propose flag in its core

@@ -1,0 +1,283 @@
+Temari-D2D design review
+========================
+
+The plan was reviewed against the requirements alone, by reading and by
+arithmetic, before design work began. The reviewers worked concrete cases
+through it and reported only faults that they could show. A second review
+took the plan with its first fixes, and a third took the changed plan that
+the specification now describes. Each row gives the failing case, its
+severity, the fix or the reason for none, and the testbench run or script
+that covers it. Testbench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Counts stamped when a flit is built wait behind 8 to 11 queued flits,
+       so the credit loop grows to about 35 ns against a buffer sized for
+       20 ns, and each loaded link runs at 55 to 60%.
+     - serious
+     - The serializer stamps the counts as the flit leaves and completes the
+       CRC by linearity.
+     - ``test=workload`` (link use figure); link-protocol model
+   * - 2
+     - A flit that fails its CRC never enters the receive buffer, so its slot
+       is never returned and after about 13 errors the link has no credit.
+     - serious
+     - The receiver finishes every flit it receives, failed and idle flits at
+       once; only vector flits need credit.
+     - ``test=lane_errors``; link-protocol model
+   * - 3
+     - A ``tx_rst_n`` moves the read pointer from 8 to 0 while the write side
+       holds 13, and eight old flits are sent again with good CRCs.
+     - serious
+     - Every dual-clock FIFO and handshake crossing stops, clears and restarts
+       both sides through a handshake, and stays empty until both sides are
+       out of reset.
+     - ``test=reset_tx`` and ``test=reset_rx`` (duplicate and stale vectors checked)
+   * - 4
+     - After a core reset the sibling restarts its window on the first
+       RESTART, and an old flit still in another link's buffer completes the
+       new entry 41 without ``out_err``.
+     - serious
+     - Restart is a handshake on each link; vector flits are dropped until the
+       link opens; both dies restart windows and counters at the handshake.
+     - link-protocol model; ``test=reset_core``
+   * - 5
+     - Port 2 holds vector 200 through a 2 us receive reset while the other
+       links carry 256 more vectors, then delivers it into a later lap with a
+       matching epoch.
+     - serious
+     - A port whose link leaves READY discards its transmit contents, returns
+       the slots, and the top steers only to READY ports.
+     - ``test=outage``
+   * - 6
+     - After a pause the head entry times out although it was never sent, and
+       the window locks shut.
+     - serious
+     - The head timer runs only once a later sequence number has been seen;
+       idle flits carry the sender's next sequence number.
+     - ``test=idle_gap``; link-protocol model
+   * - 7
+     - A reset asserted just after edge k clears the ingress register at edge
+       k+1 while the flop-driven ``in_ready`` is still high, so the vector is
+       taken and lost.
+     - serious
+     - Ready outputs and FIFO not-full signals are gated by the domain's
+       synchronized reset (see row 20 for the final form).
+     - ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx``, ``test=reset_ring`` (several phases with a transfer pending)
+   * - 8
+     - Data and forwarded clock come from unrelated roots, so 5% OCV falls on
+       both whole paths, and after 24 ps of uncertainty the 35 ps window leaves
+       11 ps, which a 110 ps path uses up.
+     - serious
+     - No fix within the requirements. Paths are short, equal and SLVT, setup
+       and hold are centred, and each port's deficit is measured and listed.
+     - sign-off slack on the transmit lanes at both corners; per-lane
+       interface table
+   * - 9
+     - About 2,000 wires cross the line beside the middle gap against 1,300 to
+       1,600 usable tracks.
+     - serious
+     - One down trunk per half feeding two stations, word buses per half with
+       one shared bus each way, and a taller strip: about 1,400 wires against
+       2,100 tracks.
+     - first global route of the top with its congestion map
+   * - 10
+     - The core side had 8 stages (5.67 ns), giving about 10.2 ns of latency.
+     - moderate
+     - Mask map addressed at acceptance, steering chosen ahead, transmit
+       buffer and dual-clock FIFO one structure, CRC completed at the
+       serializer: about 9.6 ns.
+     - ``test=latency``, plus post-layout insertion and pin path
+   * - 11
+     - With ``B`` = 8 and containers 6 to 15 valid, the start flit held two or
+       four containers depending on timing, so the top and the receiver
+       disagreed on the flit count.
+     - moderate
+     - The start flit holds ``min(4, popcount(bitmap[15:0]))`` containers, one
+       formula everywhere.
+     - flit counts checked by the testbench's sibling model against the
+       formula; reference model tests
+   * - 12
+     - At 17 to 22 valid containers a shared cross bus needs 0.89 words per
+       cycle against 0.78 free.
+     - moderate
+     - Words with no valid container are not written; the specification gives
+       typical fill and the fill below which the top sets throughput.
+     - ``test=workload`` and ``test=lowfill``
+   * - 13
+     - The top needs at least 13,700 flops, a port 15,600 um2, and the first
+       die was 71% utilized.
+     - moderate
+     - Die re-estimated at 890 x 178 um; cell counts measured at the first
+       synthesis and ``B`` set from the total.
+     - first synthesis cell count; outline from measured areas at RTL freeze
+   * - 14
+     - ``out_ready`` to the reassembly read address takes 617 to 733 ps.
+     - moderate
+     - The head entry is read into a skid buffer regardless of ``out_ready``.
+     - placed timing at the slow corner; ``test=backpressure``
+   * - 15
+     - RVT trunks give about 480 ps of transmit insertion to port 0 and 650
+       to 700 ps of ``core_clk`` to port 3.
+     - moderate
+     - SLVT trunks with a non-default rule; a balanced branch for the
+       ``in_*`` and ``out_*`` registers; receive trees under 150 ps.
+     - clock-target script and sign-off clocks check at both levels
+   * - 16
+     - When a start flit is lost, neither the profile nor its default map is
+       known at the head timeout.
+     - moderate
+     - A lost vector leaves with zero containers, a zero bitmap and profile
+       zero unless its start flit arrived.
+     - ``test=lane_errors``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - An ``rx0_rst_n`` of 32 ns drops 20 flits that the sender counted as
+       sent, and after retraining the sent count stays 20 ahead, so the link
+       is READY but sends only idle flits (or, past 64, overruns the buffer).
+     - serious
+     - Every link open empties the receive buffer and restarts the sent and
+       finished counts at both ends from the first idle or vector flit.
+     - ``test=reset_rx`` (each receive reset; traffic resumes on the link);
+       link-protocol model
+   * - 18
+     - After a core reset each of four links completes its own restart
+       handshake, and link 3's acknowledge restarts the window again while
+       vectors 28 to 30 of the new window are in flight on link 0.
+     - serious
+     - Training flits carry a restart number and a propose flag; the window
+       restarts once per number, and later links with the same number only
+       open.
+     - link-protocol model; ``test=reset_core``
+   * - 19
+     - Vector 10 reaches port 0 after its link left READY, waits through
+       retraining and is sent two laps later as vector 266.
+     - serious
+     - A port that is not READY drops arriving vectors and returns their slots;
+       flits carry the link's open count and stale ones are discarded; READY
+       returns at least 64 cycles after it fell.
+     - ``test=outage``
+   * - 20
+     - ``core_rst_n`` falls in the setup window of the switch's flops, the
+       reset gate drops ``in_ready`` at that instant, and the switch's valid
+       flag and queue pointer disagree.
+     - serious
+     - Reset assertion and release are both synchronized in every domain; the
+       ready gates and the forwarded-clock stop use the synchronized copy.
+     - ``test=reset_core`` (three phases); sign-off crossings check
+   * - 21
+     - A ring read of profile 5's mask meets the acceptance of a vector of
+       profile 9 on the map's only address port.
+     - serious
+     - ``in_ready`` is low in the cycle of every ring access to the mask map;
+       the egress read waits one cycle for every ring access to the default
+       map.
+     - ``test=ring_collide``
+   * - 22
+     - With ``out_ready`` high after 100 entries completed, the egress reads the
+       bitmap macro every cycle while 0.3 bitmaps per cycle must be written.
+     - moderate
+     - Bitmaps are banked by parity: even entries in the macro, odd entries in
+       a 64 x 64 flop array.
+     - ``test=backpressure`` (release at one vector per cycle while traffic
+       arrives)
+
+Third review
+------------
+
+This review took the changed plan, which is the specification with rows 17 to
+22 in, and worked the link protocol flit by flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - B's receive buffer holds 20 flits of vectors 40 to 43 when A's core is
+       reset. B restarts its window, then its extractor rebuilds the old
+       vectors into the new window's entries 40 to 43, and one leaves as good
+       data.
+     - serious
+     - Leaving OPEN drains the receive buffer and drops the extractor's vector
+       and the beats not yet taken; the top ignores up beats for 16 cycles
+       after a restart.
+     - ``test=reset_core``
+   * - 24
+     - A's core reset, then B's core reset 20 ns after B restarted for A:
+       stale fresh flits make B take 1 with propose while A restarts to 7 with
+       propose, and each ignores the other's number for ever.
+     - serious
+     - Open. The rules need a tie-break that both dies agree on; the fix is
+       to be checked in the link-protocol model first, and the row stands in
+       the project's pending list.
+     - link-protocol model (open: the testbench does not reset the sibling's core)
+   * - 25
+     - A ``tx_rst_n`` empties four full transmit buffers without reads, so no
+       slot returns and the ports never become eligible again.
+     - serious
+     - A flush of the transmit buffer returns the slots of every flit in it
+       (the FIFO's write side counts the entries it held).
+     - ``test=reset_tx`` (traffic resumes on every port)
+   * - 26
+     - A half-built vector 10 held through a 3 us receive reset ends with
+       ``up_err`` one lap later and overwrites entry 10 of the current lap.
+     - moderate
+     - When the link leaves OPEN, the partial vector is dropped without
+       being sent.
+     - ``test=outage``
+   * - 27
+     - The start flit of the last vector of a burst is lost, idle flits carry
+       ``head + 1``, and the timer never starts because it needed a gap of two.
+     - moderate
+     - The timer runs when a report is 1 to 128 ahead of the head.
+     - ``test=lane_errors`` (lost start flit of the last vector)
+   * - 28
+     - A receive reset loses about 10 vectors spread over 40 sequence numbers,
+       and the head waits a whole timeout for each, stalling the window for
+       7 us.
+     - moderate
+     - At expiry the head and every incomplete entry below the report captured
+       when the timer started leave as lost.
+     - ``test=outage`` (time to recover measured)
+   * - 29
+     - After a restart an old idle flit on a slow link sets port 2's release
+       report to 5, which later lets the sibling overrun the window.
+     - moderate
+     - Release and sequence reports come only from flits received while the
+       link is OPEN or READY, and clear when it leaves OPEN.
+     - ``test=reset_core``; link-protocol model
+   * - 30
+     - Both dies in SYNC: a SYNC flit that lags behind the sibling's OPEN sends
+       the link from OPEN back to TRAIN, so bring-up never completes.
+     - serious
+     - In OPEN only a TRAIN flit leaves; in READY any state below OPEN leaves;
+       a retrain sends at least four TRAIN flits.
+     - every bench run (bring-up); link-protocol model
