@@ -56,7 +56,7 @@ set core_inputs [get_ports {dn_valid dn_beat[*] dn_seq[*] dn_profile[*] dn_bitma
   up_ready cr_release[*] cr_next_seq[*] cr_rnum[*] cr_prop cr_flush cr_port_id[*]}]
 set core_outputs [get_ports {dn_ready up_valid up_beat[*] up_seq[*] up_profile[*] up_bitmap[*]
   up_data[*] up_last up_err cr_beat_ret cr_slot_ret[*] cr_peer_valid cr_peer_rnum[*]
-  cr_peer_prop cr_peer_release[*] cr_seen_next[*]}]
+  cr_peer_prop cr_peer_release[*] cr_seen_next[*] cr_report_valid}]
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set lane_outputs [get_ports {tx_lane[*]}]
@@ -94,11 +94,18 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# scan ports, quiet in this mode
-set_input_delay {*}$core_outside -max 140 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 140 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# scan ports
+# scan_en is held low in this mode, so no flop takes a scan input and no scan
+# output is read. They are bounded as static ports by one core period, and not
+# timed against core_clk, which would make every chain's first flop in another
+# domain a crossing and hold every chain's ends to core_clk across the port
+set_max_delay 709 -ignore_clock_latency -from $scan_inputs
+# hold has no meaning for an input that is static in this mode
+set_false_path -hold -from $scan_inputs
+# the same bound on the scan outputs, which follow each chain's last flop
+set_max_delay 709 -ignore_clock_latency -to $scan_outputs
+# hold has no meaning for an output that nothing reads in this mode
+set_false_path -hold -to $scan_outputs
 
 # transmit lanes, 200 ps from each tx_fclk edge within 30 ps at the pins
 if {!$timing_view} {

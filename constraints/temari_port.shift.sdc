@@ -27,7 +27,7 @@ set core_inputs [get_ports {dn_valid dn_beat[*] dn_seq[*] dn_profile[*] dn_bitma
   up_ready cr_release[*] cr_next_seq[*] cr_rnum[*] cr_prop cr_flush cr_port_id[*]}]
 set core_outputs [get_ports {dn_ready up_valid up_beat[*] up_seq[*] up_profile[*] up_bitmap[*]
   up_data[*] up_last up_err cr_beat_ret cr_slot_ret[*] cr_peer_valid cr_peer_rnum[*]
-  cr_peer_prop cr_peer_release[*] cr_seen_next[*]}]
+  cr_peer_prop cr_peer_release[*] cr_seen_next[*] cr_report_valid}]
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set lane_outputs [get_ports {tx_lane[*]}]

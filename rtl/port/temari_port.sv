@@ -31,6 +31,7 @@ module temari_port #(
   output logic         cr_peer_prop,
   output logic [7:0]   cr_peer_release,
   output logic [7:0]   cr_seen_next,
+  output logic         cr_report_valid,
   input  logic [1:0]   cr_port_id,
 
   input  logic         core_clk,
@@ -85,6 +86,7 @@ module temari_port #(
   logic         peer_prop;
   logic [7:0]   peer_release;
   logic [7:0]   seen_next;
+  logic         report_valid;
   logic [1:0]   status_state;
   logic [1:0]   status_offset;
   logic         status_aligned;
@@ -130,8 +132,8 @@ module temari_port #(
   logic [257:0]          txbuf_data;
   logic                  txbuf_take;
   logic         flit_lost;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic         txbuf_read_hold;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         rxbuf_write_hold;
   logic         rxbuf_read_hold;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -232,6 +234,7 @@ module temari_port #(
       cr_peer_prop <= 1'b0;
       cr_peer_release <= '0;
       cr_seen_next <= '0;
+      cr_report_valid <= 1'b0;
       dn_ready_flop <= 1'b0;
     end else begin
       cr_peer_valid <= peer_valid;
@@ -239,6 +242,7 @@ module temari_port #(
       cr_peer_prop <= peer_prop;
       cr_peer_release <= peer_release;
       cr_seen_next <= seen_next;
+      cr_report_valid <= report_valid;
       dn_ready_flop <= link_ready;
     end
   end
@@ -250,6 +254,7 @@ module temari_port #(
   temari_port_input #(.B(B)) u_input (
     .clk(core_clk),
     .rst(core_rst),
+    .test_enable(scan_en),
     .dn_valid(dn_valid),
     .dn_beat(dn_beat),
     .dn_seq(dn_seq),
@@ -371,6 +376,7 @@ module temari_port #(
     .txbuf_valid(txbuf_valid),
     .txbuf_data(txbuf_data),
     .txbuf_take(txbuf_take),
+    .txbuf_hold(txbuf_read_hold),
     .rxbuf_write_valid(rxbuf_write_valid),
     .rxbuf_write_data(rxbuf_write_data),
     .rxbuf_write_ready(rxbuf_write_ready),
@@ -390,6 +396,7 @@ module temari_port #(
     .cr_peer_prop(peer_prop),
     .cr_peer_release(peer_release),
     .cr_seen_next(seen_next),
+    .cr_report_valid(report_valid),
     .status_state(status_state),
     .status_offset(status_offset),
     .status_aligned(status_aligned),
@@ -441,6 +448,7 @@ module temari_port #(
   temari_port_expand u_expand (
     .clk(core_clk),
     .rst(core_rst),
+    .link_open(link_open),
     .command_valid(command_valid),
     .command_kind(command_kind),
     .command_slots(command_slots),
@@ -464,6 +472,7 @@ module temari_port #(
   temari_port_up u_up (
     .clk(core_clk),
     .rst(core_rst),
+    .link_open(link_open),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_bitmap(beat_bitmap),

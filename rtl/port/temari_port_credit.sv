@@ -22,10 +22,13 @@ module temari_port_credit #(
 
   logic                 drop_counted;
   logic [PLAN_BITS-1:0] drop_plan;
+  logic                 drop_halved;
   logic                 drop_summed;
   logic                 drop_ready;
   logic [3:0]           drop_flits;
-  logic [6:0]           drop_sum;
+  logic [6:0]           drop_half [2];
+  logic [6:0]           drop_lower;
+  logic [6:0]           drop_upper;
   logic [6:0]           drop_rest;
   logic [3:0]           drop_data_flits;
 
@@ -58,15 +61,18 @@ module temari_port_credit #(
   end
 
   // flit count of a dropped vector from its packing plan: the plan, the
-  // sum of its data containers, then the flits
+  // sums of its two halves, the sum of its data containers, then the flits;
+  // the beats of one vector keep drops four cycles apart
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_counted <= 1'b0;
+      drop_halved <= 1'b0;
       drop_summed <= 1'b0;
       drop_ready <= 1'b0;
     end else begin
       drop_counted <= vector_dropped;
-      drop_summed <= drop_counted;
+      drop_halved <= drop_counted;
+      drop_summed <= drop_halved;
       drop_ready <= drop_summed;
     end
   end
@@ -78,15 +84,24 @@ module temari_port_credit #(
   end
 
   always_comb begin
-    drop_sum = '0;
-    for (int j = 0; j < PLAN_BITS / 5; j++) begin
-      drop_sum = drop_sum + 7'(drop_plan[5*j +: 5]);
+    drop_lower = '0;
+    drop_upper = '0;
+    for (int j = 0; j < PLAN_BITS / 10; j++) begin
+      drop_lower = drop_lower + 7'(drop_plan[5*j +: 5]);
+      drop_upper = drop_upper + 7'(drop_plan[PLAN_BITS/2 + 5*j +: 5]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (drop_counted) begin
-      drop_rest <= drop_sum;
+      drop_half[0] <= drop_lower;
+      drop_half[1] <= drop_upper;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_halved) begin
+      drop_rest <= drop_half[0] + drop_half[1];
     end
   end
 

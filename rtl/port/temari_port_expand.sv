@@ -2,6 +2,8 @@ module temari_port_expand (
   input  logic         clk,
   input  logic         rst,
 
+  input  logic         link_open,
+
   input  logic         command_valid,
   input  logic [1:0]   command_kind,
   input  logic [191:0] command_slots,
@@ -123,7 +125,7 @@ module temari_port_expand (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_open) begin
       filled <= '0;
     end else if (push) begin
       filled <= '0;
@@ -132,9 +134,10 @@ module temari_port_expand (
     end
   end
 
-  // vector and beat state
+  // vector and beat state; a vector still open when the link leaves open is
+  // dropped, and the up stage drops what it has not passed on
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_open) begin
       vector_active <= 1'b0;
       current_beat <= '0;
       covered <= '0;
@@ -156,8 +159,9 @@ module temari_port_expand (
     end
   end
 
+  // held while a vector is open, loaded from whatever waits otherwise
   always_ff @(posedge clk) begin
-    if (is_start && !stall) begin
+    if (!vector_active) begin
       vector_bitmap <= command_slots[63:0];
       vector_seq <= command_seq;
       vector_profile <= command_profile;

@@ -32,10 +32,15 @@ module temari_port_extract (
   logic [255:0] flit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         flit_consume;
-  logic [1:0]   flit_kind;
+  logic         flit_load;
+  logic         flit_fresh;
+  logic [3:0]   half_count [8];
+  logic [3:0]   flit_halves [8];
+  logic         hits_start;
   logic [7:0]   flit_seq;
   logic [7:0]   flit_info;
   logic [63:0]  flit_bitmap;
+  logic [63:0]  count_bitmap;
   logic         is_start;
   logic         is_data;
   logic         follows;
@@ -51,6 +56,7 @@ module temari_port_extract (
   logic [7:0]   rank_offset [4];
   logic [63:0]  vector_bitmap;
   logic [3:0]   vector_ranks [64];
+  logic [3:0]   bitmap_ranks [64];
 
   logic         issue_start;
   logic         issue_data;
@@ -60,12 +66,13 @@ module temari_port_extract (
   logic [4:0]   beat_count [4];
   logic [2:0]   start_count;
   logic         start_more;
-  logic [3:0]   start_ranks [64];
+  logic [3:0]   start_ranks [16];
   logic         figures_pending;
   logic [4:0]   vector_beat_count [4];
   logic [2:0]   vector_start_count;
   logic [6:0]   count_base [5];
   logic [3:0]   start_covers;
+  logic [3:0]   start_place [16];
   logic [383:0] start_hits;
 
   // data flit figures
@@ -79,20 +86,49 @@ module temari_port_extract (
   // expansion's take out of this stage; a flit every two cycles is above
   // the link's one every 2.26
   assign command_free = !command_valid;
-  assign rxbuf_take = rxbuf_valid && (!flit_valid || flit_consume);
+  assign flit_load = !flit_valid || flit_consume;
+  assign rxbuf_take = rxbuf_valid && flit_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_valid <= 1'b0;
-    end else if (!flit_valid || flit_consume) begin
-      flit_valid <= rxbuf_valid;
+      flit_fresh <= 1'b0;
+    end else begin
+      if (flit_load) begin
+        flit_valid <= rxbuf_valid;
+      end
+      flit_fresh <= rxbuf_take;
+    end
+  end
+
+  // the kind is decoded as the flit loads, with a copy of its own for the
+  // wide choice of the command fields, and the bitmap has a copy for the
+  // counts and ranks, away from the wide load of the flit register
+  always_ff @(posedge clk) begin
+    if (flit_load) begin
+      flit <= rxbuf_data;
+      is_start <= (rxbuf_data[1:0] == temari_pkg::KIND_START);
+      is_data <= (rxbuf_data[1:0] == temari_pkg::KIND_DATA);
+      hits_start <= (rxbuf_data[1:0] == temari_pkg::KIND_START);
+      count_bitmap <= rxbuf_data[95:32];
+    end
+  end
+
+  // counts of each half beat of the flit register, a cycle behind it; a
+  // start flit waits while they are stale, which only happens to a flit that
+  // found the register empty, because a consumed flit's successor waits for
+  // the command register anyway
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      half_count[h] = '0;
+      for (int i = 0; i < 8; i++) begin
+        half_count[h] = half_count[h] + 4'(count_bitmap[8*h + i]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rxbuf_take) begin
-      flit <= rxbuf_data;
-    end
+    flit_halves <= half_count;
   end
 
   always_ff @(posedge clk) begin
@@ -103,16 +139,14 @@ module temari_port_extract (
     end
   end
 
-  assign flit_kind = flit[1:0];
   assign flit_seq = flit[9:2];
   assign flit_info = flit[17:10];
   assign flit_bitmap = flit[95:32];
-  assign is_start = (flit_kind == temari_pkg::KIND_START);
-  assign is_data = (flit_kind == temari_pkg::KIND_DATA);
   assign follows = active && (flit_seq == current_seq) && (flit_info == {4'd0, next_index});
 
   // extractor rules; a start flit that meets an incomplete vector first ends
-  // it and is taken in the next cycle
+  // it and is taken in the next cycle. out of open the buffer drains and the
+  // current vector is dropped without a command
   always_comb begin
     issue_start = 1'b0;
     issue_data = 1'b0;
@@ -120,12 +154,11 @@ module temari_port_extract (
     flit_consume = 1'b0;
     flit_discarded = 1'b0;
     if (!link_open) begin
-      issue_abort = active && command_free;
-      flit_consume = flit_valid && (!active || command_free);
+      flit_consume = 1'b1;
     end else if (flit_valid) begin
       if (is_start) begin
         issue_abort = active && command_free;
-        issue_start = !active && command_free;
+        issue_start = !active && command_free && !flit_fresh;
         flit_consume = issue_start;
       end else if (is_data) begin
         if (follows) begin
@@ -146,10 +179,10 @@ module temari_port_extract (
   // more than four containers or a later beat holds any
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      beat_count[b] = temari_pkg::popcount16(flit_bitmap[16*b +: 16]);
+      beat_count[b] = 5'(flit_halves[2*b]) + 5'(flit_halves[2*b+1]);
     end
     start_count = (beat_count[0] > 5'd4) ? 3'd4 : beat_count[0][2:0];
-    start_more = (beat_count[0] > 5'd4) || (flit_bitmap[63:16] != 48'd0);
+    start_more = (beat_count[0] > 5'd4) || (count_bitmap[63:16] != 48'd0);
   end
 
   // beat bases from the counts registered with the start flit, each its own sum
@@ -162,30 +195,52 @@ module temari_port_extract (
     end
   end
 
-  // ranks of each position within its beat
+  // ranks of each position within its beat: beat 0 of the start flit for
+  // its own slots, and every beat of the vector a cycle later for the data
+  // flits
+  logic [63:0] start_below;
+
+  temari_port_prefix #(.WIDTH(16), .COUNT_BITS(4)) u_start_ranks (
+    .bits(count_bitmap[15:0]),
+    .below(start_below)
+  );
+
+  for (genvar x = 0; x < 16; x++) begin : g_start_position
+    assign start_ranks[x] = start_below[4*x +: 4];
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_beat_ranks
     logic [63:0] below;
     temari_port_prefix #(.WIDTH(16), .COUNT_BITS(4)) u_ranks (
-      .bits(flit_bitmap[16*b +: 16]),
+      .bits(vector_bitmap[16*b +: 16]),
       .below(below)
     );
     for (genvar x = 0; x < 16; x++) begin : g_position
-      assign start_ranks[16*b + x] = below[4*x +: 4];
+      assign bitmap_ranks[16*b + x] = below[4*x +: 4];
     end
   end
 
   // beat b is complete with the start flit alone when beats 1 to b are empty
   for (genvar b = 0; b < 4; b++) begin : g_start_covers
     localparam logic [63:0] LATER_BEATS = ((64'd1 << (16 * b + 16)) - 64'd1) & ~64'hFFFF;
-    assign start_covers[b] = (beat_count[0] <= 5'd4) && ((flit_bitmap & LATER_BEATS) == 64'd0);
+    assign start_covers[b] = (beat_count[0] <= 5'd4) && ((count_bitmap & LATER_BEATS) == 64'd0);
   end
 
-  // start containers of beat 0 sit in slots 3 to 6 by rank
+  // start containers of beat 0 sit in slots 3 to 6 by rank, found a cycle
+  // behind the flit register like the counts
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 16; x++) begin
+      for (int k = 0; k < 4; k++) begin
+        start_place[x][k] <= count_bitmap[x] && (start_ranks[x] == 4'(k));
+      end
+    end
+  end
+
   always_comb begin
     start_hits = '0;
     for (int x = 0; x < 16; x++) begin
       for (int k = 2; k < 6; k++) begin
-        start_hits[6*x + k] = flit_bitmap[x] && (start_ranks[x] == 4'(k - 2));
+        start_hits[6*x + k] = start_place[x][k-2];
       end
     end
   end
@@ -210,7 +265,7 @@ module temari_port_extract (
   // current vector; the figures of a new vector settle in the cycle after
   // its start flit, in which the command register is still full
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_open) begin
       active <= 1'b0;
       figures_pending <= 1'b0;
     end else begin
@@ -232,8 +287,8 @@ module temari_port_extract (
       vector_beat_count <= beat_count;
       vector_start_count <= start_count;
       vector_bitmap <= flit_bitmap;
-      vector_ranks <= start_ranks;
     end else if (figures_pending) begin
+      vector_ranks <= bitmap_ranks;
       next_rank <= 7'(vector_start_count);
       remaining <= 6'(7'(vector_beat_count[0]) + 7'(vector_beat_count[1]) + 7'(vector_beat_count[2])
         + 7'(vector_beat_count[3]) - 7'(vector_start_count));
@@ -251,9 +306,9 @@ module temari_port_extract (
     end
   end
 
-  // command register
+  // command register; a command not yet taken is dropped with the vector
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_open) begin
       command_valid <= 1'b0;
     end else if (issue_start || issue_data || issue_abort) begin
       command_valid <= 1'b1;
@@ -262,19 +317,21 @@ module temari_port_extract (
     end
   end
 
+  // the fields load whenever the register is empty, so the late issue
+  // decision sets only the valid flag and the kind
   always_ff @(posedge clk) begin
-    if (issue_start || issue_data || issue_abort) begin
+    if (command_free) begin
       command_slots <= flit[223:32];
       command_seq <= flit_seq;
       command_profile <= flit_info;
       if (issue_abort) begin
         command_kind <= COMMAND_ABORT;
-      end else if (issue_start) begin
+      end else if (is_start) begin
         command_kind <= COMMAND_START;
       end else begin
         command_kind <= COMMAND_DATA;
       end
-      if (issue_start) begin
+      if (hits_start) begin
         command_hits <= start_hits;
         command_covers <= start_covers;
         command_beyond <= '0;

@@ -5,6 +5,7 @@ module temari_port_input #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   input  logic                  dn_valid,
   input  logic [1:0]            dn_beat,
@@ -69,6 +70,8 @@ module temari_port_input #(
   logic [3:0]            read_pointer;
   logic [3:0]            count;
   logic                  read_vector;
+  logic [7:0]            beat_clk;
+  logic [1:0]            info_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -133,23 +136,58 @@ module temari_port_input #(
     .below(first_gaps)
   );
 
-  // beat buffer: vector v holds entries 4v to 4v+3 and info v
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data[write_pointer[2:0]] <= pin_data;
+  // beat buffer: vector v holds entries 4v to 4v+3 and info v, each on a
+  // clock gate of its own instead of a load multiplexer
+  for (genvar entry = 0; entry < 8; entry++) begin : g_beat
+    logic [511:0] stored;
+
+    temari_clock_gate u_gate (
+      .clk(clk),
+      .enable(accept && (write_pointer[2:0] == 3'(entry))),
+      .test_enable(test_enable),
+      .gated_clk(beat_clk[entry])
+    );
+
+    always_ff @(posedge beat_clk[entry]) begin
+      stored <= pin_data;
     end
+
+    assign beat_data[entry] = stored;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_vector) begin
-      info_start_slots[write_pointer[2]] <= start_slots;
-      info_start_crc[write_pointer[2]] <= start_crc;
-      info_open_count[write_pointer[2]] <= open_count;
-      info_plan[write_pointer[2]] <= plan;
-      info_first_low[write_pointer[2]] <= first_low;
-      info_second_low[write_pointer[2]] <= second_low;
-      info_first_gaps[write_pointer[2]] <= first_gaps;
+  for (genvar vector = 0; vector < 2; vector++) begin : g_info
+    logic [223:0]          stored_start_slots;
+    logic [31:0]           stored_start_crc;
+    logic [1:0]            stored_open_count;
+    logic [4*CHUNKS*5-1:0] stored_plan;
+    logic [2:0]            stored_first_low;
+    logic [2:0]            stored_second_low;
+    logic [STAGES*B-1:0]   stored_first_gaps;
+
+    temari_clock_gate u_gate (
+      .clk(clk),
+      .enable(accept_vector && (write_pointer[2] == 1'(vector))),
+      .test_enable(test_enable),
+      .gated_clk(info_clk[vector])
+    );
+
+    always_ff @(posedge info_clk[vector]) begin
+      stored_start_slots <= start_slots;
+      stored_start_crc <= start_crc;
+      stored_open_count <= open_count;
+      stored_plan <= plan;
+      stored_first_low <= first_low;
+      stored_second_low <= second_low;
+      stored_first_gaps <= first_gaps;
     end
+
+    assign info_start_slots[vector] = stored_start_slots;
+    assign info_start_crc[vector] = stored_start_crc;
+    assign info_open_count[vector] = stored_open_count;
+    assign info_plan[vector] = stored_plan;
+    assign info_first_low[vector] = stored_first_low;
+    assign info_second_low[vector] = stored_second_low;
+    assign info_first_gaps[vector] = stored_first_gaps;
   end
 
   always_ff @(posedge clk) begin

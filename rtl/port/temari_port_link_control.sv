@@ -358,7 +358,15 @@ module temari_port_link_control (
     end
   end
 
-  assign counts_in_step = (release_ahead[7:1] == 7'd0) && (next_sequence_ahead[7:1] == 7'd0);
+  // registered, so the comparison stays out of the state decision; both
+  // sides move a step a cycle at most, so the verdict holds a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counts_in_step <= 1'b0;
+    end else begin
+      counts_in_step <= (release_ahead[7:1] == 7'd0) && (next_sequence_ahead[7:1] == 7'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -140,8 +140,9 @@ module temari_port_packer #(
   logic [5:0]               written;
   logic [6:0]               threshold;
   logic                     emit;
-  logic                     emit_last;
-  logic [2:0]               emit_fill;
+  logic [2:0]               last_fill_next;
+  logic [5:0]               last_keep;
+  logic [5:0]               slot_keep;
 
   // a new vector waits until every data flit of the last one has gone, so
   // its start flit follows them and the accumulator holds one vector; the
@@ -292,7 +293,7 @@ module temari_port_packer #(
       if (totals_wait == 2'd1) begin
         data_total <= data_sum[5:0];
         entry_total <= entry_sum;
-        last_fill <= 3'(data_sum - 7'd6 * 7'(entry_sum) + 7'd6);
+        last_fill <= last_fill_next;
       end
     end
   end
@@ -419,12 +420,34 @@ module temari_port_packer #(
   // vector's last containers
   assign emit = (totals_wait == 2'd0) && (emitted != entry_total)
     && ((7'(written) >= threshold) || (written == data_total));
-  assign emit_last = (emitted == entry_total - 4'd1);
-  assign emit_fill = emit_last ? last_fill : 3'd6;
+  // slots of the next data flit that carry containers, a register so that
+  // the flit count stays out of the path to the crc: the last flit keeps
+  // its last_fill slots and every other flit all six
+  assign last_fill_next = 3'(data_sum - 7'd6 * 7'(entry_sum) + 7'd6);
+
+  function automatic logic [5:0] fill_mask(input logic [2:0] fill);
+    logic [5:0] mask;
+    for (int j = 0; j < 6; j++) begin
+      mask[j] = (3'(j) < fill);
+    end
+    return mask;
+  endfunction
+
+  assign last_keep = fill_mask((totals_wait == 2'd1) ? last_fill_next : last_fill);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_keep <= '1;
+    end else if (totals_wait == 2'd1) begin
+      slot_keep <= (entry_sum == 4'd1) ? last_keep : '1;
+    end else if (emit) begin
+      slot_keep <= (emitted + 4'd2 == entry_total) ? last_keep : '1;
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
-      if (3'(j) < emit_fill) begin
+      if (slot_keep[j]) begin
         data_slots[32*j +: 32] = accumulator[6 * int'(head_slot) + j];
       end else begin
         data_slots[32*j +: 32] = '0;
@@ -460,6 +483,8 @@ module temari_port_packer #(
 
   assert property (@(posedge clk) disable iff (rst) accept |-> (head_beat == 2'(accept_chunk / CHUNK_BITS'(CHUNKS))));
   assert property (@(posedge clk) disable iff (rst) !(vector_start && emit));
+  assert property (@(posedge clk) disable iff (rst) emit
+    |-> (slot_keep == ((emitted == entry_total - 4'd1) ? fill_mask(last_fill) : 6'h3F)));
   assert property (@(posedge clk) disable iff (rst) vector_start |-> (!take_valid || take_count == '0)
     && (!select_valid || select_count == '0) && (!pack_valid || pack_count == '0));
 

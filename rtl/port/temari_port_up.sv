@@ -2,6 +2,8 @@ module temari_port_up (
   input  logic         clk,
   input  logic         rst,
 
+  input  logic         link_open,
+
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
   input  logic [63:0]  beat_bitmap,
@@ -38,8 +40,9 @@ module temari_port_up (
   assign beat_ready = !spare_valid;
   assign advance = !up_valid || up_ready;
 
+  // beats that the top has not taken when the link leaves open are dropped
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_open) begin
       up_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
@@ -52,8 +55,10 @@ module temari_port_up (
     end
   end
 
+  // the spare loads while empty, valid or not, so the beat's valid stays
+  // off its wide enable
   always_ff @(posedge clk) begin
-    if (beat_valid && !spare_valid) begin
+    if (!spare_valid) begin
       spare <= incoming;
     end
   end
