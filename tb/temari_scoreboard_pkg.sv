@@ -114,6 +114,7 @@ package temari_scoreboard_pkg;
     int index;
     int port;
     real t_sent;
+    real t_last_launch;
     bit lossy;
     bit early;
     int lost_profile;
@@ -130,11 +131,27 @@ package temari_scoreboard_pkg;
   real out_ready_low_time = 0.0;
   real head_timeout_ns = 726.0;
   real core_period_ns = 0.709;
-  real batch_start = -1.0e9;
-  real batch_time = 0.0;
-  int batch_index = 0;
+
+  // head timer batches: the head that started one, and the bounds on the furthest report m it captured
+  bit batch_valid = 1'b0;
   int batch_epoch = 0;
-  bit batch_bounded = 1'b0;
+  int batch_index = 0;
+  real batch_time = 0.0;
+  real batch_head_moved = 0.0;
+  int batch_reach = 0;
+  int batch_sure = 0;
+  real batch_sure_from = 0.0;
+
+  // furthest next sequence carried by the sibling's intact idle and vector flits, by launch time
+  typedef struct {
+    real t;
+    int epoch;
+    int reach;
+  } reach_point_t;
+
+  reach_point_t reach_history [$];
+  int reach_epoch = 0;
+  int reach_furthest = 0;
 
   // core resets of this die
   int core_resets = 0;
@@ -420,6 +437,7 @@ package temari_scoreboard_pkg;
       entry.index = index;
       entry.port = port;
       entry.t_sent = t;
+      entry.t_last_launch = -1.0;
       entry.lossy = 1'b0;
       entry.early = 1'b0;
       entry.lost_profile = -1;
@@ -435,6 +453,48 @@ package temari_scoreboard_pkg;
           if (lost_profile >= 0 || sib_queue[i].lost_profile < 0) sib_queue[i].lost_profile = lost_profile;
           return;
         end
+    endfunction
+
+    static function void reach_note(int epoch, int next_index, real t);
+      reach_point_t point;
+      if (epoch != reach_epoch) begin
+        reach_epoch = epoch;
+        reach_furthest = 0;
+      end
+      if (next_index <= reach_furthest) return;
+      reach_furthest = next_index;
+      point.t = t;
+      point.epoch = epoch;
+      point.reach = next_index;
+      reach_history.push_back(point);
+      if (reach_history.size() > 8192) reach_history = reach_history[4096:$];
+    endfunction
+
+    // the newest point at or before t, or -1
+    static function int reach_point(int epoch, real t);
+      for (int i = reach_history.size() - 1; i >= 0; i--) begin
+        if (reach_history[i].t > t || reach_history[i].epoch > epoch) continue;
+        return (reach_history[i].epoch == epoch) ? i : -1;
+      end
+      return -1;
+    endfunction
+
+    static function int reach_at(int epoch, real t);
+      int i = reach_point(epoch, t);
+      return (i < 0) ? 0 : reach_history[i].reach;
+    endfunction
+
+    static function void board_sib_idle_sent(int epoch, int next_index, real t);
+      reach_note(epoch, next_index, t);
+    endfunction
+
+    static function void board_sib_flit_sent(int epoch, int index, bit intact, real t);
+      for (int i = sib_queue.size() - 1; i >= 0; i--)
+        if (sib_queue[i].epoch == epoch && sib_queue[i].index == index) begin
+          sib_queue[i].t_last_launch = t;
+          break;
+        end
+      if (intact) reach_note(epoch, index + 1, t);
     endfunction
 
     // a lost vector whose start flit arrived is released with its profile
@@ -472,8 +532,10 @@ package temari_scoreboard_pkg;
       if (error_flag) begin
         out_errors++;
         out_errors_in_epoch++;
-        if (!entry.lossy && !disturbed_between(entry.t_sent - 200.0, t))
-          board_error($sformatf("sibling sequence %0d (port %0d) left with out_err with no loss on the link",
+        // the receive buffer and the up path hold a vector for well under 200 ns after its last flit
+        if (!entry.lossy &&
+            !disturbed_between(entry.t_sent - 200.0, entry.t_last_launch < 0.0 ? t : entry.t_last_launch + 200.0))
+          board_error($sformatf("sibling sequence %0d (port %0d) left with out_err, but every flit of it was sent intact with no disturbance near it",
                                 entry.index & 255, entry.port));
         if (data != 0 || bitmap != 0)
           board_error($sformatf("lost sibling sequence %0d left with data or bitmap", entry.index & 255));
@@ -515,33 +577,64 @@ package temari_scoreboard_pkg;
       end
     endfunction
 
-    // a vector dropped without up_err leaves only when the head timer expires, and takes with it every
-    // incomplete vector that the sibling had accepted before the timer started
+    // a timer that expires releases its head and every incomplete entry below the report m captured at its
+    // start. Reports come only from flits, so m is at most what the sibling had launched intact one timeout
+    // before the release, and at least what had surely arrived when the head moved.
     static function void timeout_check(sibling_vector_t entry, real t);
       real period = core_period_ns;
-      if (entry.epoch != batch_epoch) begin
+      bit settled = out_ready_low_time < last_out_time - 10.0;
+      bit waited = !settled || t - last_out_time >= head_timeout_ns - 8.0 * period;
+      int reach = reach_at(entry.epoch, t - head_timeout_ns + 2.0 * period);
+      if (!batch_valid || entry.epoch != batch_epoch) begin
+        batch_valid = 1'b0;
         batch_epoch = entry.epoch;
-        batch_start = -1.0e9;
+        batch_reach = 0;
       end
-      if (entry.early || out_ready_low_time >= last_out_time - 10.0) return;
-      if (entry.t_sent <= batch_start) begin
-        // reports that cover the vector had surely arrived, and no retrain cleared them
-        if (batch_bounded && entry.t_sent <= batch_start - 100.0 && out_ready_low_time < batch_time &&
-            t - batch_time > period * real'(entry.index - batch_index + 4))
-          board_error($sformatf("lost sibling sequence %0d left %0.1f ns after the timeout of sequence %0d, not with it",
-                                entry.index & 255, t - batch_time, batch_index & 255));
+      if (trace)
+        $display("trace %0.3f ns: timeout check of sibling sequence %0d: reach %0d, batch of %0d reaches %0d (surely %0d), %s",
+                 t, entry.index & 255, reach & 255, batch_index & 255, batch_reach & 255, batch_sure & 255,
+                 waited ? "waited" : "prompt");
+
+      // an error vector leaves once complete, but one that sat a whole timeout at the head may have timed out
+      if (entry.early) begin
+        if (waited && reach > batch_reach) batch_begin(entry, t, reach);
         return;
       end
-      batch_start = t - head_timeout_ns;
-      batch_time = t;
-      batch_index = entry.index;
-      batch_bounded = !event_between(batch_start - 100.0, t);
-      if (t - last_out_time < head_timeout_ns - 8.0 * period) begin
-        board_error($sformatf("sibling sequence %0d left with out_err %0.1f ns after the head moved, before the head timeout of %0.1f ns",
-                              entry.index & 255, t - last_out_time, head_timeout_ns));
-        batch_start = t;
-        batch_bounded = 1'b0;
+
+      if (entry.index >= reach) begin
+        board_error($sformatf("sibling sequence %0d (port %0d, sent at %0.1f ns) left with out_err, but no intact flit launched one head timeout earlier reported it",
+                              entry.index & 255, entry.port, entry.t_sent));
+        return;
       end
+
+      if (!waited) begin
+        if (entry.index >= batch_reach)
+          board_error($sformatf("sibling sequence %0d left with out_err %0.1f ns after the head moved, before the head timeout of %0.1f ns, and beyond any report that the timer of sequence %0d captured",
+                                entry.index & 255, t - last_out_time, head_timeout_ns, batch_index & 255));
+        return;
+      end
+
+      // a new timer, though the last one surely covered this vector
+      if (batch_valid && entry.index < batch_sure && out_ready_low_time < batch_head_moved - 10.0 &&
+          !event_between(batch_sure_from - 10.0, t))
+        board_error($sformatf("lost sibling sequence %0d left %0.1f ns after the timeout of sequence %0d, not with it, though it was reported before that head timer started",
+                              entry.index & 255, t - batch_time, batch_index & 255));
+      batch_begin(entry, t, reach);
+    endfunction
+
+    // a flit launched 100 ns before the head moved had surely been reported, and its port's report stays at
+    // least that far until a disturbance
+    static function void batch_begin(sibling_vector_t entry, real t, int reach);
+      int point;
+      batch_valid = 1'b1;
+      batch_epoch = entry.epoch;
+      batch_index = entry.index;
+      batch_time = t;
+      batch_head_moved = last_out_time - 8.0 * core_period_ns;
+      batch_reach = reach;
+      point = reach_point(entry.epoch, batch_head_moved - 100.0);
+      batch_sure = (point < 0) ? 0 : reach_history[point].reach;
+      batch_sure_from = (point < 0) ? t : reach_history[point].t;
     endfunction
 
     static function void board_core_reset_assert(real t);
@@ -674,6 +767,14 @@ package temari_scoreboard_pkg;
 
   function automatic void board_sib_lossy(int epoch, int index, int lost_profile, bit early);
     temari_scoreboard::board_sib_lossy(epoch, index, lost_profile, early);
+  endfunction
+
+  function automatic void board_sib_idle_sent(int epoch, int next_index, real t);
+    temari_scoreboard::board_sib_idle_sent(epoch, next_index, t);
+  endfunction
+
+  function automatic void board_sib_flit_sent(int epoch, int index, bit intact, real t);
+    temari_scoreboard::board_sib_flit_sent(epoch, index, intact, t);
   endfunction
 
   function automatic void board_sib_profile_known(int epoch, int index);

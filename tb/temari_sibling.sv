@@ -615,7 +615,11 @@ module temari_sibling (
         corrupt = item.corrupt;
         sib_flits_sent[p]++;
         sib_last_sent[p] = $realtime;
-      end else flit = idle_flit(8'(next_sequence));
+        board_sib_flit_sent(item.epoch, item.index, !corrupt, $realtime);
+      end else begin
+        flit = idle_flit(8'(next_sequence));
+        board_sib_idle_sent(epoch, next_sequence, $realtime);
+      end
       sent_count[p]++;
       sent_total[p]++;
     end else begin

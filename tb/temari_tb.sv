@@ -7,6 +7,7 @@ module temari_tb;
   import temari_scoreboard_pkg::*;
 
   localparam int RING_LATENCY = 81;
+  localparam real TX_PERIOD = 0.8;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -148,17 +149,38 @@ module temari_tb;
 
   initial begin
     #(0.100);
-    forever #(0.400) tx_clk = ~tx_clk;
+    forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk;
   end
 
   initial begin
     #(0.300);
-    forever #(0.400) tx_clk90 = ~tx_clk90;
+    forever #(TX_PERIOD / 2.0) tx_clk90 = ~tx_clk90;
   end
 
   initial begin
     #(0.700);
     forever #(2.000) ring_clk = ~ring_clk;
+  end
+
+  // a receive reset is released only once the sibling's forwarded clock has run four cycles under it
+  logic rx_rst_n [4];
+  assign rx_rst_n[0] = rx0_rst_n;
+  assign rx_rst_n[1] = rx1_rst_n;
+  assign rx_rst_n[2] = rx2_rst_n;
+  assign rx_rst_n[3] = rx3_rst_n;
+
+  for (genvar p = 0; p < 4; p++) begin : rx_reset_watch
+    int cycles_in_reset = 0;
+
+    always @(posedge rx_fclk[p])
+      if (rx_rst_n[p] !== 1'b1) cycles_in_reset++;
+
+    always @(posedge rx_rst_n[p]) begin
+      if (cycles_in_reset < 4 || sibling.outage_active[p])
+        board_error($sformatf("rx%0d_rst_n released after %0d cycles of the sibling's forwarded clock%s", p,
+                              cycles_in_reset, sibling.outage_active[p] ? ", which is stopped" : ""));
+      cycles_in_reset = 0;
+    end
   end
 
   function automatic void set_rx_reset(int p, logic value);
@@ -717,6 +739,7 @@ module temari_tb;
 
   task automatic run_latency();
     int count = 0;
+    real budget;
     bring_up();
     setup_maps();
     fill_min = 1;
@@ -738,6 +761,11 @@ module temari_tb;
       board_error($sformatf("%0d of 34 isolated vectors had their start flit seen", latency_count));
     $display("note: transmit latency from %0.0f to %0.0f ps", 1000.0 * latency_min, 1000.0 * latency_max);
     $display("FIGURE tx_latency_ps %0.0f", 1000.0 * latency_max);
+    // six core cycles to the transmit buffer write and seven tx_clk cycles to the launch, in the worst phase
+    budget = 6.0 * core_period + 7.0 * TX_PERIOD;
+    if (latency_max > budget)
+      board_error($sformatf("transmit latency of %0.0f ps is over the %0.0f ps that the latency budget gives before clock insertion and pins",
+                            1000.0 * latency_max, 1000.0 * budget));
     drain(200.0);
   endtask
 
@@ -941,7 +969,11 @@ module temari_tb;
     #(100.0);
     sib_outage[2] = 1'b1;
     delivered_before = ours_delivered;
-    #(1700.0);
+    // with no forwarded clock the receive side loses alignment within 32 core cycles
+    #(200.0);
+    register_check(3, 16'h0001, 64'h3, 64'd0, "LINK_STATUS state of port 2 during the outage");
+    register_check(0, 16'h0201, 64'h4_0000_0000, 64'd0, "dn_ready of port 2 in WINDOW_STATUS during the outage");
+    #(1500.0);
     if (ours_delivered - delivered_before < 300)
       board_error($sformatf("only %0d vectors crossed the other ports during the outage",
                             ours_delivered - delivered_before));
