@@ -105,11 +105,13 @@
    "rtl/top/temari_ingress.sv",
    "rtl/top/temari_reassembly.sv",
    "rtl/top/temari_reassembly_arbiter.sv",
+   "rtl/top/temari_reassembly_arrival.sv",
    "rtl/top/temari_reassembly_cross.sv",
    "rtl/top/temari_reassembly_default_map.sv",
    "rtl/top/temari_restart.sv",
    "rtl/top/temari_steering.sv",
    "rtl/top/temari_top_registers.sv",
+   "rtl/top/temari_up_offer.sv",
    "rtl/top/temari_up_station.sv",
    "rtl/top/temari_window.sv",
    "tb/temari_tb_pkg.sv",

@@ -1,5 +1,5 @@
 module temari_port #(
-  parameter int B = 16
+  parameter int B = 8
 ) (
   input  logic         dn_valid,
   input  logic [1:0]   dn_beat,

@@ -126,6 +126,7 @@ module temari_d2d (
   logic [3:0]   cr_peer_prop;
   logic [7:0]   cr_peer_release [4];
   logic [7:0]   cr_seen_next [4];
+  logic [3:0]   cr_report_valid;
 
   logic [7:0]   cr_release [4];
   logic [7:0]   cr_next_seq [4];
@@ -178,6 +179,7 @@ module temari_d2d (
     .cr_peer_prop(cr_peer_prop[0]),
     .cr_peer_release(cr_peer_release[0]),
     .cr_seen_next(cr_seen_next[0]),
+    .cr_report_valid(cr_report_valid[0]),
 
     .tx_lane(tx_lane[0]),
     .tx_fclk(tx_fclk[0]),
@@ -235,6 +237,7 @@ module temari_d2d (
     .cr_peer_prop(cr_peer_prop[1]),
     .cr_peer_release(cr_peer_release[1]),
     .cr_seen_next(cr_seen_next[1]),
+    .cr_report_valid(cr_report_valid[1]),
 
     .tx_lane(tx_lane[1]),
     .tx_fclk(tx_fclk[1]),
@@ -292,6 +295,7 @@ module temari_d2d (
     .cr_peer_prop(cr_peer_prop[2]),
     .cr_peer_release(cr_peer_release[2]),
     .cr_seen_next(cr_seen_next[2]),
+    .cr_report_valid(cr_report_valid[2]),
 
     .tx_lane(tx_lane[2]),
     .tx_fclk(tx_fclk[2]),
@@ -349,6 +353,7 @@ module temari_d2d (
     .cr_peer_prop(cr_peer_prop[3]),
     .cr_peer_release(cr_peer_release[3]),
     .cr_seen_next(cr_seen_next[3]),
+    .cr_report_valid(cr_report_valid[3]),
 
     .tx_lane(tx_lane[3]),
     .tx_fclk(tx_fclk[3]),
@@ -364,7 +369,10 @@ module temari_d2d (
     .scan_out(scan_out[32 +: 8])
   );
 
-  // port reports, registered on entry
+  // port reports in two stages. Each port's first stage (g_near_port) is
+  // placed beside the port and the second (g_report) beside the readers in
+  // the middle, so that the hop between them is a bare wire; credits and
+  // reports only arrive a cycle later for it
   logic [3:0] port_ready;
   logic [3:0] beat_return;
   logic [3:0] slot_return [4];
@@ -373,31 +381,108 @@ module temari_d2d (
   logic [3:0] peer_prop;
   logic [7:0] release_report [4];
   logic [7:0] seen_report [4];
+  logic [3:0] report_valid;
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      port_ready <= '0;
-      beat_return <= '0;
-      peer_valid <= '0;
-      peer_prop <= '0;
-      for (int p = 0; p < 4; p++) begin
-        slot_return[p] <= '0;
-        peer_rnum[p] <= '0;
-        release_report[p] <= '0;
-        seen_report[p] <= '0;
-      end
-    end else begin
-      port_ready <= dn_ready;
-      beat_return <= cr_beat_ret;
-      peer_valid <= cr_peer_valid;
-      peer_prop <= cr_peer_prop;
-      for (int p = 0; p < 4; p++) begin
-        slot_return[p] <= cr_slot_ret[p];
-        peer_rnum[p] <= cr_peer_rnum[p];
-        release_report[p] <= cr_peer_release[p];
-        seen_report[p] <= cr_seen_next[p];
+  logic [3:0] near_ready;
+  logic [3:0] near_beat;
+  logic [3:0] near_slots [4];
+  logic [3:0] near_training;
+  logic [3:0] near_number [4];
+  logic [3:0] near_proposal;
+  logic [7:0] near_release [4];
+  logic [7:0] near_seen [4];
+  logic [3:0] near_counts_valid;
+
+  for (genvar p = 0; p < 4; p++) begin : g_near_port
+    logic       ready;
+    logic       beat;
+    logic [3:0] slots;
+    logic       training;
+    logic [3:0] number;
+    logic       proposal;
+    logic [7:0] release_count;
+    logic [7:0] seen;
+    logic       counts_valid;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        ready <= 1'b0;
+        beat <= 1'b0;
+        slots <= '0;
+        training <= 1'b0;
+        number <= '0;
+        proposal <= 1'b0;
+        release_count <= '0;
+        seen <= '0;
+        counts_valid <= 1'b0;
+      end else begin
+        ready <= dn_ready[p];
+        beat <= cr_beat_ret[p];
+        slots <= cr_slot_ret[p];
+        training <= cr_peer_valid[p];
+        number <= cr_peer_rnum[p];
+        proposal <= cr_peer_prop[p];
+        release_count <= cr_peer_release[p];
+        seen <= cr_seen_next[p];
+        counts_valid <= cr_report_valid[p];
       end
     end
+
+    assign near_ready[p] = ready;
+    assign near_beat[p] = beat;
+    assign near_slots[p] = slots;
+    assign near_training[p] = training;
+    assign near_number[p] = number;
+    assign near_proposal[p] = proposal;
+    assign near_release[p] = release_count;
+    assign near_seen[p] = seen;
+    assign near_counts_valid[p] = counts_valid;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_report
+    logic       ready;
+    logic       beat;
+    logic [3:0] slots;
+    logic       training;
+    logic [3:0] number;
+    logic       proposal;
+    logic [7:0] release_count;
+    logic [7:0] seen;
+    logic       counts_valid;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        ready <= 1'b0;
+        beat <= 1'b0;
+        slots <= '0;
+        training <= 1'b0;
+        number <= '0;
+        proposal <= 1'b0;
+        release_count <= '0;
+        seen <= '0;
+        counts_valid <= 1'b0;
+      end else begin
+        ready <= near_ready[p];
+        beat <= near_beat[p];
+        slots <= near_slots[p];
+        training <= near_training[p];
+        number <= near_number[p];
+        proposal <= near_proposal[p];
+        release_count <= near_release[p];
+        seen <= near_seen[p];
+        counts_valid <= near_counts_valid[p];
+      end
+    end
+
+    assign port_ready[p] = ready;
+    assign beat_return[p] = beat;
+    assign slot_return[p] = slots;
+    assign peer_valid[p] = training;
+    assign peer_rnum[p] = number;
+    assign peer_prop[p] = proposal;
+    assign release_report[p] = release_count;
+    assign seen_report[p] = seen;
+    assign report_valid[p] = counts_valid;
   end
 
   // restart rules
@@ -418,13 +503,38 @@ module temari_d2d (
     .restart(restart)
   );
 
+  // a restart clears every port's reports: they count again once the port
+  // has shown the flush with report_valid low. A link that opens just before
+  // the flush reaches it can still report the old window, so a low value
+  // counts only after the hold, which outlasts the flush's trip to the port
+  // and back
+  logic [4:0] report_hold;
+  logic [3:0] report_stale;
+  logic [3:0] report_usable;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      report_hold <= 5'd0;
+      report_stale <= '0;
+    end else if (restart) begin
+      report_hold <= 5'd16;
+      report_stale <= '1;
+    end else begin
+      if (report_hold != 5'd0) begin
+        report_hold <= report_hold - 5'd1;
+      end
+      report_stale <= report_stale & (report_valid | {4{report_hold != 5'd0}});
+    end
+  end
+
+  assign report_usable = report_valid & ~report_stale;
+
   // steering and window
   logic       accept;
   logic [1:0] choice;
   logic       map_ready;
   logic       map_slot_next;
   logic       init_done;
-  logic [3:0] report_ok;
   logic       charge_valid;
   logic [1:0] charge_port;
   logic [4:0] charge_count [4];
@@ -444,7 +554,6 @@ module temari_d2d (
     .restart(restart),
     .outstanding(outstanding),
     .port_ready(port_ready),
-    .report_ok(report_ok),
     .beat_return(beat_return),
     .slot_return(slot_return),
     .charge_valid(charge_valid),
@@ -458,7 +567,7 @@ module temari_d2d (
     .restart(restart),
     .accept(accept),
     .release_report(release_report),
-    .report_ok(report_ok),
+    .report_valid(report_usable),
     .next_seq(next_seq),
     .peer_released(peer_released),
     .outstanding(outstanding)
@@ -575,24 +684,9 @@ module temari_d2d (
   logic [63:0] map_access_read_data;
   logic [15:0] head_timeout;
   logic [7:0]  head;
-  logic [7:0]  seen_next [4];
   logic        event_vector_out;
   logic        event_vector_lost;
   logic        event_beat_late;
-
-  // a port that is not ready shows the head itself, so that its report
-  // never starts the head timer
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      for (int p = 0; p < 4; p++) begin
-        seen_next[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        seen_next[p] <= report_ok[p] ? seen_report[p] : head;
-      end
-    end
-  end
 
   temari_reassembly u_reassembly (
     .core_clk(core_clk),
@@ -607,7 +701,8 @@ module temari_d2d (
     .up_data(up_data),
     .up_last(up_last),
     .up_err(up_err),
-    .seen_next(seen_next),
+    .seen_next(seen_report),
+    .seen_valid(report_usable),
     .restart(restart),
     .head_timeout(head_timeout),
     .map_access_valid(map_access_valid),
@@ -629,25 +724,73 @@ module temari_d2d (
     .event_beat_late(event_beat_late)
   );
 
-  // die state to every port
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      cr_prop <= '0;
-      cr_flush <= '0;
-      for (int p = 0; p < 4; p++) begin
-        cr_release[p] <= '0;
-        cr_next_seq[p] <= '0;
-        cr_rnum[p] <= '0;
-      end
-    end else begin
-      cr_prop <= {4{propose}};
-      cr_flush <= {4{flush}};
-      for (int p = 0; p < 4; p++) begin
-        cr_release[p] <= head;
-        cr_next_seq[p] <= next_seq;
-        cr_rnum[p] <= rnum;
+  // die state to every port in two stages, one in the middle (g_state) and
+  // one beside the port (g_to_port); the port sees each change two cycles
+  // after it, which only delays the counts it stamps and the flush
+  logic [7:0] state_release [4];
+  logic [7:0] state_next_seq [4];
+  logic [3:0] state_number [4];
+  logic [3:0] state_proposal;
+  logic [3:0] state_flush;
+
+  for (genvar p = 0; p < 4; p++) begin : g_state
+    logic [7:0] release_count;
+    logic [7:0] next_sequence;
+    logic [3:0] number;
+    logic       proposal;
+    logic       flush_pulse;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        release_count <= '0;
+        next_sequence <= '0;
+        number <= '0;
+        proposal <= 1'b0;
+        flush_pulse <= 1'b0;
+      end else begin
+        release_count <= head;
+        next_sequence <= next_seq;
+        number <= rnum;
+        proposal <= propose;
+        flush_pulse <= flush;
       end
     end
+
+    assign state_release[p] = release_count;
+    assign state_next_seq[p] = next_sequence;
+    assign state_number[p] = number;
+    assign state_proposal[p] = proposal;
+    assign state_flush[p] = flush_pulse;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_to_port
+    logic [7:0] release_count;
+    logic [7:0] next_sequence;
+    logic [3:0] number;
+    logic       proposal;
+    logic       flush_pulse;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        release_count <= '0;
+        next_sequence <= '0;
+        number <= '0;
+        proposal <= 1'b0;
+        flush_pulse <= 1'b0;
+      end else begin
+        release_count <= state_release[p];
+        next_sequence <= state_next_seq[p];
+        number <= state_number[p];
+        proposal <= state_proposal[p];
+        flush_pulse <= state_flush[p];
+      end
+    end
+
+    assign cr_release[p] = release_count;
+    assign cr_next_seq[p] = next_sequence;
+    assign cr_rnum[p] = number;
+    assign cr_prop[p] = proposal;
+    assign cr_flush[p] = flush_pulse;
   end
 
   // ring: node 0, the four ports, then one register to ring_out

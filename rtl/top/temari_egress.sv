@@ -25,8 +25,10 @@ module temari_egress (
   output logic          event_vector_lost
 );
 
-  // vector read by go, meeting its containers one cycle later; each
-  // container takes its bank's word only if the stored bitmap marks it
+  // vector read by go. Its read reaches the macros a cycle later, from the
+  // registers beside the pairs, so it meets its containers in the second
+  // stage; each container takes its bank's word only if the stored bitmap
+  // marks it
   logic        stage_valid;
   logic        stage_err;
   logic [63:0] stage_bank0;
@@ -55,6 +57,37 @@ module temari_egress (
     end
   end
 
+  // the second stage waits while the output register and both skid slots
+  // are full. The egress then has four vectors in flight and starts no read,
+  // so the macros hold this vector's words
+  logic        meet_valid;
+  logic        meet_err;
+  logic [63:0] meet_bank0;
+  logic [63:0] meet_bank1;
+  logic [63:0] meet_bitmap;
+  logic [7:0]  meet_profile;
+  logic        meet_move;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || restart) begin
+      meet_valid <= 1'b0;
+    end else begin
+      meet_valid <= stage_valid || (meet_valid && !meet_move);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stage_valid) begin
+      meet_err <= stage_err;
+      meet_bank0 <= stage_bank0;
+      meet_bank1 <= stage_bank1;
+      meet_bitmap <= stage_bitmap;
+      meet_profile <= stage_profile;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst) stage_valid |-> (!meet_valid || meet_move));
+
   // output register and a two-slot skid buffer; the skid slots are written
   // without regard to out_ready, which reaches only the output register's
   // clock gates and the pointers
@@ -62,16 +95,19 @@ module temari_egress (
   logic       skid_read_pointer;
   logic [1:0] skid_count;
   logic       skid_any;
+  logic       skid_room;
   logic       out_free;
   logic       load_out;
   logic       skid_push;
   logic       skid_pop;
 
   assign skid_any = (skid_count != 2'd0);
+  assign skid_room = (skid_count != 2'd2);
   assign out_free = !out_valid || out_ready;
-  assign load_out = out_free && (skid_any || stage_valid);
+  assign load_out = out_free && (skid_any || meet_valid);
   assign skid_pop = out_free && skid_any;
-  assign skid_push = stage_valid && !(out_free && !skid_any);
+  assign skid_push = meet_valid && skid_room && !(out_free && !skid_any);
+  assign meet_move = meet_valid && (skid_room || (out_free && !skid_any));
   assign leave = out_valid && out_ready;
 
   always_ff @(posedge core_clk) begin
@@ -82,7 +118,7 @@ module temari_egress (
       skid_read_pointer <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid <= skid_any || stage_valid;
+        out_valid <= skid_any || meet_valid;
       end
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
       if (skid_push) begin
@@ -100,12 +136,12 @@ module temari_egress (
 
   for (genvar k = 0; k < 8; k++) begin : g_container_lane
     for (genvar j = 0; j < 8; j++) begin : g_container
-      assign lane_incoming[k][32*j +: 32] = ({32{stage_bank0[8*k+j]}} & read_data[0][k][32*j +: 32])
-        | ({32{stage_bank1[8*k+j]}} & read_data[1][k][32*j +: 32]);
+      assign lane_incoming[k][32*j +: 32] = ({32{meet_bank0[8*k+j]}} & read_data[0][k][32*j +: 32])
+        | ({32{meet_bank1[8*k+j]}} & read_data[1][k][32*j +: 32]);
     end
   end
 
-  assign lane_incoming[8] = {183'd0, stage_bitmap, stage_profile, stage_err};
+  assign lane_incoming[8] = {183'd0, meet_bitmap, meet_profile, meet_err};
 
   for (genvar k = 0; k < 9; k++) begin : g_lane
     localparam int WIDTH = (k == 8) ? 73 : 256;
@@ -127,7 +163,7 @@ module temari_egress (
 
       temari_clock_gate u_skid_gate (
         .clk(core_clk),
-        .enable(stage_valid && (skid_write_pointer == 1'(i))),
+        .enable(meet_valid && skid_room && (skid_write_pointer == 1'(i))),
         .test_enable(scan_en),
         .gated_clk(skid_clk)
       );

@@ -1,5 +1,5 @@
 module temari_egress_control #(
-  parameter int CAPACITY = 3
+  parameter int CAPACITY = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -12,11 +12,14 @@ module temari_egress_control #(
   input  logic        map_busy,
   input  logic        leave,
   input  logic [7:0]  seen_next [4],
+  input  logic [3:0]  seen_valid,
   input  logic [15:0] head_timeout,
 
   output logic [7:0]  read_seq,
   output logic        go,
-  output logic [1:0]  read_bank,
+  output logic [1:0]  read_bank_if_leave,
+  output logic [1:0]  read_bank_if_stay,
+  output logic [5:0]  read_address_next,
   output logic        expired,
   output logic        expired_next,
   output logic        candidate_read,
@@ -28,8 +31,8 @@ module temari_egress_control #(
   logic       holding;
   logic       holding_next;
   logic       candidate_ready;
-  logic [1:0] in_flight;
-  logic [1:0] in_flight_next;
+  logic [2:0] in_flight;
+  logic [2:0] in_flight_next;
 
   // the candidate is the entry that go will read next; its bitmap and
   // default word are read one cycle ahead and held until go takes them
@@ -51,24 +54,31 @@ module temari_egress_control #(
   logic [7:0] read_seq_next;
   logic [7:0] head_plus_one;
 
-  assign in_flight_next = in_flight + 2'(go) - 2'(leave);
-  assign room_if_leave = (3'(in_flight) + 3'(go)) <= 3'(CAPACITY);
-  assign room_if_stay = (3'(in_flight) + 3'(go)) < 3'(CAPACITY);
+  assign in_flight_next = in_flight + 3'(go) - 3'(leave);
+  assign room_if_leave = (in_flight + 3'(go)) <= 3'(CAPACITY);
+  assign room_if_stay = (in_flight + 3'(go)) < 3'(CAPACITY);
   assign go_if_leave = holding_next && room_if_leave;
   assign go_if_stay = holding_next && room_if_stay;
   assign go_next = leave ? go_if_leave : go_if_stay;
   assign read_seq_next = read_seq + 8'(go);
   assign head_plus_one = head + 8'd1;
 
-  // the macros see the egress read from flops
+  // both outcomes of the next read go to the copies beside each half's
+  // writers, which pick one by a registered leave, so that out_ready reaches
+  // them through one gate
+  assign read_bank_if_leave[0] = go_if_leave && !read_seq_next[0];
+  assign read_bank_if_leave[1] = go_if_leave && read_seq_next[0];
+  assign read_bank_if_stay[0] = go_if_stay && !read_seq_next[0];
+  assign read_bank_if_stay[1] = go_if_stay && read_seq_next[0];
+  assign read_address_next = read_seq_next[6:1];
+
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
       read_seq <= 8'd0;
       head <= 8'd0;
       holding <= 1'b0;
       go <= 1'b0;
-      read_bank <= 2'b00;
-      in_flight <= 2'd0;
+      in_flight <= 3'd0;
     end else begin
       read_seq <= read_seq_next;
       if (leave) begin
@@ -76,15 +86,11 @@ module temari_egress_control #(
       end
       holding <= holding_next;
       go <= go_next;
-      read_bank[0] <= go_next && !read_seq_next[0];
-      read_bank[1] <= go_next && read_seq_next[0];
       in_flight <= in_flight_next;
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst) read_bank == {go && read_seq[0], go && !read_seq[0]});
-
-  // head timer: a port's report n counts when 1 <= (n - head) mod 256 <= 128.
+  // head timer: a valid report n counts when 1 <= (n - head) mod 256 <= 128.
   // The reports are registered, then weighed against the head, and a
   // weighing made in a cycle in which the head moves is dropped.
   logic [7:0] seen_held [4];
@@ -107,7 +113,7 @@ module temari_egress_control #(
         distance = seen_next[p] - head;
         seen_held[p] <= seen_next[p];
         seen_distance[p] <= distance;
-        seen_ok[p] <= !leave && (distance != 8'd0) && (distance <= 8'd128);
+        seen_ok[p] <= seen_valid[p] && !leave && (distance != 8'd0) && (distance <= 8'd128);
       end
     end
   end

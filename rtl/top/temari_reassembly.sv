@@ -13,6 +13,7 @@ module temari_reassembly (
   input  logic [3:0]    up_last,
   input  logic [3:0]    up_err,
   input  logic [7:0]    seen_next [4],
+  input  logic [3:0]    seen_valid,
   input  logic          restart,
   input  logic [15:0]   head_timeout,
 
@@ -46,7 +47,7 @@ module temari_reassembly (
   logic       go;
   logic       expired;
   logic       expired_next;
-  logic       second_first;
+  logic       leave;
 
   // egress state seen by the stations, one cycle late
   always_ff @(posedge core_clk) begin
@@ -54,12 +55,10 @@ module temari_reassembly (
       restart_held <= 1'b0;
       read_copy <= 8'd0;
       head_copy <= 8'd0;
-      second_first <= 1'b0;
     end else begin
       restart_held <= restart;
       read_copy <= read_seq;
       head_copy <= head;
-      second_first <= !second_first;
     end
   end
 
@@ -123,29 +122,92 @@ module temari_reassembly (
     );
   end
 
-  // half h: the cross bus into it carries the words of the other half's
-  // stations, and one arbiter orders the writes into its four pairs
+  // Each half has a hub between its two stations (g_hub), beside which the
+  // floorplan places its registers. A hub holds the write arbiter of its four
+  // pairs with a copy of the egress read, the arrival queue of words from the
+  // other half's stations, and the merge of its own stations' words bound for
+  // the other half. A word crossing the die passes a relay in the middle
+  // (g_relay), and so does the credit that its arrival queue returns
+  // (g_return).
   logic [7:0]   bus_target [2];
   logic [5:0]   bus_address [2];
   logic [255:0] bus_data [2];
   logic [2:0]   grant [2];
   logic [2:0]   macro_select [2][8];
-  logic [1:0]   read_bank;
+  logic [1:0]   read_bank [2];
+  logic [5:0]   read_address [2];
+  logic [1:0]   read_bank_if_leave;
+  logic [1:0]   read_bank_if_stay;
+  logic [5:0]   read_address_next;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    localparam int SOURCE = 2 * (1 - h);
+  // indexed by the half that the words are bound for
+  logic         launch [2];
+  logic         launch_source [2];
+  logic [7:0]   launch_target [2];
+  logic [5:0]   launch_address [2];
+  logic [255:0] launch_data [2];
+  logic         arrive [2];
+  logic         arrive_source [2];
+  logic [7:0]   arrive_target [2];
+  logic [5:0]   arrive_address [2];
+  logic [255:0] arrive_data [2];
+  logic         credit_return [2];
+  logic [1:0]   done_return [2];
+  logic         credit_relayed [2];
+  logic [1:0]   done_relayed [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_hub
     localparam int LOCAL = 2 * h;
+    localparam int OTHER = 1 - h;
 
+    // copies of the egress read and of the writers' turn, loaded like the
+    // originals. The read's two outcomes are registered here and picked by a
+    // registered copy of leave, so out_ready reaches the hub through one gate
+    logic [1:0] read_if_leave;
+    logic [1:0] read_if_stay;
+    logic       leave_copy;
+    logic [1:0] hub_read_bank;
+    logic [5:0] hub_read_address;
+    logic       second_first;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart_held) begin
+        read_if_leave <= 2'b00;
+        read_if_stay <= 2'b00;
+        leave_copy <= 1'b0;
+        hub_read_address <= 6'd0;
+      end else begin
+        read_if_leave <= read_bank_if_leave;
+        read_if_stay <= read_bank_if_stay;
+        leave_copy <= leave;
+        hub_read_address <= read_address_next;
+      end
+    end
+
+    assign hub_read_bank = leave_copy ? read_if_leave : read_if_stay;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        second_first <= 1'b0;
+      end else begin
+        second_first <= !second_first;
+      end
+    end
+
+    assign read_bank[h] = hub_read_bank;
+    assign read_address[h] = hub_read_address;
+
+    assert property (@(posedge core_clk) disable iff (core_rst) hub_read_bank == {go && read_seq[0], go && !read_seq[0]});
+
+    // words of this half's stations bound for the other half
     logic [7:0]   source_target [2];
     logic [5:0]   source_address [2];
     logic [255:0] source_data [2];
-    logic [7:0]   request_target [3];
-    logic [2:0]   select [8];
 
     for (genvar i = 0; i < 2; i++) begin : g_source
-      assign source_target[i] = cross_target[SOURCE + i];
-      assign source_address[i] = cross_address[SOURCE + i];
-      assign source_data[i] = cross_data[SOURCE + i];
+      assign source_target[i] = cross_target[LOCAL + i];
+      assign source_address[i] = cross_address[LOCAL + i];
+      assign source_data[i] = cross_data[LOCAL + i];
     end
 
     temari_reassembly_cross u_cross (
@@ -156,12 +218,37 @@ module temari_reassembly (
       .source_target(source_target),
       .source_address(source_address),
       .source_data(source_data),
-      .source_taken(cross_taken[SOURCE +: 2]),
-      .source_done(cross_done[SOURCE +: 2]),
+      .source_taken(cross_taken[LOCAL +: 2]),
+      .source_done(cross_done[LOCAL +: 2]),
+      .launch(launch[OTHER]),
+      .launch_source(launch_source[OTHER]),
+      .launch_target(launch_target[OTHER]),
+      .launch_address(launch_address[OTHER]),
+      .launch_data(launch_data[OTHER]),
+      .credit_return(credit_relayed[OTHER]),
+      .done_return(done_relayed[OTHER])
+    );
+
+    // words from the other half, and the writes into this half's pairs
+    logic [7:0] request_target [3];
+    logic [2:0] select [8];
+
+    temari_reassembly_arrival u_arrival (
+      .core_clk(core_clk),
+      .core_rst(core_rst),
+      .scan_en(scan_en),
+      .restart(restart_held),
+      .arrive(arrive[h]),
+      .arrive_source(arrive_source[h]),
+      .arrive_target(arrive_target[h]),
+      .arrive_address(arrive_address[h]),
+      .arrive_data(arrive_data[h]),
       .word_target(bus_target[h]),
       .word_address(bus_address[h]),
       .word_data(bus_data[h]),
-      .word_win(grant[h][0])
+      .word_win(grant[h][0]),
+      .credit_return(credit_return[h]),
+      .done_return(done_return[h])
     );
 
     assign request_target[0] = bus_target[h];
@@ -170,7 +257,7 @@ module temari_reassembly (
 
     temari_reassembly_arbiter u_arbiter (
       .request_target(request_target),
-      .read_bank(read_bank),
+      .read_bank(hub_read_bank),
       .second_first(second_first),
       .grant(grant[h]),
       .macro_select(select)
@@ -184,7 +271,68 @@ module temari_reassembly (
     end
   end
 
-  // reassembly macros; entry e lives in bank e[0] at word e[6:1]
+  // relay in the middle for the words bound for half h
+  for (genvar h = 0; h < 2; h++) begin : g_relay
+    logic         valid;
+    logic         source;
+    logic [7:0]   target;
+    logic [5:0]   address;
+    logic [255:0] data;
+    logic         gated_clk;
+
+    temari_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(launch[h]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      source <= launch_source[h];
+      target <= launch_target[h];
+      address <= launch_address[h];
+      data <= launch_data[h];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart_held) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= launch[h];
+      end
+    end
+
+    assign arrive[h] = valid;
+    assign arrive_source[h] = source;
+    assign arrive_target[h] = target;
+    assign arrive_address[h] = address;
+    assign arrive_data[h] = data;
+  end
+
+  // credits and completions from half h's arrival queue, registered in the
+  // middle on their way back to the sender
+  for (genvar h = 0; h < 2; h++) begin : g_return
+    logic       credit;
+    logic [1:0] done;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart_held) begin
+        credit <= 1'b0;
+        done <= 2'b00;
+      end else begin
+        credit <= credit_return[h];
+        done <= done_return[h];
+      end
+    end
+
+    assign credit_relayed[h] = credit;
+    assign done_relayed[h] = done;
+  end
+
+  // reassembly macros; entry e lives in bank e[0] at word e[6:1]. Every
+  // macro input is registered beside its pair (near_*), so the writes and the
+  // egress read both reach the macro a cycle after they are chosen, in the
+  // order in which they were chosen
   logic [255:0] read_data [2][8];
 
   for (genvar k = 0; k < 8; k++) begin : g_pair
@@ -198,18 +346,46 @@ module temari_reassembly (
     logic [255:0] write_data [2];
 
     for (genvar b = 0; b < 2; b++) begin : g_port
-      logic [2:0] select;
+      logic [2:0]   select;
+      logic         chosen;
+      logic [5:0]   chosen_address;
+      logic [255:0] chosen_data;
+      logic         near_enable;
+      logic         near_write;
+      logic [5:0]   near_address;
+      logic [255:0] near_data;
 
       assign select = macro_select[HALF][4 * b + PAIR];
-      assign write[b] = (select != 3'b000);
-      assign enable[b] = read_bank[b] || write[b];
-      assign address[b] = read_bank[b] ? read_seq[6:1]
+      assign chosen = (select != 3'b000);
+      assign chosen_address = read_bank[HALF][b] ? read_address[HALF]
         : (({6{select[0]}} & bus_address[HALF])
         | ({6{select[1]}} & own_address[LOCAL])
         | ({6{select[2]}} & own_address[LOCAL + 1]));
-      assign write_data[b] = ({256{select[0]}} & bus_data[HALF])
+      assign chosen_data = ({256{select[0]}} & bus_data[HALF])
         | ({256{select[1]}} & own_data[LOCAL])
         | ({256{select[2]}} & own_data[LOCAL + 1]);
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+          near_enable <= 1'b0;
+          near_write <= 1'b0;
+        end else begin
+          near_enable <= read_bank[HALF][b] || chosen;
+          near_write <= chosen;
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        near_address <= chosen_address;
+        if (chosen) begin
+          near_data <= chosen_data;
+        end
+      end
+
+      assign enable[b] = near_enable;
+      assign write[b] = near_write;
+      assign address[b] = near_address;
+      assign write_data[b] = near_data;
     end
 
     temari_ram_64x256 u_bank0 (
@@ -292,8 +468,6 @@ module temari_reassembly (
   );
 
   // egress
-  logic leave;
-
   temari_egress_control u_egress_control (
     .core_clk(core_clk),
     .core_rst(core_rst),
@@ -305,10 +479,13 @@ module temari_reassembly (
     .map_busy(map_busy),
     .leave(leave),
     .seen_next(seen_next),
+    .seen_valid(seen_valid),
     .head_timeout(head_timeout),
     .read_seq(read_seq),
     .go(go),
-    .read_bank(read_bank),
+    .read_bank_if_leave(read_bank_if_leave),
+    .read_bank_if_stay(read_bank_if_stay),
+    .read_address_next(read_address_next),
     .expired(expired),
     .expired_next(expired_next),
     .candidate_read(candidate_read),

@@ -1,4 +1,6 @@
-module temari_reassembly_cross (
+module temari_reassembly_cross #(
+  parameter int CREDITS = 5
+) (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         scan_en,
@@ -10,10 +12,13 @@ module temari_reassembly_cross (
   output logic [1:0]   source_taken,
   output logic [1:0]   source_done,
 
-  output logic [7:0]   word_target,
-  output logic [5:0]   word_address,
-  output logic [255:0] word_data,
-  input  logic         word_win
+  output logic         launch,
+  output logic         launch_source,
+  output logic [7:0]   launch_target,
+  output logic [5:0]   launch_address,
+  output logic [255:0] launch_data,
+  input  logic         credit_return,
+  input  logic [1:0]   done_return
 );
 
   typedef struct packed {
@@ -46,7 +51,13 @@ module temari_reassembly_cross (
   assign chosen = (source_valid == 2'b11) ? !last_source : source_valid[1];
   assign source_taken[0] = take && !chosen;
   assign source_taken[1] = take && chosen;
-  assign pop = word_win;
+
+  // the head leaves for the other half's arrival queue while a credit is
+  // left; a credit comes back for each word that queue writes to its macro
+  logic [2:0] credit;
+
+  assign launch = (count != 2'd0) && (credit != 3'd0);
+  assign pop = launch;
 
   always_comb begin
     incoming.source = chosen;
@@ -54,8 +65,8 @@ module temari_reassembly_cross (
     incoming.data = source_data[chosen];
   end
 
-  // the head slot follows the write grant, so it keeps an enable rather than
-  // a clock gate; the second slot may take a word that the head takes too
+  // the head slot follows the launch, so it keeps an enable rather than a
+  // clock gate; the second slot may take a word that the head takes too
   assign load_current = (pop && (count == 2'd2)) || (take && ((count == 2'd0) || ((count == 2'd1) && pop)));
   assign load_second = take && (count != 2'd0);
 
@@ -78,36 +89,35 @@ module temari_reassembly_cross (
     second <= incoming;
   end
 
-  // targets are reset, so an empty slot requests nothing
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
       count <= 2'd0;
       current_target <= 8'd0;
       second_target <= 8'd0;
       last_source <= 1'b0;
+      credit <= 3'(CREDITS);
       source_done <= 2'b00;
     end else begin
       count <= count + 2'(take) - 2'(pop);
       if (load_current) begin
         current_target <= (count == 2'd2) ? second_target : source_target[chosen];
-      end else if (pop) begin
-        current_target <= 8'd0;
       end
       if (take && (count == 2'd1) && !pop) begin
         second_target <= source_target[chosen];
-      end else if (pop) begin
-        second_target <= 8'd0;
       end
       if (take) begin
         last_source <= chosen;
       end
-      source_done[0] <= pop && !current.source;
-      source_done[1] <= pop && current.source;
+      credit <= credit - 3'(launch) + 3'(credit_return);
+      source_done <= done_return;
     end
   end
 
-  assign word_target = current_target;
-  assign word_address = current.address;
-  assign word_data = current.data;
+  assign launch_source = current.source;
+  assign launch_target = current_target;
+  assign launch_address = current.address;
+  assign launch_data = current.data;
+
+  assert property (@(posedge core_clk) disable iff (core_rst) credit <= 3'(CREDITS));
 
 endmodule

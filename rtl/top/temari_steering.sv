@@ -13,7 +13,6 @@ module temari_steering (
   input  logic [7:0] outstanding,
 
   input  logic [3:0] port_ready,
-  output logic [3:0] report_ok,
   input  logic [3:0] beat_return,
   input  logic [3:0] slot_return [4],
 
@@ -46,11 +45,6 @@ module temari_steering (
       stale <= stale & port_ready;
     end
   end
-
-  // release and seen reports count only from a ready port that has shown the
-  // last flush: such a port reports 0 otherwise, which can look like a
-  // release a whole window ahead once the window spans sequence 0
-  assign report_ok = port_ready & ~stale;
 
   // flits of the charged vector from its per-beat container counts
   logic [3:0]  start_extra;

@@ -110,7 +110,9 @@ module temari_up_station #(
   logic [1:0]   open_words;
   logic         word_select;
   logic         own_path;
-  logic         own_valid;
+  logic         own_room;
+  logic         own_granted;
+  logic [1:0]   own_held_next;
   logic         cross_valid;
   logic         path_free;
   logic         issue;
@@ -124,7 +126,7 @@ module temari_up_station #(
   assign open_words = current.words & ~done_words;
   assign word_select = !open_words[0];
   assign own_path = current.beat[1] ^ WEST;
-  assign path_free = own_path ? (!own_valid || own_win) : (!cross_valid || cross_taken);
+  assign path_free = own_path ? own_room : (!cross_valid || cross_taken);
   assign issue = current_valid && !current.late && (open_words != 2'b00) && path_free;
   assign issued_words = issue ? (word_select ? 2'b10 : 2'b01) : 2'b00;
   assign words_finished = ((open_words & ~issued_words) == 2'b00);
@@ -138,12 +140,11 @@ module temari_up_station #(
   logic       completion_valid;
   logic [7:0] completion_seq;
   logic       completion_err;
-  logic       completion_own;
-  logic [2:0] completion_cross;
+  logic [1:0] completion_own;
+  logic [3:0] completion_cross;
   logic [1:0] credit;
-  logic [2:0] outstanding;
-  logic [2:0] outstanding_next;
-  logic       own_valid_next;
+  logic [3:0] outstanding;
+  logic [3:0] outstanding_next;
   logic       needs_header;
   logic       needs_completion;
   logic       can_send;
@@ -153,13 +154,12 @@ module temari_up_station #(
   logic       pop_late;
   logic       pop_beat;
 
-  assign own_valid_next = load_own || (own_valid && !own_win);
-  assign outstanding_next = outstanding + 3'(load_cross) - 3'(cross_done);
+  assign outstanding_next = outstanding + 4'(load_cross) - 4'(cross_done);
 
   assign needs_header = current_valid && !current.late && (current.beat == 2'd0) && !header_sent;
   assign needs_completion = current.last && !current.late;
   assign can_send = (credit != 2'd0);
-  assign completion_ready = completion_valid && !completion_own && (completion_cross == 3'd0);
+  assign completion_ready = completion_valid && (completion_own == 2'd0) && (completion_cross == 4'd0);
   assign send_completion = completion_ready && can_send;
   assign send_header = needs_header && can_send && !send_completion;
 
@@ -232,28 +232,25 @@ module temari_up_station #(
     end
   end
 
-  // own half word bus; its load follows the write grant of this cycle, too
-  // late for a clock gate's enable
-  always_ff @(posedge core_clk) begin
-    if (load_own) begin
-      own_address <= current.seq[6:1];
-      own_data <= word_select ? current.data[511:256] : current.data[255:0];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst || restart) begin
-      own_valid <= 1'b0;
-      own_target <= 8'd0;
-    end else begin
-      own_valid <= own_valid_next;
-      if (load_own) begin
-        own_target <= issue_target;
-      end else if (own_win) begin
-        own_target <= 8'd0;
-      end
-    end
-  end
+  // own half words; the write arbiter of this half stands at its hub, and
+  // its grant returns through a flop in the queue
+  temari_up_offer u_own_offer (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .scan_en(scan_en),
+    .restart(restart),
+    .push(load_own),
+    .push_target(issue_target),
+    .push_address(current.seq[6:1]),
+    .push_data(word_select ? current.data[511:256] : current.data[255:0]),
+    .room(own_room),
+    .held_next(own_held_next),
+    .offer_target(own_target),
+    .offer_address(own_address),
+    .offer_data(own_data),
+    .taken(own_win),
+    .granted(own_granted)
+  );
 
   // words for the other half
   logic cross_clk;
@@ -274,7 +271,7 @@ module temari_up_station #(
     if (core_rst || restart) begin
       cross_valid <= 1'b0;
       cross_target <= 8'd0;
-      outstanding <= 3'd0;
+      outstanding <= 4'd0;
     end else begin
       cross_valid <= load_cross || (cross_valid && !cross_taken);
       if (load_cross) begin
@@ -290,20 +287,20 @@ module temari_up_station #(
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
       completion_valid <= 1'b0;
-      completion_own <= 1'b0;
-      completion_cross <= 3'd0;
+      completion_own <= 2'd0;
+      completion_cross <= 4'd0;
     end else if (pop_beat && needs_completion) begin
       completion_valid <= 1'b1;
-      completion_own <= own_valid_next;
+      completion_own <= own_held_next;
       completion_cross <= outstanding_next;
     end else if (send_completion) begin
       completion_valid <= 1'b0;
     end else begin
-      if (own_win) begin
-        completion_own <= 1'b0;
+      if (own_granted && (completion_own != 2'd0)) begin
+        completion_own <= completion_own - 2'd1;
       end
-      if (cross_done && (completion_cross != 3'd0)) begin
-        completion_cross <= completion_cross - 3'd1;
+      if (cross_done && (completion_cross != 4'd0)) begin
+        completion_cross <= completion_cross - 4'd1;
       end
     end
   end

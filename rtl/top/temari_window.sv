@@ -5,44 +5,48 @@ module temari_window (
   input  logic       accept,
 
   input  logic [7:0] release_report [4],
-  input  logic [3:0] report_ok,
+  input  logic [3:0] report_valid,
 
   output logic [7:0] next_seq,
   output logic [7:0] peer_released,
   output logic [7:0] outstanding
 );
 
-  // one port's report is weighed every other cycle: a look cycle, then a
-  // take cycle, so peer_released never moves between the compare and the
-  // update; any report taken is a true release count, so the lag only
-  // makes the window look fuller
+  // one port's report is weighed every other cycle: a look cycle registers
+  // it, and the weigh cycle compares it with peer_released, which moves
+  // only at the end of the look cycle that follows; any report taken is a
+  // true release count, so the lag only makes the window look fuller
   logic       phase;
   logic [1:0] look;
-  logic [7:0] look_report;
+  logic [7:0] held_report;
+  logic       held_valid;
   logic [7:0] distance;
   logic       take;
   logic [7:0] take_report;
   logic [7:0] take_step;
 
-  assign look_report = release_report[look];
-  assign distance = look_report - peer_released;
+  assign distance = held_report - peer_released;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
       phase <= 1'b0;
       look <= '0;
+      held_report <= '0;
+      held_valid <= 1'b0;
       take <= 1'b0;
       take_report <= '0;
       take_step <= '0;
     end else if (!phase) begin
       phase <= 1'b1;
-      take <= report_ok[look] && (distance != 8'd0) && (distance <= outstanding);
-      take_report <= look_report;
-      take_step <= distance;
+      held_report <= release_report[look];
+      held_valid <= report_valid[look];
+      take <= 1'b0;
     end else begin
       phase <= 1'b0;
       look <= look + 2'd1;
-      take <= 1'b0;
+      take <= held_valid && (distance != 8'd0) && (distance <= outstanding);
+      take_report <= held_report;
+      take_step <= distance;
     end
   end
 
