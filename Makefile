@@ -23,8 +23,13 @@ UNTIMED := LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIBS)"
 
 export LEF_FILES := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
 export SYNTH_LEF_FILES := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-export VERILOG_INCLUDE_DIRS ?= $(shell $(PYTHON) flow/design_files.py --inc $(DESIGN_JSON))
-export VERILOG_FILES ?= $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) $(MACRO_NAMES))
+export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON) flow/design_files.py --inc $(DESIGN_JSON))
+export VERILOG_FILES := $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) $(MACRO_NAMES))
+
+# another level is made in a make of its own, which must not see the
+# settings that this level's file exports
+LEVEL_SETTINGS := $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/$(LEVEL).mk)
+level_make = env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) LEVEL=$(1)
 
 # settings that each stage's stamp holds beside its files
 values = $(foreach name,$(1),$(name)=$(subst $(space),+,$($(name))))
@@ -33,8 +38,11 @@ upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 views: $(OUT)/views/$(DESIGN_NAME)_slow.lib
 
-.PHONY: all synth floorplan scan io pdn place views groute check equiv early gate congestion picture sim bench model ci ci-level clean FORCE
+.PHONY: all flow synth floorplan scan io pdn place views groute check equiv early gate congestion picture sim bench model ci clean FORCE
 all: place
+
+# the furthest stage that this level reaches so far
+flow: $(LAST_STAGE)
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/2_1_floorplan.def
@@ -118,10 +126,10 @@ $(OUT)/5_1_groute.def: $(STAMPS)/groute
 
 # the top reads the port as a block, from the port's pin stage
 $(PORT_OUT)/views/temari_port.lef: FORCE
-	$(MAKE) LEVEL=temari_port pdn
+	$(call level_make,temari_port) pdn
 
 $(PORT_OUT)/views/temari_port_slow.lib: FORCE
-	$(MAKE) LEVEL=temari_port views
+	$(call level_make,temari_port) views
 
 FORCE:
 
@@ -137,8 +145,9 @@ equiv: $(OUT)/3_place.def
 early: $(OUT)/3_place.def
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def -j $(NUM_CORES)
 
-# negative slack of the last stage that the pending list does not carry
-gate: $(LAST_STAGE)
+# negative slack of the last stage that the pending list does not carry; it
+# reads the figures that the flow left, and fails where there are none
+gate:
 	$(PYTHON) flow/slack_gate.py $(LEVEL) $(OUT)/reports/$(LAST_FIGURES).figures signoff/pending
 
 # congestion map and the cut beside the middle gap
@@ -159,22 +168,19 @@ BENCH_TOP = $(shell $(PYTHON) flow/design_files.py --bench-top $(DESIGN_JSON))
 sim:
 	$(call run_simulation,$(TEST))
 
+# sign-off's lock, design and bench checks of this level
 bench:
-	signoff run signoff/temari_d2d.toml --only lock,design,bench --out $(BUILD)/bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out $(OUT)/signoff_bench
 
 model:
 	$(MAKE) -C model/murphi
 
-# continuous integration: each level's design and bench, its flow at full
-# size as far as it goes, the early checks, the own check and equivalence
+# continuous integration: at each level the bench, the flow at full size as
+# far as it goes, the early checks, the floorplan check, equivalence and the
+# slack gate; the levels are made without this level's settings
 ci:
-	$(MAKE) LEVEL=temari_port ci-level
-	$(MAKE) LEVEL=temari_d2d ci-level
-
-ci-level:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(OUT)/signoff_bench
-	$(MAKE) $(LAST_STAGE)
-	$(MAKE) early check equiv gate
+	$(PYTHON) -m pytest -q tests
+	@env $(addprefix -u ,$(LEVEL_SETTINGS)) $(PYTHON) flow/ci.py $(NUM_CORES)
 
 clean:
 	rm -rf $(OUT)

@@ -106,11 +106,18 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# scan ports, quiet in this mode
-set_input_delay {*}$core_outside -max 140 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 140 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# scan ports
+# scan_en is held low in this mode, so no flop takes a scan input and no scan
+# output is read. They are bounded as static ports by one core period, and not
+# timed against core_clk, which would make every chain's first flop in another
+# domain a crossing and hold every chain's ends to core_clk across the die
+set_max_delay 709 -ignore_clock_latency -from $scan_inputs
+# hold has no meaning for an input that is static in this mode
+set_false_path -hold -from $scan_inputs
+# the same bound on the scan outputs, which follow each chain's last flop
+set_max_delay 709 -ignore_clock_latency -to $scan_outputs
+# hold has no meaning for an output that nothing reads in this mode
+set_false_path -hold -to $scan_outputs
 
 # transmit lanes, 200 ps from each forwarded clock edge within 35 ps at the bump
 if {!$timing_view} {

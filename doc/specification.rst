@@ -526,6 +526,13 @@ enters and leaves reset on one clock edge. The ready outputs and FIFO
 not-full signals are gated by the synchronized reset, so no interface accepts a
 transfer while the logic behind it is in reset.
 
+A domain enters and leaves reset only on edges of its own clock, so each
+reset input must stay asserted until its clock has run for at least four
+cycles. For ``rxP_rst_n`` that clock is the sibling's forwarded clock, which
+stops while the sibling's ``tx_clk`` logic is in reset: the receive reset must
+be held until the sibling's lanes run again. The receive side also treats 32
+core cycles without a sign of life from its clock as lost alignment.
+
 Each dual-clock FIFO and each request and acknowledge crossing takes both
 sides' synchronized resets. Either side's reset is carried into the other side
 by a synchronizer, and the FIFO stays empty and not ready until both sides are
@@ -563,13 +570,16 @@ Latency
      - 3 ``core_clk`` cycles
    * - subtotal
      - 4.25 ns
-   * - write pointer synchronizer with worst phase, read, slot alignment,
-       launch
-     - 6 ``tx_clk`` cycles, 4.8 ns
+   * - write pointer synchronizer with worst phase, staging register, read,
+       slot alignment, launch
+     - 7 ``tx_clk`` cycles, 5.6 ns
    * - clock insertion and pin path
      - about 0.5 ns
    * - total at the worst clock phase
-     - about 9.6 ns, against 11 ns
+     - about 10.4 ns, against 11 ns
+
+The testbench's latency run measures 8.3 ns at the worst phase it finds, in
+RTL simulation without clock insertion or pin delays.
 
 Throughput
 ----------

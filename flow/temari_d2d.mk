@@ -4,7 +4,7 @@ export DESIGN_NAME := temari_d2d
 DESIGN_JSON := design.json
 export VERILOG_TOP_PARAMS :=
 export SYNTH_BLACKBOXES := temari_port
-export SDC_FILE ?= constraints/temari_d2d.func.sdc
+export SDC_FILE := constraints/temari_d2d.func.sdc
 
 # the port partition as a block
 PORT_OUT := $(BUILD)/temari_port

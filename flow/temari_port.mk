@@ -5,7 +5,7 @@ DESIGN_JSON := designs/temari_port.json
 # the RTL's own B unless a trial gives one (make B=8)
 export VERILOG_TOP_PARAMS := $(if $(B),B=$(B))
 export SYNTH_BLACKBOXES :=
-export SDC_FILE ?= constraints/temari_port.func.sdc
+export SDC_FILE := constraints/temari_port.func.sdc
 
 # synthesis
 export SYNTH_MEMORY_MAX_BITS := 16384

@@ -55,12 +55,20 @@ Cell counts
      - 315,545
      - 1.8 % over
 
-``B`` = 8 brings the total nearest the target. It takes only 4 % off a port,
-not the third that the plan expected, because the port's size is set by its
-storage: the transmit and receive buffers (32 flits of 256 bits each) and the
-input buffer hold about 21,000 of the 27,000 registers, against the 15,000
-registers that the plan gave the whole port. The top likewise has 28,452
-registers against the 14,000 planned.
+``B`` = 8 brings the total nearest the target, so the port's RTL now sets
+``B`` = 8 as its default, and every later run builds the port with it. It
+takes only 4 % off a port, not the third that the plan expected, because the
+port's size is set by its storage: the transmit and receive buffers (32
+flits of 256 bits each) and the input buffer hold about 21,000 of the 27,000
+registers, against the 15,000 registers that the plan gave the whole port.
+The top likewise has 28,452 registers against the 14,000 planned.
+
+The smaller ``B`` costs throughput at low fill. At ``B`` = 8 each port packs
+a beat as two chunks of eight containers, and the four ports rather than the
+top then set the ingress rate. On the RTL of the first CI runs the
+testbench's low-fill run took 0.386 vectors per cycle at ``B`` = 8, against
+0.496 at ``B`` = 16 and the 0.45 that the run asks for, so that run fails at
+``B`` = 8 and stands in the pending list with its figure.
 
 Outlines from these areas
 -------------------------

@@ -38,13 +38,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports with outputs tied low"
 
-# scan, shift-mode, driver and load rows that the limits leave to the project
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.14]
-output_ns = [0.0, 0.14]
-
+# shift-mode, driver and load rows that the limits leave to the project
+# (the functional mode bounds the scan ports and gives them no budget)
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

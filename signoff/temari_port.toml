@@ -34,12 +34,6 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.14]
-output_ns = [0.0, 0.14]
-
-[[timing.port]]
 name = ["tx_lane*"]
 modes = ["func"]
 output_ns = [-0.170, 0.170]
