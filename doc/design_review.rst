@@ -235,10 +235,14 @@ This review took the changed plan, which is the specification with rows 17 to
        stale fresh flits make B take 1 with propose while A restarts to 7 with
        propose, and each ignores the other's number for ever.
      - serious
-     - Open. The rules need a tie-break that both dies agree on; the fix is
-       to be checked in the link-protocol model first, and the row stands in
-       the project's pending list.
-     - link-protocol model (open: the testbench does not reset the sibling's core)
+     - A fresh die that takes a proposal also sets ``heard[p]``, a die without
+       a proposal adopts any proposal other than 0 and its own number, and a
+       proposing die adopts one only if it is numerically larger. The
+       link-protocol model passes with these rules and fails without each of
+       them. The RTL's restart table and the testbench's sibling still hold
+       the old rows, which stand in the project's pending list.
+     - link-protocol model (``link_restart``); the testbench does not reset
+       the sibling's core
    * - 25
      - A ``tx_rst_n`` empties four full transmit buffers without reads, so no
        slot returns and the ports never become eligible again.

@@ -487,7 +487,7 @@ propose flag ``hp``:
      - both dies are fresh: ``g = 1``, propose
    * - fresh
      - ``h != 0``, ``hp``
-     - take ``h``: ``g = h``, no propose
+     - take ``h``: ``g = h``, no propose, ``heard[p] = 1``
    * - fresh
      - ``h != 0``, not ``hp``
      - none; the sibling must restart
@@ -503,9 +503,13 @@ propose flag ``hp``:
    * - ``g``, no propose
      - ``h = 0``, not ``heard[p]``
      - none; the flit was sent before the sibling took ``g``
-   * - ``g``
-     - ``h = next(g)``, ``hp``
+   * - ``g``, no propose
+     - ``h`` not 0 and not ``g``, ``hp``
      - the sibling restarted: restart, ``g = h``, ``heard[p] = 1``
+   * - ``g``, propose
+     - ``h`` not 0 and not ``g``, ``hp``, ``h > g``
+     - restart, ``g = h``, no propose, ``heard[p] = 1``; a proposing die has no
+       link past TRAIN, so the second restart loses nothing
    * - ``g``
      - any other
      - none
@@ -596,3 +600,259 @@ ns, which is when a vector takes fewer than 3.5 flits, that is at 15 valid
 containers or fewer. The up stations need one word per 8 valid containers per
 link, below one word a cycle in every case, and the cross buses carry at most
 half of two ports' words, so the receive side never limits below the top.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` check the link protocol and the
+reassembly pipeline. They are explored exhaustively by Rumur (``make model``)
+at the smallest sizes at which requests collide. Every model checks ownership,
+data, order and progress.
+
+* ``link.m`` holds two dies joined by two links. Die 0 sends vectors and die 1
+  releases them, and both dies run the link states, the restart handshake,
+  the finished and release counts, the reports and the head timer. Flits can
+  be damaged, and either die can take a ``core_clk`` reset, a ``tx_clk`` reset or
+  an ``rxP_fclk`` reset in any state. Traffic may stop at any point.
+* ``reassembly.m`` is the top's reassembly pipeline cycle by cycle: the entry
+  flops (epoch, complete, error, profile valid), the bitmap macro for even
+  entries and flops for odd ones, two data banks, two up stations that hold
+  ``up_ready`` from a one-beat register, the one-cycle egress read into the
+  two-entry skid buffer and the head timer. Its only stalls are the ones
+  given above: the egress read before writes, ``up_ready``, the epoch check,
+  a ring access to the receive default map and the head timeout.
+
+Checks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Link model
+     - Reassembly model
+   * - ownership
+     - a sequence number is given only once its window slot is free; every
+       flit slot is free at the top or held by a vector of the port; each
+       window of die 1 takes flits from one session of die 0, and each
+       session reaches one window
+     - a beat writes only an entry that its own vector owns; one access per
+       macro per cycle
+   * - data
+     - the flits that form a vector belong to that vector; a released vector
+       comes from the session, lap and sequence number that it is released as
+     - every word that a good vector's bitmap marks was written by that
+       vector; a good vector has its profile
+   * - order
+     - vectors leave in sequence order; none leaves twice or before it was
+       accepted; a window slot is freed only for a vector that left, with or
+       without ``out_err``
+     - vectors leave in sequence order, each once; none comes from an
+       earlier lap
+   * - progress
+     - after the last fault the dies agree on a restart number, every link
+       is READY, the window is empty and every slot has returned
+     - every vector sent leaves and the pipeline empties
+   * - messages
+     - a receive buffer never overflows, and a link never leaves OPEN on a
+       flit of its own handshake
+     -
+
+Timing assumptions
+^^^^^^^^^^^^^^^^^^
+
+The models have no time, so the bounds that the design relies on are stated as
+rules of the model:
+
+* Every link has the same flight time, so flits reach the sibling in the order
+  in which they were sent on any link. Without it one flit could stay on a
+  link while the other link completes several handshakes.
+* A READY link brings a report every flit time, so a release or seen report is
+  never more than a fraction of the window old. The model lets a report be at
+  most one release old.
+* The head timeout exceeds the longest link delay, so the link model releases a
+  head as lost only when no flit of it is still on its way, and the reassembly
+  model lets a beat arrive after its vector left only while the head is less
+  than a window past it.
+* A link stays out of READY until every beat steered to it has arrived, and
+  its open count does not wrap while a flit of an older count is still queued.
+* The sender counts idle flits as well as vector flits, so ``(sent - heard)``
+  also grows with idle flits. It stays below 64 because the returning flits
+  carry a finished count every flit time: the receive buffer (32) and the
+  credit round trip (13) give at most 45. The model counts vector flits only,
+  which is the same on both sides.
+* Four failures in a row lose the alignment, so failures before the receiver
+  starts counting cost at most three flits of credit. The model loses the
+  alignment at the second such failure.
+
+Faults found
+^^^^^^^^^^^^
+
+Each fault below was found by a model against the rule as first written, and
+the models use the corrected rule. Each model keeps the first rule behind a
+switch, and ``make -C model/murphi faults`` shows the model failing on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule as first written
+     - Counterexample
+     - Corrected rule
+   * - a link in OPEN leaves on a training flit with a state below OPEN
+     - the sibling sends SYNC flits for a round trip; the link enters OPEN on
+       the second and leaves on the third, and the two ports retrain for
+       ever
+     - OPEN leaves only on a TRAIN flit (see Link state)
+   * - a port's seen and release reports are 0 after it leaves READY
+     - with the head at 2 (of 4 in the model, 128 to 254 in the design) a
+       report of 0 starts the head timer, and the head leaves as lost before
+       the sibling has accepted it
+     - reports are valid only after a flit arrived in OPEN (see Head timer)
+   * - the receive side keeps its flits and current vector across a window
+       restart
+     - die 0 is reset with a vector in die 1's receive buffer; die 1 restarts
+       and then releases that vector as the first one of the new window
+     - leaving OPEN drains the receive side (see Link state)
+   * - a reset flush of the transmit buffer does not return slots
+     - a ``tx_clk`` reset with a vector queued leaves the top's slot count short
+       for ever
+     - the flush returns the slots (see Link state)
+   * - the head timer runs only when ``(n - head) mod 256 >= 2``
+     - the last vector before an idle gap is lost; the sibling's reports say
+       ``head + 1``, and the head never leaves
+     - the timer runs from ``n - head = 1`` (see Head timer)
+   * - a fresh die takes the sibling's proposal without setting ``heard[p]``
+     - die 0 is reset; die 1 restarts and proposes 2 and is reset itself with
+       the proposal still on the wire; fresh die 0 takes 2, then discards
+       every 0 from fresh die 1 as old, and die 1 waits for a proposal: both
+       dies train for ever
+     - taking ``h`` also sets ``heard[p] = 1``
+   * - a die with a restart number restarts only on ``h = next(g)`` with ``hp``
+     - die 1 is reset; die 0 restarts and proposes 2 and is reset with the
+       proposal on the wire; fresh die 1 takes 2, while fresh die 0 sees die
+       1's earlier 0 and proposes 1. Die 0 proposes 1 and die 1 holds 2
+       without proposing, and no row applies
+     - a die without a proposal adopts any proposal ``h`` other than 0 and
+       ``g``: restart, ``g = h``, ``heard[p] = 1``. A proposing die adopts such a
+       proposal only if ``h > g``, and ignores it otherwise. A proposing die has
+       no link past TRAIN, so restarting again loses nothing
+   * - the epoch check compares a beat with the head of the current cycle
+     - the head timer releases entry 0 in the cycle in which a station
+       writes the last beat of vector 0; the beat passes the check and lands
+       in the entry just freed
+     - the check uses the head after this cycle's release, so a beat whose
+       entry leaves in the same cycle is dropped
+
+The epoch check tells a late beat from a new one only while the head is less
+than a window (128) past it. A beat later than that passes the check and is
+written into an entry that a later vector owns. The head timer starts only
+when the sibling has accepted the vector, so with a ``HEAD_TIMEOUT`` above the
+longest link delay no beat can be that late. A smaller setting is not
+protected by the epoch check.
+
+Model sizes and runs
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Link model
+     - Reassembly model
+   * - window and entries
+     - 2, sequence numbers modulo 4
+     - 4 entries, two per bank, sequence numbers modulo 8
+   * - vectors
+     - 1 or 2 flits
+     - 2 beats, bitmaps 11 or 10, or ending in ``up_err``
+   * - buffers
+     - transmit buffer 2 flits, receive buffer 2 flits, counts modulo 4, 3
+       flits on the wire, open count of 1 bit, restart numbers 0 to 3
+     - one beat per station, one queued vector per port, skid buffer 2
+   * - start
+     - both dies paired on restart number 1 and every link READY; power-up of
+       two fresh dies is two ``core_clk`` resets
+     - reset
+
+The runs of ``make model`` (4 threads, 300 s limit each) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults per run
+     - Vectors
+     - Checks
+     - States
+     - Time
+   * - ``link_traffic``
+     - none
+     - unbounded
+     - safety
+     - 6,341,787
+     - 40 s
+   * - ``link_traffic_progress``
+     - none
+     - 6
+     - safety and progress
+     - 1,990,626
+     - 59 s
+   * - ``link_restart``
+     - 2 ``core_clk`` resets
+     - 1
+     - safety and progress
+     - 3,121,192
+     - 56 s
+   * - ``link_lanes``
+     - 1 damaged flit, ``tx_clk`` or ``rxP_fclk`` reset
+     - 2
+     - safety
+     - 4,593,970
+     - 22 s
+   * - ``link_lanes_progress``
+     - 1 damaged flit, ``tx_clk`` or ``rxP_fclk`` reset
+     - 1
+     - safety and progress
+     - 289,099
+     - 5 s
+   * - ``reassembly``
+     - damaged vectors, lost vectors, timeouts
+     - 5
+     - safety
+     - 1,185,234
+     - 117 s
+   * - ``reassembly_progress``
+     - damaged vectors, lost vectors, timeouts
+     - 4
+     - safety and progress
+     - 288,197
+     - 142 s
+
+Every run found no error. The progress runs prove the progress property from
+every state reached after the run's last fault.
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A run that took longer than 300 s was cut down, and the cut-down runs leave
+these cases unchecked:
+
+* No run combines a ``core_clk`` reset with a damaged flit or a ``tx_clk`` or
+  ``rxP_fclk`` reset, and no run has two of the latter. Runs with faults carry
+  one or two vectors, and the reassembly runs four or five vectors, so no
+  faulted run wraps its sequence numbers.
+* Vectors travel one way. The reverse direction runs the same protocol with
+  the roles of the dies swapped.
+* A port sends a training flit only when none of its flits is on the wire,
+  and an idle flit only when the wire is empty, in which case it arrives at
+  once. Repeated training and idle flits carry nothing new, but the model
+  does not damage idle flits, and a stale training flit can be at most one
+  deep per port.
+* Steering may choose any READY port with room, which includes the port that
+  the rule in Steering chooses. Beat credits, the link enable setting, the
+  ring, the alignment search (one good training flit aligns a port), the
+  four TRAIN flits after a retrain and the batch release of the head timer
+  are not modelled.
+* The reassembly model has one macro per beat and bank and no cross bus,
+  and the receive default map is present only as a ring access that stalls
+  the egress read.
