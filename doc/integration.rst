@@ -236,16 +236,15 @@ These are the specification's budgets at the top pins.
      - 130 / 270 ps
      -
      - the pin
-   * - ``scan_in``, ``scan_out``
-     - ``core_clk``
-     - 0 / 140 ps
-     - 0 / 140 ps
-     - mean arrival
 
 In ``shift`` every pin other than a clock, a reset or ``scan_en`` has 0 / 2000
 ps against the mean arrival of its own root, which is 40% of the test period.
-The scan pins are quiet in ``func``, and their 140 ps (20% of the core period)
-keeps the chain ends timed without pulling them towards the pins.
+The scan pins carry no budget in ``func``. With ``scan_en`` low no flop takes
+a scan input and no scan output is read, yet the scan flops' setup checks on
+their scan inputs stay active, so a clocked budget would time each chain's
+first flop, whatever its domain, as a ``core_clk`` path. Each scan pin is
+instead bounded by ``set_max_delay`` of 709 ps without clock latency, and its
+hold check is removed, at both levels.
 
 Port budgets
 ------------
@@ -277,8 +276,7 @@ levels.
 
 Sign-off holds the registers behind these pins within 35 ps (5% of the
 period) of the port's mean ``core_clk`` arrival, so they need a balanced branch
-of their own, as the top's ``in_*`` and ``out_*`` registers do. The first and
-last flop of each scan chain fall under the same rule in ``func``.
+of their own, as the top's ``in_*`` and ``out_*`` registers do.
 
 The minimum delays are 0. Hold across the boundary is judged at the top,
 where the port's Liberty view gives the hold requirement of each pin, so hold
@@ -328,11 +326,6 @@ on either side of 200 ps at its pins, and its receive lanes to data valid from
      - 135 / 265 ps
      -
      - the pin
-   * - ``scan_in``, ``scan_out``
-     - ``core_clk``
-     - 0 / 140 ps
-     - 0 / 140 ps
-     - mean arrival
 
 ``cr_port_id`` is tied at the top and counts as a ``core_clk`` input. In
 ``shift`` the port's pins have 0 / 2000 ps, as at the top. Inputs are driven

@@ -70,9 +70,10 @@ def main(cores):
     total = minutes(time.time() - start).strip()
     if failed:
         print(f"CI FAIL: {len(failed)} of {len(rows)} steps failed in {total} ({', '.join(failed)})")
-        return 1
-    print(f"CI PASS: {len(rows)} of {len(rows)} steps passed in {total}")
-    return 0
+    else:
+        print(f"CI PASS: {len(rows)} of {len(rows)} steps passed in {total}")
+    print(f"steps: {len(rows) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
