@@ -177,9 +177,9 @@ model:
 
 # continuous integration: at each level the bench, the flow at full size as
 # far as it goes, the early checks, the floorplan check, equivalence and the
-# slack gate; the levels are made without this level's settings
+# slack gate, after the reference model's tests; the levels are made without
+# this level's settings
 ci:
-	$(PYTHON) -m pytest -q tests
 	@env $(addprefix -u ,$(LEVEL_SETTINGS)) $(PYTHON) flow/ci.py $(NUM_CORES)
 
 clean:

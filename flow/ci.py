@@ -34,33 +34,35 @@ def main(cores):
     results = {}
     rows = []
     start = time.time()
+    jobs = [("project", "tests", "reference model tests", [sys.executable, "-m", "pytest", "-q", "tests"])]
     for level in LEVELS:
         for step, text in STEPS:
-            missing = [f"{need_level} {need_step}" for need_level, need_step in NEEDS.get((level, step), [])
-                       if results.get((need_level, need_step)) != "PASS"]
-            if missing:
-                results[(level, step)] = "FAIL"
-                rows.append((level, step, "FAIL", 0.0, f"not run, since {', '.join(missing)} failed"))
-                print(f"ci: {level} {step}: not run, since {', '.join(missing)} failed", flush=True)
-                continue
-            log = os.path.join(folder, f"{level}.{step}.log")
-            print(f"ci: {level} {step}: {text} (log {log})", flush=True)
-            began = time.time()
-            with open(log, "w") as handle:
-                status = subprocess.call(["make", f"LEVEL={level}", f"NUM_CORES={cores}", step],
-                                         stdout=handle, stderr=subprocess.STDOUT)
-            spent = time.time() - began
-            verdict = "PASS" if status == 0 else "FAIL"
-            results[(level, step)] = verdict
-            rows.append((level, step, verdict, spent, "" if status == 0 else f"exit {status}"))
-            with open(log) as handle:
-                lines = handle.read().splitlines()
-            verdicts = ("SIGNOFF", "check_floorplan", f"{level}: setup", f"{level}: hold")
-            shown = lines[-30:] if status else [line for line in lines
-                                                if line.startswith(verdicts) or "Verdict:" in line]
-            for line in shown:
-                print(f"    {line[:200]}")
-            print(f"ci: {level} {step}: {verdict} in {minutes(spent)}", flush=True)
+            jobs.append((level, step, text, ["make", f"LEVEL={level}", f"NUM_CORES={cores}", step]))
+    for level, step, text, command in jobs:
+        missing = [f"{need_level} {need_step}" for need_level, need_step in NEEDS.get((level, step), [])
+                   if results.get((need_level, need_step)) != "PASS"]
+        if missing:
+            results[(level, step)] = "FAIL"
+            rows.append((level, step, "FAIL", 0.0, f"not run, since {', '.join(missing)} failed"))
+            print(f"ci: {level} {step}: not run, since {', '.join(missing)} failed", flush=True)
+            continue
+        log = os.path.join(folder, f"{level}.{step}.log")
+        print(f"ci: {level} {step}: {text} (log {log})", flush=True)
+        began = time.time()
+        with open(log, "w") as handle:
+            status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
+        spent = time.time() - began
+        verdict = "PASS" if status == 0 else "FAIL"
+        results[(level, step)] = verdict
+        rows.append((level, step, verdict, spent, "" if status == 0 else f"exit {status}"))
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+        verdicts = ("SIGNOFF", "check_floorplan", f"{level}: setup", f"{level}: hold")
+        shown = lines[-30:] if status else [line for line in lines if line.startswith(verdicts)
+                                            or "Verdict:" in line or " passed in " in line]
+        for line in shown:
+            print(f"    {line[:200]}")
+        print(f"ci: {level} {step}: {verdict} in {minutes(spent)}", flush=True)
 
     print()
     print(f"{'level':12} {'step':6} {'result':6} {'wall':>9}  note")

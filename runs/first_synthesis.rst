@@ -65,10 +65,11 @@ The top likewise has 28,452 registers against the 14,000 planned.
 
 The smaller ``B`` costs throughput at low fill. At ``B`` = 8 each port packs
 a beat as two chunks of eight containers, and the four ports rather than the
-top then set the ingress rate. On the RTL of the first CI runs the
-testbench's low-fill run took 0.386 vectors per cycle at ``B`` = 8, against
-0.496 at ``B`` = 16 and the 0.45 that the run asks for, so that run fails at
-``B`` = 8 and stands in the pending list with its figure.
+top then set the ingress rate. On RTL ``8098f9442e7b`` (run ci3 of the
+first CI record) the testbench's low-fill run took 0.386 vectors per cycle
+at ``B`` = 8, against 0.496 at ``B`` = 16 on the same RTL and the 0.45 that
+the run asks for, so that run fails at ``B`` = 8 and stands in the pending
+list with its figure.
 
 Outlines from these areas
 -------------------------

@@ -106,4 +106,5 @@ placement buffers those nets for slew only:
 Ending each chain on a flop near its scan output, starting it near its scan
 input, and timing repair in the later stages are the next steps. The scan
 inputs of port 3 lie about 760 um east of the top's scan pins, which the
-floorplan puts on the west edge. These figures rest on estimated wires and ideal clocks.
+floorplan puts on the west edge. These figures rest on estimated wires and
+ideal clocks.

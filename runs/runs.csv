@@ -13,3 +13,18 @@ s0,temari_port,synthesis,earlier draft,16,104817,15585,,-452 (estimate),,,,,firs
 4,temari_d2d,global route,edited after 96a9f61b8048,,163894 instances,142835,64.5,-2750.3,-3702747,-1630.4,3294,,top_first_global_route.rst
 5,temari_d2d,placement,96a9f61b8048,,152822 instances,142033,64.4,-2370.9,-3274571,-3788.0,,,top_first_global_route.rst
 5,temari_d2d,global route,96a9f61b8048,,152822 instances,142033,64.4,-2742.6,-4075370,-1630.3,3924,,top_first_global_route.rst
+6,temari_port,placement,96a9f61b8048,16,73724 instances,15351,66.8,-185.5,-15546,-6.7,,,functional_scan_bound.rst
+6,temari_d2d,placement,96a9f61b8048,,153888 instances,142099,64.6,-2171.9,-3413253,-254.4,,,functional_scan_bound.rst
+6,temari_d2d,global route,96a9f61b8048,,153888 instances,142099,64.6,-2510.7,-4386273,-69.1,703,,functional_scan_bound.rst
+ci2,temari_port,placement,94c83db3802b,16,76719 instances,15963,66.0,-112.3,-3726,-27.6,,,first_ci.rst
+ci2,temari_d2d,placement,94c83db3802b,,163262 instances,148259,64.8,-1836.9,-2658512,-603.1,,,first_ci.rst
+ci2,temari_d2d,global route,94c83db3802b,,163262 instances,148259,64.8,-2089.2,-3502130,-212.3,1496,,first_ci.rst
+ci3,temari_port,placement,8098f9442e7b,8,70859 instances,15099,65.8,-103.8,-3323,-28.0,,,first_ci.rst
+ci3,temari_d2d,placement,8098f9442e7b,,185079 instances,147357,64.9,-1885.8,-1332669,-647.9,,,first_ci.rst
+ci3,temari_d2d,global route,8098f9442e7b,,185079 instances,147357,64.9,-2120.9,-1833979,-234.3,1645,,first_ci.rst
+ci4,temari_port,placement,11bf6d6cd6f4,8,70859 instances,15099,65.8,-103.8,-3323,-28.0,,,first_ci.rst
+ci4,temari_d2d,placement,11bf6d6cd6f4,,181626 instances,147128,64.8,-1352.5,-1117313,-647.5,,,first_ci.rst
+ci4,temari_d2d,global route,11bf6d6cd6f4,,181626 instances,147128,64.8,-1504.1,-1441883,-232.9,671,,first_ci.rst
+ci5,temari_port,placement,dc59326d438b,8,70859 instances,15099,65.8,-103.8,-3323,-28.0,,,first_ci.rst
+ci5,temari_d2d,placement,dc59326d438b,,183467 instances,147274,64.8,-1860.5,-1586063,-648.0,,,first_ci.rst
+ci5,temari_d2d,global route,dc59326d438b,,183467 instances,147274,64.8,-2081.2,-2099919,-233.1,2834,,first_ci.rst
