@@ -50,3 +50,18 @@ define run_simulation
 	  $(BENCH_FILES) +test=$(1) > $(BUILD)/sim/$(1).log 2>&1 || { tail -30 $(BUILD)/sim/$(1).log; exit 1; }
 	tail -3 $(BUILD)/sim/$(1).log
 endef
+
+# scan shift through every chain of a placed netlist, from X with the kit's
+# cell models; $(1) is the folder that flow/scan_shift.py prepared
+define run_scan_shift
+	$(SIM_EXE) sim -nospecify --threads $(NUM_CORES) -f $(1)/files.f --top scan_shift_tb > $(1)/shift.log 2>&1 \
+	  || { tail -30 $(1)/shift.log; exit 1; }
+endef
+
+# four-state run of the RTL from reset; $(1) is the folder that
+# flow/reset_x.py prepared. The RTL's assertions are left out, since they
+# fire on the unknowns that reach them before the reset synchronizers do.
+define run_reset_x
+	$(SIM_EXE) sim -nospecify --no-assert --threads $(NUM_CORES) -f $(1)/files.f --top reset_x_tb > $(1)/reset_x.log 2>&1 \
+	  || { tail -30 $(1)/reset_x.log; exit 1; }
+endef
