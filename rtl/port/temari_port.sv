@@ -285,6 +285,7 @@ module temari_port #(
   temari_port_packer #(.B(B)) u_packer (
     .clk(core_clk),
     .rst(core_rst),
+    .test_enable(scan_en),
     .head_valid(head_valid),
     .head_beat(head_beat),
     .head_entry(head_entry),

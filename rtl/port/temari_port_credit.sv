@@ -35,7 +35,9 @@ module temari_port_credit #(
   logic [5:0]           freed;
   logic                 lost;
   logic [6:0]           slot_pending;
+  logic [7:0]           drop_add;
   logic [7:0]           slot_total;
+  logic [6:0]           slot_over;
 
   // beat credits: a take and a drop can meet in one cycle
   always_ff @(posedge clk) begin
@@ -131,14 +133,18 @@ module temari_port_credit #(
     end
   end
 
-  assign slot_total = {1'b0, slot_pending} + 8'(freed) + 8'(lost) + (drop_ready ? 8'(drop_flits) : 8'd0);
+  // the remainder after fifteen is summed beside the total, so the
+  // comparison only picks it
+  assign drop_add = drop_ready ? 8'(drop_flits) : 8'd0;
+  assign slot_total = {1'b0, slot_pending} + 8'(freed) + 8'(lost) + drop_add;
+  assign slot_over = 7'({1'b0, slot_pending} - 8'd15 + 8'(freed) + 8'(lost) + drop_add);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_pending <= '0;
       cr_slot_ret <= '0;
-    end else if (slot_total > 8'd15) begin
-      slot_pending <= 7'(slot_total - 8'd15);
+    end else if (slot_total[7:4] != 4'd0) begin
+      slot_pending <= slot_over;
       cr_slot_ret <= 4'd15;
     end else begin
       slot_pending <= '0;

@@ -66,7 +66,7 @@ module temari_port_extract (
   logic [4:0]   beat_count [4];
   logic [2:0]   start_count;
   logic         start_more;
-  logic [3:0]   start_ranks [16];
+  logic [3:0]   start_rank_hot [16];
   logic         figures_pending;
   logic [4:0]   vector_beat_count [4];
   logic [2:0]   vector_start_count;
@@ -102,8 +102,9 @@ module temari_port_extract (
   end
 
   // the kind is decoded as the flit loads, with a copy of its own for the
-  // wide choice of the command fields, and the bitmap has a copy for the
-  // counts and ranks, away from the wide load of the flit register
+  // wide choice of the command fields; slots 1 and 2 are read only from the
+  // bitmap register, which serves the counts and ranks as well, to keep one
+  // load off those bits of the buffer's read multiplexer
   always_ff @(posedge clk) begin
     if (flit_load) begin
       flit <= rxbuf_data;
@@ -141,7 +142,7 @@ module temari_port_extract (
 
   assign flit_seq = flit[9:2];
   assign flit_info = flit[17:10];
-  assign flit_bitmap = flit[95:32];
+  assign flit_bitmap = count_bitmap;
   assign follows = active && (flit_seq == current_seq) && (flit_info == {4'd0, next_index});
 
   // extractor rules; a start flit that meets an incomplete vector first ends
@@ -197,16 +198,43 @@ module temari_port_extract (
 
   // ranks of each position within its beat: beat 0 of the start flit for
   // its own slots, and every beat of the vector a cycle later for the data
-  // flits
-  logic [63:0] start_below;
+  // flits. The start slots need only the first four ranks, so beat 0 counts
+  // in saturating thermometer codes (bit j: more than j valid containers),
+  // joined over doubling spans
+  function automatic logic [3:0] code_join(input logic [3:0] lower, input logic [3:0] upper);
+    logic [4:0] low_code;
+    logic [4:0] high_code;
+    logic [3:0] joined;
+    low_code = {lower, 1'b1};
+    high_code = {upper, 1'b1};
+    for (int j = 1; j <= 4; j++) begin
+      joined[j-1] = 1'b0;
+      for (int m = 0; m <= j; m++) begin
+        joined[j-1] = joined[j-1] | (low_code[m] & high_code[j-m]);
+      end
+    end
+    return joined;
+  endfunction
 
-  temari_port_prefix #(.WIDTH(16), .COUNT_BITS(4)) u_start_ranks (
-    .bits(count_bitmap[15:0]),
-    .below(start_below)
-  );
+  logic [3:0] start_code [5][16];
 
-  for (genvar x = 0; x < 16; x++) begin : g_start_position
-    assign start_ranks[x] = start_below[4*x +: 4];
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      start_code[0][x] = {3'd0, count_bitmap[x]};
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int x = 0; x < 16; x++) begin
+        if (((x >> l) & 1) == 1) begin
+          start_code[l+1][x] = code_join(start_code[l][((x >> (l + 1)) << (l + 1)) + (1 << l) - 1], start_code[l][x]);
+        end else begin
+          start_code[l+1][x] = start_code[l][x];
+        end
+      end
+    end
+    start_rank_hot[0] = 4'b0001;
+    for (int x = 1; x < 16; x++) begin
+      start_rank_hot[x] = {start_code[4][x-1][2:0], 1'b1} & ~start_code[4][x-1];
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_beat_ranks
@@ -231,7 +259,7 @@ module temari_port_extract (
   always_ff @(posedge clk) begin
     for (int x = 0; x < 16; x++) begin
       for (int k = 0; k < 4; k++) begin
-        start_place[x][k] <= count_bitmap[x] && (start_ranks[x] == 4'(k));
+        start_place[x][k] <= count_bitmap[x] && start_rank_hot[x][k];
       end
     end
   end
@@ -321,7 +349,7 @@ module temari_port_extract (
   // decision sets only the valid flag and the kind
   always_ff @(posedge clk) begin
     if (command_free) begin
-      command_slots <= flit[223:32];
+      command_slots <= {flit[223:96], count_bitmap};
       command_seq <= flit_seq;
       command_profile <= flit_info;
       if (issue_abort) begin

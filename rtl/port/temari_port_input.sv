@@ -70,6 +70,7 @@ module temari_port_input #(
   logic [3:0]            read_pointer;
   logic [3:0]            count;
   logic                  read_vector;
+  logic                  start_side;
   logic [7:0]            beat_clk;
   logic [1:0]            info_clk;
 
@@ -195,6 +196,7 @@ module temari_port_input #(
       write_pointer <= '0;
       read_pointer <= '0;
       read_vector <= 1'b0;
+      start_side <= 1'b0;
       count <= '0;
     end else begin
       if (accept) begin
@@ -203,6 +205,7 @@ module temari_port_input #(
       if (head_take) begin
         read_pointer <= read_pointer + 4'd1;
         read_vector <= (read_pointer[2:0] == 3'd7) ? 1'b0 : (read_pointer[2] || (read_pointer[1:0] == 2'd3));
+        start_side <= read_pointer[2] ^ (read_pointer[1:0] == 2'd3);
       end
       count <= count + 4'(accept) - 4'(head_take);
     end
@@ -212,13 +215,16 @@ module temari_port_input #(
   assign head_valid = (count != 4'd0);
   assign head_beat = read_pointer[1:0];
   assign head_entry = read_pointer[2:0];
-  assign head_start_slots = info_start_slots[read_pointer[2]];
+
+  // the start flit's fields have a copy of the head's vector slot of their
+  // own, because they feed the builder's crc
+  assign head_start_slots = info_start_slots[start_side];
+  assign head_start_crc = info_start_crc[start_side];
+  assign head_open_count = info_open_count[start_side];
 
   // a copy of the head's vector slot selects the bitmap alone, which the
   // packer counts in the cycle it reads it
   assign head_bitmap = info_start_slots[read_vector][95:32];
-  assign head_start_crc = info_start_crc[read_pointer[2]];
-  assign head_open_count = info_open_count[read_pointer[2]];
   assign head_plan = info_plan[read_pointer[2]];
   assign head_first_low = info_first_low[read_pointer[2]];
   assign head_second_low = info_second_low[read_pointer[2]];
@@ -232,5 +238,6 @@ module temari_port_input #(
   assert property (@(posedge clk) disable iff (rst) accept |-> (pin_beat == write_pointer[1:0]));
   assert property (@(posedge clk) disable iff (rst) accept |-> (count != 4'd8) || head_take);
   assert property (@(posedge clk) disable iff (rst) head_take |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst) start_side == read_pointer[2]);
 
 endmodule

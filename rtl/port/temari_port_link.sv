@@ -406,6 +406,7 @@ module temari_port_link (
   temari_port_framer u_framer (
     .clk(rx_fclk),
     .rst(rx_rst),
+    .test_enable(scan_en),
     .rise_sample(rise_sample),
     .fall_sample(fall_sample),
     .flit(flit),

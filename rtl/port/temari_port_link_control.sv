@@ -126,9 +126,15 @@ module temari_port_link_control (
   logic [7:0]  release_count;
   logic [7:0]  release_ahead;
   logic [7:0]  release_next;
+  logic [7:0]  release_up;
+  logic [7:0]  release_down;
+  logic [7:0]  release_gray_next;
   logic [7:0]  next_sequence;
   logic [7:0]  next_sequence_ahead;
   logic [7:0]  next_sequence_next;
+  logic [7:0]  next_sequence_up;
+  logic [7:0]  next_sequence_down;
+  logic [7:0]  next_sequence_gray_next;
 
   logic [1:0]  settle_count;
   logic [1:0]  sent_seen;
@@ -345,18 +351,31 @@ module temari_port_link_control (
 
   always_comb begin
     release_next = release_count;
+    release_gray_next = release_gray;
     if (release_ahead[7]) begin
-      release_next = release_count - 8'd1;
+      release_next = release_down;
+      release_gray_next = release_down ^ (release_down >> 1);
     end else if (release_ahead != 8'd0) begin
-      release_next = release_count + 8'd1;
+      release_next = release_up;
+      release_gray_next = release_up ^ (release_up >> 1);
     end
     next_sequence_next = next_sequence;
+    next_sequence_gray_next = next_sequence_gray;
     if (next_sequence_ahead[7]) begin
-      next_sequence_next = next_sequence - 8'd1;
+      next_sequence_next = next_sequence_down;
+      next_sequence_gray_next = next_sequence_down ^ (next_sequence_down >> 1);
     end else if (next_sequence_ahead != 8'd0) begin
-      next_sequence_next = next_sequence + 8'd1;
+      next_sequence_next = next_sequence_up;
+      next_sequence_gray_next = next_sequence_up ^ (next_sequence_up >> 1);
     end
   end
+
+  // both steps of each count and their codes are formed beside the
+  // comparison, which then only picks one
+  assign release_up = release_count + 8'd1;
+  assign release_down = release_count - 8'd1;
+  assign next_sequence_up = next_sequence + 8'd1;
+  assign next_sequence_down = next_sequence - 8'd1;
 
   // registered, so the comparison stays out of the state decision; both
   // sides move a step a cycle at most, so the verdict holds a cycle later
@@ -376,9 +395,9 @@ module temari_port_link_control (
       next_sequence_gray <= '0;
     end else begin
       release_count <= release_next;
-      release_gray <= release_next ^ (release_next >> 1);
+      release_gray <= release_gray_next;
       next_sequence <= next_sequence_next;
-      next_sequence_gray <= next_sequence_next ^ (next_sequence_next >> 1);
+      next_sequence_gray <= next_sequence_gray_next;
     end
   end
 

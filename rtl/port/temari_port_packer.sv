@@ -5,6 +5,7 @@ module temari_port_packer #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   input  logic                  head_valid,
   input  logic [1:0]            head_beat,
@@ -60,11 +61,27 @@ module temari_port_packer #(
     return slice;
   endfunction
 
+  // accumulator entry that follows a vector's data flits, by table
+  function automatic logic [ENTRY_BITS-1:0] entry_after(input logic [ENTRY_BITS-1:0] base, input logic [3:0] count);
+    logic [ENTRY_BITS-1:0] entry;
+    entry = '0;
+    for (int b = 0; b < ENTRIES; b++) begin
+      for (int c = 0; c < 16; c++) begin
+        if ((base == ENTRY_BITS'(b)) && (count == 4'(c))) begin
+          entry = ENTRY_BITS'((b + c) % ENTRIES);
+        end
+      end
+    end
+    return entry;
+  endfunction
+
   // vector and chunk sequencing
   logic                     active;
   logic [CHUNK_BITS-1:0]    chunk;
   logic                     engine_done;
   logic                     vector_start;
+  logic                     start_due;
+  logic                     room;
   logic                     chunk_accept;
   logic                     accept;
   logic [CHUNK_BITS-1:0]    accept_chunk;
@@ -78,12 +95,23 @@ module temari_port_packer #(
   logic [4:0]               following_count;
 
   logic [1:0]               totals_wait;
-  logic [6:0]               plan_sum;
-  logic [6:0]               data_sum;
+  logic                     totals_own;
+  logic [5:0]               head_half_sum [2];
+  logic [5:0]               half_sum [2];
+  logic [5:0]               plan_sum;
+  logic [5:0]               data_sum;
+  logic [3:0]               entry_sum;
+  logic                     totals_ready;
   logic [5:0]               data_total;
   logic [3:0]               entry_total;
   logic [2:0]               last_fill;
-  logic [3:0]               entry_sum;
+  logic                     due_ready;
+  logic [5:0]               due_total;
+  logic [3:0]               due_entries;
+  logic [2:0]               due_fill;
+  logic [2:0]               pad;
+  logic                     base_step;
+  logic [ENTRY_BITS-1:0]    next_base;
 
   logic [5:0]               space;
   logic [5:0]               space_start;
@@ -91,8 +119,9 @@ module temari_port_packer #(
   logic [5:0]               space_taken_emitted;
   logic [5:0]               space_emitted;
   logic [POSITION_BITS-1:0] write_position;
-  logic [POSITION_BITS-1:0] base_position;
-  logic [POSITION_BITS:0]   position_sum;
+  logic [POSITION_BITS-1:0] first_position;
+  logic [POSITION_BITS-1:0] end_position;
+  logic [2:0]               later_low;
   logic [4:0]               chunk_count;
   logic [2:0]               chunk_low;
   logic [B-1:0]             chunk_valid;
@@ -104,9 +133,13 @@ module temari_port_packer #(
   logic [B-1:0]             next_bits;
   logic [STAGES*B-1:0]      next_gaps;
   logic [POSITION_BITS-1:0] chunk_amount;
+  logic                     vector_tag;
+  logic                     chunk_tag;
+  logic                     emit_tag;
 
   // chunk pipeline: take, buffer read and selects, compaction, rotation
   logic                     take_valid;
+  logic                     take_tag;
   logic [2:0]               take_entry;
   logic [B-1:0]             take_bits;
   logic [STAGES*B-1:0]      take_gaps;
@@ -117,6 +150,7 @@ module temari_port_packer #(
   logic [B*32-1:0]          take_data;
 
   logic                     select_valid;
+  logic                     select_tag;
   logic [B*32-1:0]          select_data;
   logic [STAGES*B-1:0]      select_pattern;
   logic [POSITION_BITS-1:0] select_amount;
@@ -125,6 +159,7 @@ module temari_port_packer #(
   logic [B*32-1:0]          compacted;
 
   logic                     pack_valid;
+  logic                     pack_tag;
   logic [B*32-1:0]          pack_data;
   logic [B-1:0]             pack_window;
   logic [POSITION_BITS-1:0] pack_amount;
@@ -138,30 +173,57 @@ module temari_port_packer #(
   logic [ENTRY_BITS-1:0]    head_slot;
   logic [3:0]               emitted;
   logic [5:0]               written;
+  logic [5:0]               written_ahead;
+  logic                     pack_own;
   logic [6:0]               threshold;
   logic                     emit;
   logic [2:0]               last_fill_next;
-  logic [5:0]               last_keep;
   logic [5:0]               slot_keep;
 
-  // a new vector waits until every data flit of the last one has gone, so
-  // its start flit follows them and the accumulator holds one vector; the
-  // flag lags a cycle, in which the builder still holds the last flit
+  // the emitting vector's data flits have all gone; the flag lags a cycle,
+  // in which the builder still holds the last flit
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_done <= 1'b0;
     end else begin
-      engine_done <= (totals_wait == 2'd0) && (emitted == entry_total) && !vector_start;
+      engine_done <= totals_ready && (emitted == entry_total) && !start_valid;
     end
   end
 
-  assign vector_start = head_valid && !active && engine_done && builder_idle;
-  assign chunk_accept = active && head_valid && ({1'b0, next_count} <= space);
+  // a new vector's chunks go in behind the tail of the last one, from the
+  // next whole flit of the accumulator, while its start flit waits for the
+  // last data flit to leave. Its last chunk waits for the start flit, so the
+  // head stays on the vector's buffer entries until the start flit is built.
+  // The room test allows for the last vector's unfilled flit, which is
+  // charged at the take
+  assign room = (space >= 6'(B + 5));
+  assign vector_start = head_valid && !active && !start_due && room;
+  assign chunk_accept = active && head_valid && ({1'b0, next_count} <= space)
+    && !(start_due && (chunk == CHUNK_BITS'(CHUNK_COUNT - 1)));
   assign accept = vector_start || chunk_accept;
   assign accept_chunk = vector_start ? '0 : chunk;
   assign accept_part = (CHUNKS == 2) ? accept_chunk[0] : 1'b0;
   assign head_take = accept && ((CHUNKS == 1) || accept_part);
-  assign start_valid = vector_start;
+  assign start_valid = (vector_start || start_due) && engine_done && builder_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_due <= 1'b0;
+      vector_tag <= 1'b0;
+      emit_tag <= 1'b0;
+    end else begin
+      start_due <= (vector_start || start_due) && !start_valid;
+      if (vector_start) begin
+        vector_tag <= !vector_tag;
+      end
+      if (start_valid) begin
+        emit_tag <= chunk_tag;
+      end
+    end
+  end
+
+  // each chunk carries its vector's tag down the pipeline
+  assign chunk_tag = vector_start ? !vector_tag : vector_tag;
 
   // the first chunk of a new vector comes with its gap counts from the input
   // buffer; the gaps of each later chunk are counted a cycle ahead, those of
@@ -188,14 +250,19 @@ module temari_port_packer #(
     .below(later_gaps)
   );
 
-  always_ff @(posedge clk) begin
-    if (!active) begin
-      next_bits <= second_bits;
-      next_gaps <= second_gaps;
-    end else if (chunk_accept) begin
-      next_bits <= later_bits;
-      next_gaps <= later_gaps;
-    end
+  // the take decision reaches only the clock gate, not the gap counts
+  logic next_clk;
+
+  temari_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(!active || chunk_accept),
+    .test_enable(test_enable),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_bits <= active ? later_bits : second_bits;
+    next_gaps <= active ? later_gaps : second_gaps;
   end
 
   always_comb begin
@@ -204,22 +271,42 @@ module temari_port_packer #(
       chunk_low = head_first_low;
       chunk_valid = chunk_slice(head_bitmap, 0);
       chunk_gaps = head_first_gaps;
-      base_position = POSITION_BITS'(6 * head_slot);
     end else begin
       chunk_count = next_count;
-      chunk_low = ((CHUNKS == 2) && (chunk == CHUNK_BITS'(1))) ? second_low : 3'd0;
+      chunk_low = later_low;
       chunk_valid = next_bits;
       chunk_gaps = next_gaps;
-      base_position = write_position;
     end
   end
 
   // start containers stay in the compacted chunk and are masked off at the
-  // write, so the chunk is rotated to land its first data container at base
-  assign chunk_amount = (base_position >= POSITION_BITS'(chunk_low))
-    ? base_position - POSITION_BITS'(chunk_low)
-    : base_position + POSITION_BITS'(POSITIONS) - POSITION_BITS'(chunk_low);
-  assign position_sum = {1'b0, base_position} + (POSITION_BITS+1)'(chunk_count);
+  // write, so the chunk is rotated to land its first data container at base.
+  // Rotation and end position are formed for a new vector and for a later
+  // chunk alike, and the take picks one
+  function automatic logic [POSITION_BITS-1:0] position_less(input logic [POSITION_BITS-1:0] base,
+                                                             input logic [2:0] low);
+    if (base >= POSITION_BITS'(low)) begin
+      return base - POSITION_BITS'(low);
+    end
+    return base + POSITION_BITS'(POSITIONS) - POSITION_BITS'(low);
+  endfunction
+
+  function automatic logic [POSITION_BITS-1:0] position_plus(input logic [POSITION_BITS-1:0] base,
+                                                             input logic [4:0] count);
+    logic [POSITION_BITS:0] sum;
+    sum = {1'b0, base} + (POSITION_BITS+1)'(count);
+    if (sum >= (POSITION_BITS+1)'(POSITIONS)) begin
+      sum = sum - (POSITION_BITS+1)'(POSITIONS);
+    end
+    return POSITION_BITS'(sum);
+  endfunction
+
+  assign later_low = ((CHUNKS == 2) && (chunk == CHUNK_BITS'(1))) ? second_low : 3'd0;
+  assign first_position = POSITION_BITS'(6 * next_base);
+  assign chunk_amount = vector_start ? position_less(first_position, head_first_low)
+                                     : position_less(write_position, later_low);
+  assign end_position = vector_start ? position_plus(first_position, head_plan[4:0])
+                                     : position_plus(write_position, next_count);
 
   always_comb begin
     following_count = '0;
@@ -240,67 +327,112 @@ module temari_port_packer #(
       active <= (accept_chunk != CHUNK_BITS'(CHUNK_COUNT - 1));
       chunk <= accept_chunk + 1'b1;
       next_count <= following_count;
-      if (position_sum >= (POSITION_BITS+1)'(POSITIONS)) begin
-        write_position <= POSITION_BITS'(position_sum - (POSITION_BITS+1)'(POSITIONS));
-      end else begin
-        write_position <= POSITION_BITS'(position_sum);
-      end
+      write_position <= end_position;
+    end
+  end
+
+  // the vector's data containers are summed by halves as it is taken
+  always_comb begin
+    head_half_sum[0] = '0;
+    head_half_sum[1] = '0;
+    for (int j = 0; j < CHUNK_COUNT; j++) begin
+      head_half_sum[j / (CHUNK_COUNT / 2)] = head_half_sum[j / (CHUNK_COUNT / 2)] + 6'(head_plan[5*j +: 5]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (vector_start) begin
       vector_bitmap <= head_bitmap;
-      vector_seq <= head_seq;
-      vector_open_count <= head_open_count;
       second_low <= head_second_low;
       for (int j = 0; j < CHUNK_COUNT; j++) begin
         plan[j] <= head_plan[5*j +: 5];
       end
+      half_sum <= head_half_sum;
     end
   end
 
-  // flit totals: the sum a cycle after the take, the flit count a cycle later
-  always_comb begin
-    plan_sum = '0;
-    for (int j = 0; j < CHUNK_COUNT; j++) begin
-      plan_sum = plan_sum + 7'(plan[j]);
-    end
-    entry_sum = '0;
-    for (int t = 1; t <= 10; t++) begin
-      if (data_sum > 7'(6 * (t - 1))) begin
-        entry_sum = 4'(t);
-      end
+  // the head is still on the vector whose start flit goes now
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      vector_seq <= head_seq;
+      vector_open_count <= head_open_count;
     end
   end
+
+  // flit totals: the sum a cycle after the take, the flit count a cycle
+  // later into a holding register, and from there to the emitter once the
+  // vector's start flit has gone
+  assign plan_sum = half_sum[0] + half_sum[1];
+
+  // data flits of the vector and the fill of its last one, by table
+  function automatic logic [6:0] data_shape(input logic [5:0] total);
+    logic [6:0] shape;
+    shape = {4'd0, 3'd6};
+    for (int v = 1; v < 64; v++) begin
+      if (total == 6'(v)) begin
+        shape = {4'((v + 5) / 6), 3'(v - 6 * ((v - 1) / 6))};
+      end
+    end
+    return shape;
+  endfunction
+
+  assign {entry_sum, last_fill_next} = data_shape(data_sum);
+  assign totals_own = due_ready && (!start_due || start_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       totals_wait <= '0;
-      data_sum <= '0;
-      data_total <= '0;
+      totals_ready <= 1'b1;
       entry_total <= '0;
-      last_fill <= '0;
+      due_ready <= 1'b0;
+      pad <= '0;
+      base_step <= 1'b0;
+      next_base <= '0;
     end else begin
       if (vector_start) begin
         totals_wait <= 2'd2;
       end else if (totals_wait != 2'd0) begin
         totals_wait <= totals_wait - 2'd1;
       end
-      if (totals_wait == 2'd2) begin
-        data_sum <= plan_sum;
-      end
       if (totals_wait == 2'd1) begin
-        data_total <= data_sum[5:0];
-        entry_total <= entry_sum;
-        last_fill <= last_fill_next;
+        due_ready <= 1'b1;
+        pad <= 3'd6 - last_fill_next;
+      end else if (totals_own) begin
+        due_ready <= 1'b0;
+      end
+      if (totals_own) begin
+        totals_ready <= 1'b1;
+        entry_total <= due_entries;
+      end else if (start_valid) begin
+        totals_ready <= 1'b0;
+      end
+      base_step <= (totals_wait == 2'd1);
+      if (base_step) begin
+        next_base <= entry_after(next_base, due_entries);
       end
     end
   end
 
+  // the figures load only with the flags above, so they need no reset
+  always_ff @(posedge clk) begin
+    if (totals_wait == 2'd2) begin
+      data_sum <= plan_sum;
+    end
+    if (totals_wait == 2'd1) begin
+      due_total <= data_sum;
+      due_entries <= entry_sum;
+      due_fill <= last_fill_next;
+    end
+    if (totals_own) begin
+      data_total <= due_total;
+      last_fill <= due_fill;
+    end
+  end
+
   // room in the accumulator, counted ahead at the take; the sums are formed
-  // from registers and picked by the late take and emit decisions
-  assign space_start = 6'(POSITIONS) - 6'(head_plan[4:0]);
+  // from registers and picked by the late take and emit decisions. A new
+  // vector also charges the unfilled part of the last vector's last flit
+  assign space_start = space - 6'(pad) - 6'(head_plan[4:0]);
   assign space_taken = space - 6'(next_count);
   assign space_taken_emitted = space_taken + 6'd6;
   assign space_emitted = space + 6'd6;
@@ -309,7 +441,7 @@ module temari_port_packer #(
     if (rst) begin
       space <= 6'(POSITIONS);
     end else if (vector_start) begin
-      space <= space_start;
+      space <= emit ? space_start + 6'd6 : space_start;
     end else if (chunk_accept) begin
       space <= emit ? space_taken_emitted : space_taken;
     end else if (emit) begin
@@ -332,6 +464,7 @@ module temari_port_packer #(
 
   // pipeline registers load every cycle; the valid bits qualify them
   always_ff @(posedge clk) begin
+    take_tag <= chunk_tag;
     take_entry <= head_entry;
     take_bits <= chunk_valid;
     take_gaps <= chunk_gaps;
@@ -367,6 +500,7 @@ module temari_port_packer #(
   end
 
   always_ff @(posedge clk) begin
+    select_tag <= take_tag;
     select_data <= take_data;
     select_pattern <= take_select;
     select_amount <= take_amount;
@@ -382,6 +516,7 @@ module temari_port_packer #(
   );
 
   always_ff @(posedge clk) begin
+    pack_tag <= select_tag;
     pack_data <= compacted;
     pack_amount <= select_amount;
     pack_count <= select_count;
@@ -418,12 +553,11 @@ module temari_port_packer #(
 
   // emitter: one data flit per cycle once its six containers are in, or the
   // vector's last containers
-  assign emit = (totals_wait == 2'd0) && (emitted != entry_total)
+  assign emit = totals_ready && (emitted != entry_total)
     && ((7'(written) >= threshold) || (written == data_total));
-  // slots of the next data flit that carry containers, a register so that
-  // the flit count stays out of the path to the crc: the last flit keeps
-  // its last_fill slots and every other flit all six
-  assign last_fill_next = 3'(data_sum - 7'd6 * 7'(entry_sum) + 7'd6);
+  // slots of the next data flit that carry containers: the last flit keeps
+  // its last_fill slots and every other flit all six; the mask settles
+  // from registers ahead of the accumulator read that it gates
 
   function automatic logic [5:0] fill_mask(input logic [2:0] fill);
     logic [5:0] mask;
@@ -433,17 +567,7 @@ module temari_port_packer #(
     return mask;
   endfunction
 
-  assign last_keep = fill_mask((totals_wait == 2'd1) ? last_fill_next : last_fill);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_keep <= '1;
-    end else if (totals_wait == 2'd1) begin
-      slot_keep <= (entry_sum == 4'd1) ? last_keep : '1;
-    end else if (emit) begin
-      slot_keep <= (emitted + 4'd2 == entry_total) ? last_keep : '1;
-    end
-  end
+  assign slot_keep = (emitted + 4'd1 == entry_total) ? fill_mask(last_fill) : '1;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
@@ -460,14 +584,19 @@ module temari_port_packer #(
   assign data_index = emitted + 4'd1;
   assign data_open_count = vector_open_count;
 
+  // containers written for the emitting vector, and those written ahead of
+  // its start flit for the vector behind it
+  assign pack_own = pack_valid && (pack_tag == (start_valid ? chunk_tag : emit_tag));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_slot <= '0;
       emitted <= '0;
       threshold <= 7'd6;
       written <= '0;
+      written_ahead <= '0;
     end else begin
-      if (vector_start) begin
+      if (start_valid) begin
         emitted <= '0;
         threshold <= 7'd6;
       end else if (emit) begin
@@ -477,15 +606,26 @@ module temari_port_packer #(
       if (emit) begin
         head_slot <= (head_slot == ENTRY_BITS'(ENTRIES - 1)) ? '0 : head_slot + 1'b1;
       end
-      written <= (vector_start ? 6'd0 : written) + (pack_valid ? 6'(pack_count) : 6'd0);
+      written <= (start_valid ? written_ahead : written) + (pack_own ? 6'(pack_count) : 6'd0);
+      if (start_valid) begin
+        written_ahead <= '0;
+      end else if (pack_valid && !pack_own) begin
+        written_ahead <= written_ahead + 6'(pack_count);
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (rst) accept |-> (head_beat == 2'(accept_chunk / CHUNK_BITS'(CHUNKS))));
-  assert property (@(posedge clk) disable iff (rst) !(vector_start && emit));
-  assert property (@(posedge clk) disable iff (rst) emit
-    |-> (slot_keep == ((emitted == entry_total - 4'd1) ? fill_mask(last_fill) : 6'h3F)));
-  assert property (@(posedge clk) disable iff (rst) vector_start |-> (!take_valid || take_count == '0)
-    && (!select_valid || select_count == '0) && (!pack_valid || pack_count == '0));
+  assert property (@(posedge clk) disable iff (rst) !(start_valid && emit));
+  assert property (@(posedge clk) disable iff (rst) start_valid |-> !(take_valid && take_tag == emit_tag && take_count != '0)
+    && !(select_valid && select_tag == emit_tag && select_count != '0)
+    && !(pack_valid && pack_tag == emit_tag && pack_count != '0));
+  assert property (@(posedge clk) disable iff (rst) vector_start |-> (totals_wait == 2'd0) && !base_step && !due_ready);
+  assert property (@(posedge clk) disable iff (rst) emit |-> !totals_own && !start_valid);
+  assert property (@(posedge clk) disable iff (rst) (totals_wait == 2'd1) |-> !due_ready);
+  assert property (@(posedge clk) disable iff (rst) vector_start && engine_done |-> (next_base == head_slot));
+  assert property (@(posedge clk) disable iff (rst) start_due |-> active);
+  assert property (@(posedge clk) disable iff (rst) vector_start |-> ({1'b0, space} >= 7'(pad) + 7'(head_plan[4:0])));
+  assert property (@(posedge clk) disable iff (rst) !(written_ahead != '0 && !start_due));
 
 endmodule

@@ -6,14 +6,28 @@ module temari_port_prefix #(
   output logic [COUNT_BITS*WIDTH-1:0] below
 );
 
-  // each count is an adder tree of its own, so no count waits for the one
-  // before it
-  for (genvar i = 0; i < WIDTH; i++) begin : g_position
-    always_comb begin
-      below[COUNT_BITS*i +: COUNT_BITS] = '0;
-      for (int j = 0; j < i; j++) begin
-        below[COUNT_BITS*i +: COUNT_BITS] = below[COUNT_BITS*i +: COUNT_BITS] + COUNT_BITS'(bits[j]);
+  localparam int LEVELS = $clog2(WIDTH);
+
+  // counts up to each position over doubling spans, so that every count is
+  // LEVELS narrow additions deep and the spans are shared
+  logic [COUNT_BITS:0] span [LEVELS+1][WIDTH];
+
+  always_comb begin
+    for (int x = 0; x < WIDTH; x++) begin
+      span[0][x] = (COUNT_BITS+1)'(bits[x]);
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int x = 0; x < WIDTH; x++) begin
+        if (((x >> l) & 1) == 1) begin
+          span[l+1][x] = span[l][x] + span[l][((x >> (l + 1)) << (l + 1)) + (1 << l) - 1];
+        end else begin
+          span[l+1][x] = span[l][x];
+        end
       end
+    end
+    below[COUNT_BITS-1:0] = '0;
+    for (int x = 1; x < WIDTH; x++) begin
+      below[COUNT_BITS*x +: COUNT_BITS] = span[LEVELS][x-1][COUNT_BITS-1:0];
     end
   end
 

@@ -99,6 +99,7 @@ module temari_steering (
 
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (7'(free[p]) + 7'(held)) <= 7'(SLOTS));
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) credit[p] <= 4'(CREDITS));
+    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (accept && (choice == 2'(p))) |-> (credit_refill >= 4'd4));
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) charge_here |-> (charged < free[p]));
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) charge_here |-> (held == 4'd0));
   end
@@ -124,8 +125,12 @@ module temari_steering (
   logic       ahead [4][4];
   logic       level [4][4];
 
+  // a beat credit that arrives at the next edge counts already, because an
+  // acceptance at the edge after it can use it
   for (genvar p = 0; p < 4; p++) begin : g_able
-    assign able[p] = port_ready[p] && !stale[p] && (credit[p] >= 4'd4) && (free[p] >= 6'(MAX_FLITS));
+    logic credit_ahead;
+    assign credit_ahead = (credit[p] >= 4'd4) || ((credit[p] == 4'd3) && beat_return[p]);
+    assign able[p] = port_ready[p] && !stale[p] && credit_ahead && (free[p] >= 6'(MAX_FLITS));
     assign eligible_idle[p] = able[p] && (trunk_wait[p/2] <= 2'd1);
     assign eligible_taken[p] = eligible_idle[p] && (choice[1] != 1'(p/2));
     for (genvar q = 0; q < 4; q++) begin : g_pair
