@@ -29,15 +29,27 @@ module temari_egress (
   // registers beside the pairs, so it meets its containers in the second
   // stage; each container takes its bank's word only if the stored bitmap
   // marks it
-  logic        stage_valid;
-  logic        stage_err;
-  logic [63:0] stage_bank0;
-  logic [63:0] stage_bank1;
-  logic [63:0] stage_bitmap;
-  logic [7:0]  stage_profile;
-  logic [63:0] kept;
+  // the bank is kept once for each lane, so that no one flop drives the
+  // container selects across the die
+  typedef struct packed {
+    logic        err;
+    logic [7:0]  bank;
+    logic [63:0] kept;
+    logic [63:0] bitmap;
+    logic [7:0]  profile;
+  } vector_t;
 
-  assign kept = (!complete || error) ? 64'd0 : stored_bitmap;
+  logic    stage_valid;
+  vector_t stage;
+  vector_t chosen;
+
+  always_comb begin
+    chosen.err = !complete || error;
+    chosen.bank = {8{bank}};
+    chosen.kept = (!complete || error) ? 64'd0 : stored_bitmap;
+    chosen.bitmap = (!complete || error) ? 64'd0 : (stored_bitmap | default_bitmap);
+    chosen.profile = profile;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
@@ -49,144 +61,162 @@ module temari_egress (
 
   always_ff @(posedge core_clk) begin
     if (go) begin
-      stage_err <= !complete || error;
-      stage_bank0 <= bank ? 64'd0 : kept;
-      stage_bank1 <= bank ? kept : 64'd0;
-      stage_bitmap <= (!complete || error) ? 64'd0 : (stored_bitmap | default_bitmap);
-      stage_profile <= profile;
+      stage <= chosen;
     end
   end
 
-  // the second stage waits while the output register and both skid slots
-  // are full. The egress then has four vectors in flight and starts no read,
-  // so the macros hold this vector's words
-  logic        meet_valid;
-  logic        meet_err;
-  logic [63:0] meet_bank0;
-  logic [63:0] meet_bank1;
-  logic [63:0] meet_bitmap;
-  logic [7:0]  meet_profile;
-  logic        meet_move;
+  // A vector whose read is done waits in the meet queue with its words
+  // still in the macro's output register, which holds them until the next
+  // read of that bank. That read is for the vector two places later, and it
+  // lands at the edge at which that vector enters the queue, so a queue of
+  // two never loses a word. go keeps at most four vectors between the read
+  // and the pins, so no vector reaches a full queue that cannot move.
+  vector_t    meet [2];
+  logic [1:0] meet_valid;
+  logic       meet_pop;
+  logic       meet_shift;
+  logic       meet_fill_first;
+  logic       meet_fill_second;
+
+  // the queue moves only into a free skid slot, so out_ready does not reach it
+  logic skid_valid;
+
+  assign meet_pop = meet_valid[0] && !skid_valid;
+  assign meet_shift = meet_pop && meet_valid[1];
+  assign meet_fill_first = stage_valid && (meet_pop ? !meet_valid[1] : !meet_valid[0]);
+  assign meet_fill_second = stage_valid && (meet_pop ? meet_valid[1] : meet_valid[0]);
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
-      meet_valid <= 1'b0;
+      meet_valid <= 2'b00;
     end else begin
-      meet_valid <= stage_valid || (meet_valid && !meet_move);
+      meet_valid[0] <= meet_shift || meet_fill_first || (meet_valid[0] && !meet_pop);
+      meet_valid[1] <= meet_fill_second || (meet_valid[1] && !meet_pop);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (stage_valid) begin
-      meet_err <= stage_err;
-      meet_bank0 <= stage_bank0;
-      meet_bank1 <= stage_bank1;
-      meet_bitmap <= stage_bitmap;
-      meet_profile <= stage_profile;
+    if (meet_shift) begin
+      meet[0] <= meet[1];
+    end else if (meet_fill_first) begin
+      meet[0] <= stage;
+    end
+    if (meet_fill_second) begin
+      meet[1] <= stage;
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst) stage_valid |-> (!meet_valid || meet_move));
+  assert property (@(posedge core_clk) disable iff (core_rst) !(stage_valid && meet_valid[1] && !meet_pop));
 
-  // output register and a two-slot skid buffer; the skid slots are written
-  // without regard to out_ready, which reaches only the output register's
-  // clock gates and the pointers
-  logic       skid_write_pointer;
-  logic       skid_read_pointer;
-  logic [1:0] skid_count;
-  logic       skid_any;
-  logic       skid_room;
-  logic       out_free;
-  logic       load_out;
-  logic       skid_push;
-  logic       skid_pop;
+  // output register and one skid slot. The skid slot takes the head of the
+  // queue whenever it is free, and out_ready reaches only the output
+  // register's clock gates and the valid flags
+  logic out_free;
 
-  assign skid_any = (skid_count != 2'd0);
-  assign skid_room = (skid_count != 2'd2);
   assign out_free = !out_valid || out_ready;
-  assign load_out = out_free && (skid_any || meet_valid);
-  assign skid_pop = out_free && skid_any;
-  assign skid_push = meet_valid && skid_room && !(out_free && !skid_any);
-  assign meet_move = meet_valid && (skid_room || (out_free && !skid_any));
   assign leave = out_valid && out_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
       out_valid <= 1'b0;
-      skid_count <= 2'd0;
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid <= skid_any || meet_valid;
+        out_valid <= skid_valid || meet_valid[0];
       end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
-      if (skid_push) begin
-        skid_write_pointer <= !skid_write_pointer;
-      end
-      if (skid_pop) begin
-        skid_read_pointer <= !skid_read_pointer;
-      end
+      skid_valid <= !out_free && (skid_valid || meet_valid[0]);
     end
   end
 
-  // lanes 0 to 7 carry the containers of pair k, lane 8 the bitmap, profile and error
-  logic [255:0] lane_incoming [9];
-  logic [255:0] lane_out [9];
+  assert property (@(posedge core_clk) disable iff (core_rst) skid_valid |-> out_valid);
+
+  // Lane k holds the containers and bitmap bits 8k to 8k+7 under their
+  // pins, and lane 8 the profile and error. Each lane keeps its own copies
+  // of the valid flags, so that out_ready is the only signal that reaches
+  // every lane in the cycle.
+  logic [63:0]  bank0_mask;
+  logic [63:0]  bank1_mask;
+  logic [263:0] lane_incoming [9];
+  logic [263:0] lane_out [9];
 
   for (genvar k = 0; k < 8; k++) begin : g_container_lane
+    assign bank0_mask[8*k +: 8] = meet[0].bank[k] ? 8'd0 : meet[0].kept[8*k +: 8];
+    assign bank1_mask[8*k +: 8] = meet[0].bank[k] ? meet[0].kept[8*k +: 8] : 8'd0;
+
     for (genvar j = 0; j < 8; j++) begin : g_container
-      assign lane_incoming[k][32*j +: 32] = ({32{meet_bank0[8*k+j]}} & read_data[0][k][32*j +: 32])
-        | ({32{meet_bank1[8*k+j]}} & read_data[1][k][32*j +: 32]);
+      assign lane_incoming[k][32*j +: 32] = ({32{bank0_mask[8*k+j]}} & read_data[0][k][32*j +: 32])
+        | ({32{bank1_mask[8*k+j]}} & read_data[1][k][32*j +: 32]);
     end
+
+    assign lane_incoming[k][263:256] = meet[0].bitmap[8*k +: 8];
   end
 
-  assign lane_incoming[8] = {183'd0, meet_bitmap, meet_profile, meet_err};
+  assign lane_incoming[8] = {255'd0, meet[0].profile, meet[0].err};
 
   for (genvar k = 0; k < 9; k++) begin : g_lane
-    localparam int WIDTH = (k == 8) ? 73 : 256;
+    localparam int WIDTH = (k == 8) ? 9 : 264;
 
+    logic             skid_here;
+    logic             meet_here;
+    logic             out_here;
+    logic             offered;
+    logic             free;
     logic             out_clk;
+    logic             skid_clk;
     logic [WIDTH-1:0] held;
-    logic [WIDTH-1:0] skid [2];
+    logic [WIDTH-1:0] skid;
+
+    assign offered = skid_here || meet_here;
+    assign free = !out_here || out_ready;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart) begin
+        skid_here <= 1'b0;
+        meet_here <= 1'b0;
+        out_here <= 1'b0;
+      end else begin
+        skid_here <= !free && offered;
+        meet_here <= meet_shift || meet_fill_first || (meet_valid[0] && !meet_pop);
+        if (free) begin
+          out_here <= offered;
+        end
+      end
+    end
+
+    assert property (@(posedge core_clk) disable iff (core_rst) {skid_here, meet_here, out_here} == {skid_valid, meet_valid[0], out_valid});
 
     temari_clock_gate u_out_gate (
       .clk(core_clk),
-      .enable(load_out),
+      .enable(free && offered),
       .test_enable(scan_en),
       .gated_clk(out_clk)
     );
 
-    for (genvar i = 0; i < 2; i++) begin : g_skid
-      logic             skid_clk;
-      logic [WIDTH-1:0] stored;
+    temari_clock_gate u_skid_gate (
+      .clk(core_clk),
+      .enable(meet_here && !skid_here),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk)
+    );
 
-      temari_clock_gate u_skid_gate (
-        .clk(core_clk),
-        .enable(meet_valid && skid_room && (skid_write_pointer == 1'(i))),
-        .test_enable(scan_en),
-        .gated_clk(skid_clk)
-      );
-
-      always_ff @(posedge skid_clk) begin
-        stored <= lane_incoming[k][WIDTH-1:0];
-      end
-
-      assign skid[i] = stored;
+    always_ff @(posedge skid_clk) begin
+      skid <= lane_incoming[k][WIDTH-1:0];
     end
 
+    // the kit's flops have an inverted output only, so the output register
+    // holds the complement and its flops drive the pins without an inverter
     always_ff @(posedge out_clk) begin
-      held <= skid_any ? skid[skid_read_pointer] : lane_incoming[k][WIDTH-1:0];
+      held <= ~(skid_here ? skid : lane_incoming[k][WIDTH-1:0]);
     end
 
-    assign lane_out[k] = 256'(held);
+    assign lane_out[k] = 264'(~held);
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_out
-    assign out_data[256*k +: 256] = lane_out[k];
+    assign out_data[256*k +: 256] = lane_out[k][255:0];
+    assign out_bitmap[8*k +: 8] = lane_out[k][263:256];
   end
 
-  assign out_bitmap = lane_out[8][72:9];
   assign out_profile = lane_out[8][8:1];
   assign out_err = lane_out[8][0];
 

@@ -396,28 +396,28 @@ module temari_entry_control (
   end
 
   // lookups for the entry that the egress faces next cycle, and the one
-  // after, through a one-hot copy of read_seq[6:0]; the three positions are
-  // looked up alike and go picks two of them at the end
-  logic [127:0] onehot [3];
-  logic [2:0]   complete_at;
-  logic [1:0]   error_at;
-  logic [7:0]   profile_at [3];
+  // after, through a one-hot copy of read_seq[6:0] that go has already moved
+  logic [127:0] onehot [2];
+  logic [127:0] next_onehot;
+  logic [1:0]   complete_at;
+  logic [7:0]   profile_at [2];
+  logic         error_at;
 
   assign onehot[0] = read_onehot;
   assign onehot[1] = {read_onehot[126:0], read_onehot[127]};
-  assign onehot[2] = {read_onehot[125:0], read_onehot[127:126]};
+  assign next_onehot = go ? onehot[1] : onehot[0];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      complete_at[i] = |(complete & onehot[i]);
+    for (int i = 0; i < 2; i++) begin
+      logic [127:0] position;
+      position = (i == 0) ? next_onehot : {next_onehot[126:0], next_onehot[127]};
+      complete_at[i] = |(complete & position);
       profile_at[i] = 8'd0;
       for (int e = 0; e < 128; e++) begin
-        profile_at[i] = profile_at[i] | (profile[e] & {8{onehot[i][e] && profile_valid[e]}});
+        profile_at[i] = profile_at[i] | (profile[e] & {8{position[e] && profile_valid[e]}});
       end
     end
-    for (int i = 0; i < 2; i++) begin
-      error_at[i] = |(error & onehot[i]);
-    end
+    error_at = |(error & next_onehot);
   end
 
   always_ff @(posedge core_clk) begin
@@ -429,12 +429,12 @@ module temari_entry_control (
       profile_next <= 8'd0;
       error_current <= 1'b0;
     end else begin
-      read_onehot <= go ? onehot[1] : onehot[0];
-      complete_current <= go ? complete_at[1] : complete_at[0];
-      complete_next <= go ? complete_at[2] : complete_at[1];
-      profile_current <= go ? profile_at[1] : profile_at[0];
-      profile_next <= go ? profile_at[2] : profile_at[1];
-      error_current <= go ? error_at[1] : error_at[0];
+      read_onehot <= next_onehot;
+      complete_current <= complete_at[0];
+      complete_next <= complete_at[1];
+      profile_current <= profile_at[0];
+      profile_next <= profile_at[1];
+      error_current <= error_at;
     end
   end
 
@@ -476,16 +476,13 @@ module temari_entry_control (
 
   // the odd bitmap of next cycle's read_seq[6:1] is looked up a cycle ahead;
   // a complete candidate's bitmap was written at least two cycles earlier
-  logic [127:0] odd_onehot;
   logic [63:0]  odd_lookup;
   logic [63:0]  odd_ahead;
-
-  assign odd_onehot = go ? onehot[1] : onehot[0];
 
   always_comb begin
     odd_lookup = 64'd0;
     for (int i = 0; i < 64; i++) begin
-      odd_lookup = odd_lookup | (odd_store[i] & {64{odd_onehot[2*i] || odd_onehot[2*i+1]}});
+      odd_lookup = odd_lookup | (odd_store[i] & {64{next_onehot[2*i] || next_onehot[2*i+1]}});
     end
   end
 

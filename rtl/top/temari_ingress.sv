@@ -78,13 +78,15 @@ module temari_ingress (
     end
   end
 
-  // mask map; in_profile goes to the address at the acceptance edge
+  // mask map; in_profile goes to the address at every edge at which a
+  // vector is offered. The read does not wait for in_valid, which then
+  // reaches no macro pin; the word is used only after an acceptance
   assign own_turn = (state == MAP_INIT) || (state == MAP_SLOT);
   assign own_address = (state == MAP_INIT) ? init_index : map_index;
 
   temari_ram_256x64 u_mask_map (
     .clk(core_clk),
-    .enable(own_turn || accept),
+    .enable(own_turn || offer),
     .write((state == MAP_INIT) || ((state == MAP_SLOT) && map_write)),
     .address(own_turn ? own_address : in_profile),
     .write_data((state == MAP_INIT) ? {64{1'b1}} : map_write_data),
@@ -162,7 +164,7 @@ module temari_ingress (
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(accept && own_turn));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(offer && own_turn));
 
   for (genvar b = 0; b < 4; b++) begin : g_check
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)

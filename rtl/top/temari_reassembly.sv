@@ -42,23 +42,16 @@ module temari_reassembly (
   // one cycle after it; its fanout then starts at a register
   logic       restart_held;
   logic [7:0] read_seq;
-  logic [7:0] read_copy;
-  logic [7:0] head_copy;
   logic       go;
   logic       expired;
   logic       expired_next;
   logic       leave;
 
-  // egress state seen by the stations, one cycle late
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       restart_held <= 1'b0;
-      read_copy <= 8'd0;
-      head_copy <= 8'd0;
     end else begin
       restart_held <= restart;
-      read_copy <= read_seq;
-      head_copy <= head;
     end
   end
 
@@ -83,6 +76,22 @@ module temari_reassembly (
   logic [3:0]   message_credit;
 
   for (genvar p = 0; p < 4; p++) begin : g_station
+    // egress state seen by this station's epoch check, one cycle late; each
+    // station has its own copy, so that no one register is pulled between
+    // the four ports
+    logic [7:0] read_copy;
+    logic [7:0] head_copy;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        read_copy <= 8'd0;
+        head_copy <= 8'd0;
+      end else begin
+        read_copy <= read_seq;
+        head_copy <= head;
+      end
+    end
+
     temari_up_station #(
       .WEST(p < 2)
     ) u_station (
@@ -122,13 +131,11 @@ module temari_reassembly (
     );
   end
 
-  // Each half has a hub between its two stations (g_hub), beside which the
-  // floorplan places its registers. A hub holds the write arbiter of its four
-  // pairs with a copy of the egress read, the arrival queue of words from the
-  // other half's stations, and the merge of its own stations' words bound for
-  // the other half. A word crossing the die passes a relay in the middle
-  // (g_relay), and so does the credit that its arrival queue returns
-  // (g_return).
+  // Each half's hub (g_hub) stands between its two stations. It holds the
+  // write arbiter of the half's pairs with a copy of the egress read, the
+  // arrival queue for words from the other half, and the merge of its own
+  // stations' words bound for the other half. Words crossing the die and the
+  // credits coming back pass registers in the middle (g_relay, g_return).
   logic [7:0]   bus_target [2];
   logic [5:0]   bus_address [2];
   logic [255:0] bus_data [2];
@@ -213,7 +220,6 @@ module temari_reassembly (
     temari_reassembly_cross u_cross (
       .core_clk(core_clk),
       .core_rst(core_rst),
-      .scan_en(scan_en),
       .restart(restart_held),
       .source_target(source_target),
       .source_address(source_address),
@@ -375,17 +381,19 @@ module temari_reassembly (
         end
       end
 
+      // the kit's flops have an inverted output only, so the word register
+      // holds the complement and drives the macro's pins without an inverter
       always_ff @(posedge core_clk) begin
         near_address <= chosen_address;
         if (chosen) begin
-          near_data <= chosen_data;
+          near_data <= ~chosen_data;
         end
       end
 
       assign enable[b] = near_enable;
       assign write[b] = near_write;
       assign address[b] = near_address;
-      assign write_data[b] = near_data;
+      assign write_data[b] = ~near_data;
     end
 
     temari_ram_64x256 u_bank0 (

@@ -3,7 +3,6 @@ module temari_reassembly_cross #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
-  input  logic         scan_en,
   input  logic         restart,
 
   input  logic [7:0]   source_target [2],
@@ -21,102 +20,41 @@ module temari_reassembly_cross #(
   input  logic [1:0]   done_return
 );
 
-  typedef struct packed {
-    logic         source;
-    logic [5:0]   address;
-    logic [255:0] data;
-  } word_t;
-
-  // two-slot buffer with its head in slot 0; a word is taken only while a
-  // slot is free at the start of the cycle
-  word_t      incoming;
-  word_t      current;
-  word_t      second;
-  logic [7:0] current_target;
-  logic [7:0] second_target;
-  logic [1:0] count;
+  // Each station's cross register holds its word until it is launched, so
+  // the words need no buffer of their own here. A word leaves for the relay
+  // while a credit is left, and a credit comes back for each word that the
+  // other half's arrival queue writes to its macro. The two stations take
+  // turns when both offer a word.
   logic [1:0] source_valid;
   logic       last_source;
-  logic       take;
   logic       chosen;
-  logic       pop;
-  logic       load_current;
-  logic       load_second;
+  logic [2:0] credit;
 
   assign source_valid[0] = (source_target[0] != 8'd0);
   assign source_valid[1] = (source_target[1] != 8'd0);
-
-  // alternate between the two stations when both offer a word
-  assign take = (count != 2'd2) && (source_valid != 2'b00);
   assign chosen = (source_valid == 2'b11) ? !last_source : source_valid[1];
-  assign source_taken[0] = take && !chosen;
-  assign source_taken[1] = take && chosen;
+  assign launch = (source_valid != 2'b00) && (credit != 3'd0);
+  assign source_taken[0] = launch && !chosen;
+  assign source_taken[1] = launch && chosen;
 
-  // the head leaves for the other half's arrival queue while a credit is
-  // left; a credit comes back for each word that queue writes to its macro
-  logic [2:0] credit;
-
-  assign launch = (count != 2'd0) && (credit != 3'd0);
-  assign pop = launch;
-
-  always_comb begin
-    incoming.source = chosen;
-    incoming.address = source_address[chosen];
-    incoming.data = source_data[chosen];
-  end
-
-  // the head slot follows the launch, so it keeps an enable rather than a
-  // clock gate; the second slot may take a word that the head takes too
-  assign load_current = (pop && (count == 2'd2)) || (take && ((count == 2'd0) || ((count == 2'd1) && pop)));
-  assign load_second = take && (count != 2'd0);
-
-  logic second_clk;
-
-  temari_clock_gate u_second_gate (
-    .clk(core_clk),
-    .enable(load_second),
-    .test_enable(scan_en),
-    .gated_clk(second_clk)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (load_current) begin
-      current <= (count == 2'd2) ? second : incoming;
-    end
-  end
-
-  always_ff @(posedge second_clk) begin
-    second <= incoming;
-  end
+  assign launch_source = chosen;
+  assign launch_target = source_target[chosen];
+  assign launch_address = source_address[chosen];
+  assign launch_data = source_data[chosen];
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
-      count <= 2'd0;
-      current_target <= 8'd0;
-      second_target <= 8'd0;
       last_source <= 1'b0;
       credit <= 3'(CREDITS);
       source_done <= 2'b00;
     end else begin
-      count <= count + 2'(take) - 2'(pop);
-      if (load_current) begin
-        current_target <= (count == 2'd2) ? second_target : source_target[chosen];
-      end
-      if (take && (count == 2'd1) && !pop) begin
-        second_target <= source_target[chosen];
-      end
-      if (take) begin
+      if (launch) begin
         last_source <= chosen;
       end
       credit <= credit - 3'(launch) + 3'(credit_return);
       source_done <= done_return;
     end
   end
-
-  assign launch_source = current.source;
-  assign launch_target = current_target;
-  assign launch_address = current.address;
-  assign launch_data = current.data;
 
   assert property (@(posedge core_clk) disable iff (core_rst) credit <= 3'(CREDITS));
 

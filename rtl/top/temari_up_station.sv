@@ -51,8 +51,6 @@ module temari_up_station #(
     logic [511:0] data;
     logic         last;
     logic         err;
-    logic         late;
-    logic [1:0]   words;
   } beat_t;
 
   // input buffer; its clock gates see only the push, so the arbitration
@@ -77,11 +75,17 @@ module temari_up_station #(
     incoming.data = up_data;
     incoming.last = up_last;
     incoming.err = up_err;
-    // epoch check against the next entry to read and the released head
-    incoming.late = (8'(up_seq - read_seq) >= 8'd128) || (8'(up_seq - head) >= 8'd128);
-    incoming.words[0] = |up_bitmap[16*up_beat +: 8];
-    incoming.words[1] = |up_bitmap[16*up_beat+8 +: 8];
   end
+
+  // The words that hold a valid container and the epoch check against the
+  // next entry to read and the released head are found from the stored
+  // beats, so that the port's pins reach the slots through wire alone. The
+  // check follows the head while a beat waits; it only turns a beat late
+  // whose entry has left meanwhile.
+  logic [1:0] slot_words [2];
+  logic [1:0] slot_late;
+  logic [1:0] current_words;
+  logic       current_late;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic  gated_clk;
@@ -99,9 +103,14 @@ module temari_up_station #(
     end
 
     assign slot[i] = stored;
+    assign slot_words[i][0] = |stored.bitmap[16*stored.beat +: 8];
+    assign slot_words[i][1] = |stored.bitmap[16*stored.beat+8 +: 8];
+    assign slot_late[i] = (8'(stored.seq - read_seq) >= 8'd128) || (8'(stored.seq - head) >= 8'd128);
   end
 
   assign current = slot[read_pointer];
+  assign current_words = slot_words[read_pointer];
+  assign current_late = slot_late[read_pointer];
 
   // word issue for the beat at the head
   logic [1:0]   done_words;
@@ -123,11 +132,11 @@ module temari_up_station #(
   logic [7:0]   issue_target;
 
   assign current_valid = (count != 2'd0);
-  assign open_words = current.words & ~done_words;
+  assign open_words = current_words & ~done_words;
   assign word_select = !open_words[0];
   assign own_path = current.beat[1] ^ WEST;
   assign path_free = own_path ? own_room : (!cross_valid || cross_taken);
-  assign issue = current_valid && !current.late && (open_words != 2'b00) && path_free;
+  assign issue = current_valid && !current_late && (open_words != 2'b00) && path_free;
   assign issued_words = issue ? (word_select ? 2'b10 : 2'b01) : 2'b00;
   assign words_finished = ((open_words & ~issued_words) == 2'b00);
   assign load_own = issue && own_path;
@@ -156,15 +165,15 @@ module temari_up_station #(
 
   assign outstanding_next = outstanding + 4'(load_cross) - 4'(cross_done);
 
-  assign needs_header = current_valid && !current.late && (current.beat == 2'd0) && !header_sent;
-  assign needs_completion = current.last && !current.late;
+  assign needs_header = current_valid && !current_late && (current.beat == 2'd0) && !header_sent;
+  assign needs_completion = current.last && !current_late;
   assign can_send = (credit != 2'd0);
   assign completion_ready = completion_valid && (completion_own == 2'd0) && (completion_cross == 4'd0);
   assign send_completion = completion_ready && can_send;
   assign send_header = needs_header && can_send && !send_completion;
 
-  assign pop_late = current_valid && current.late && late_allowed;
-  assign pop_beat = current_valid && !current.late && words_finished
+  assign pop_late = current_valid && current_late && late_allowed;
+  assign pop_beat = current_valid && !current_late && words_finished
     && (!needs_header || send_header)
     && (!needs_completion || !completion_valid || send_completion);
   assign pop = pop_late || pop_beat;

@@ -50,10 +50,13 @@ module temari_window (
     end
   end
 
-  // sequence numbers and outstanding count
+  // sequence numbers and outstanding count; both outcomes of an acceptance
+  // are formed from registers, and accept picks one at the end
   logic [7:0] remaining;
+  logic [7:0] remaining_plus_one;
 
   assign remaining = take ? outstanding - take_step : outstanding;
+  assign remaining_plus_one = remaining + 8'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || restart) begin
@@ -67,7 +70,7 @@ module temari_window (
       if (take) begin
         peer_released <= take_report;
       end
-      outstanding <= accept ? remaining + 8'd1 : remaining;
+      outstanding <= accept ? remaining_plus_one : remaining;
     end
   end
 
