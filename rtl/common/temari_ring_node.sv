@@ -25,6 +25,8 @@ module temari_ring_node #(
   localparam logic [1:0] STATUS_LATE = 2'd3;
 
   // input side frame decode
+  logic        in_aligned;
+  logic        in_valid;
   logic [3:0]  in_byte;
   logic        in_mine;
   logic        in_write;
@@ -54,7 +56,9 @@ module temari_ring_node #(
   logic [63:0] result_data [2];
   logic        result_error [2];
   logic        frame_end;
+  logic        frame_leaving;
   logic        acknowledged;
+  logic        result_kept;
 
   // crossing
   logic        request_toggle;
@@ -83,6 +87,18 @@ module temari_ring_node #(
   logic [7:0]  line_tail;
   logic        access_pending;
 
+  // a frame already running when the reset ends is dropped, since the rest of
+  // it would pass on as a short frame whose first byte reads as a header
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      in_aligned <= !ring_in_valid;
+    end else if (!ring_in_valid) begin
+      in_aligned <= 1'b1;
+    end
+  end
+
+  assign in_valid = ring_in_valid && in_aligned;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       in_byte <= '0;
@@ -90,7 +106,7 @@ module temari_ring_node #(
       in_write <= 1'b0;
       in_address <= '0;
       in_data <= '0;
-    end else if (ring_in_valid) begin
+    end else if (in_valid) begin
       in_byte <= (in_byte == 4'd11) ? 4'd0 : in_byte + 4'd1;
       case (in_byte)
         4'd0: begin
@@ -101,7 +117,7 @@ module temari_ring_node #(
         4'd2: in_address[7:0] <= ring_in_data;
         default: begin
           if (in_byte <= 4'd10) begin
-            in_data[8*(in_byte-4'd3) +: 8] <= ring_in_data;
+            in_data <= {ring_in_data, in_data[63:8]};
           end
         end
       endcase
@@ -111,14 +127,14 @@ module temari_ring_node #(
   end
 
   // a read starts once the address is in, a write once its data is in
-  assign issue = ring_in_valid && in_mine && !busy && (result_count != 2'd2) && !ring_hold && !ring_rst
+  assign issue = in_valid && in_mine && !busy && (result_count != 2'd2) && !ring_hold && !ring_rst
     && (((in_byte == 4'd3) && !in_write) || ((in_byte == 4'd11) && in_write));
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       in_issued <= 1'b0;
       in_tag <= 1'b0;
-    end else if (!ring_in_valid || (in_byte == 4'd11)) begin
+    end else if (!in_valid || (in_byte == 4'd11)) begin
       in_issued <= 1'b0;
     end else if (issue) begin
       in_issued <= 1'b1;
@@ -135,7 +151,7 @@ module temari_ring_node #(
         line_tag[i] <= 1'b0;
       end
     end else begin
-      line_valid[0] <= ring_in_valid;
+      line_valid[0] <= in_valid;
       line_data[0] <= ring_in_data;
       line_issued[0] <= issue || in_issued;
       line_tag[0] <= issue ? issue_tag : in_tag;
@@ -198,6 +214,11 @@ module temari_ring_node #(
   assign issue_tag = ~busy_tag;
   assign acknowledged = busy && (ack_toggle_at_ring != ack_toggle_seen);
   assign frame_end = line_valid[DELAY-1] && out_mine && (out_byte == 4'd11) && line_issued[DELAY-1];
+  assign frame_leaving = frame_end && busy && (busy_tag == line_tag[DELAY-1]);
+
+  // a result that arrives in the cycle its frame leaves is dropped too, or it
+  // would stay at the head of the buffer with no frame to release it
+  assign result_kept = acknowledged && !orphan && !frame_leaving;
 
   always_ff @(posedge ring_clk) begin
     if (ring_clear) begin
@@ -233,7 +254,7 @@ module temari_ring_node #(
       end
 
       // a frame that leaves before its result arrives drops the result
-      if (frame_end && busy && (busy_tag == line_tag[DELAY-1]) && !acknowledged) begin
+      if (frame_leaving && !acknowledged) begin
         orphan <= 1'b1;
       end else if (acknowledged) begin
         orphan <= 1'b0;
@@ -244,7 +265,7 @@ module temari_ring_node #(
         result_tag[0] <= result_tag[1];
         result_data[0] <= result_data[1];
         result_error[0] <= result_error[1];
-        if (acknowledged && !orphan) begin
+        if (result_kept) begin
           if (result_count == 2'd2) begin
             result_tag[1] <= busy_tag;
             result_data[1] <= core_read_data;
@@ -257,7 +278,7 @@ module temari_ring_node #(
         end else begin
           result_count <= result_count - 2'd1;
         end
-      end else if (acknowledged && !orphan) begin
+      end else if (result_kept) begin
         result_count <= result_count + 2'd1;
         if (result_count == 2'd0) begin
           result_tag[0] <= busy_tag;
