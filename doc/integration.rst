@@ -120,8 +120,15 @@ feed point lies directly below its port pin, so every lane stub at the top has
 the same length and one buffer in the 3 um lane band. The forwarded and the
 received clock have the same stub as their lanes.
 
-The vector streams ``in_*`` enter over the middle of the north edge and
-``out_*`` leave over the reassembly pairs that store the same containers.
+The vector streams ``in_*`` enter over the middle of the north edge. The
+four beats of each data bit stand side by side (``in_data[j]``,
+``in_data[512+j]``, ``in_data[1024+j]``, ``in_data[1536+j]``), so that both
+down trunks take a bit at one place, with ``in_valid`` and ``in_ready`` in the
+middle and ``in_profile`` and ``in_bitmap`` at the west end, by the mask map.
+Each 256-bit slice of ``out_data`` leaves over the channel of the reassembly
+pair that stores the same containers, where the egress reads them.
+``out_valid``, ``out_ready``, ``out_err``, ``out_profile`` and ``out_bitmap``
+leave at the east end of the middle, by the default map.
 ``core_clk``, ``core_rst_n``, ``ring_*``, ``ring_rst_n`` and ``scan_*`` are on
 the west edge. ``tx_clk``, ``tx_clk90``, ``tx_rst_n`` and ``rxP_rst_n`` are on
 the south edge.
@@ -141,9 +148,15 @@ the top's power mesh.
 Power
 -----
 
-The top's mesh on M8 and M9 is fed at VDD and VSS bumps on a 50 um pitch. The
-3% static drop limit is shared as 1% inside a port and 2% at the top, because
-the drops add. The memories are counted at 3 mW for each 64x256 macro and 2 mW
+The top's mesh on M8 and M9 is fed at VDD and VSS bumps. Each supply's bumps
+stand on a 50 um square pitch, and the VSS array is offset from the VDD array
+by 25 um in both directions. The M9 straps are 3.2 um wide and alternate
+between the supplies every 25 um, so that each runs under a column of its own
+supply's bumps. The M8 straps are 2 um wide on a 25 um pitch, and M7 straps of
+0.544 um on a 10.8 um pitch join the ports' M6 supply pins. The specification
+gives no bump size, so each bump is taken as a 16 um pad that feeds its M9
+strap at three points 6 um apart. The 3% static drop limit is shared as 1%
+inside a port and 2% at the top, because the drops add. The memories are counted at 3 mW for each 64x256 macro and 2 mW
 for each smaller macro. The memories have typical views only, so every power
 and timing figure that rests on them is an estimate.
 

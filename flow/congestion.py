@@ -62,7 +62,13 @@ for net, x0, y0, x1, y1, layer in segments:
 # capacity, less the obstructions of macros, blocks and the keep-out; supply
 # straps and pin access are not taken off, so the shading is an estimate and
 # the router's own overflow is drawn over it
-capacity = {name: numpy.full((rows, columns), gcell / pitch[name] * (1 - adjustment))
+share = {name: adjustment for name in names}
+settings = env.get("LAYER_ADJUSTMENTS", "").split()
+for span, value in zip(settings[::2], settings[1::2]):
+    first, _, last = span.partition("-")
+    for name in names[names.index(first):names.index(last or first) + 1]:
+        share[name] = float(value)
+capacity = {name: numpy.full((rows, columns), gcell / pitch[name] * (1 - share[name]))
             for name in horizontal + vertical}
 blocked = []
 for inst in block.getInsts():
@@ -91,6 +97,54 @@ def ratio(group):
 
 load = numpy.maximum(ratio(horizontal), ratio(vertical))
 
+# the units that a net joins: the registers, memories, ports and pins that
+# its cone reaches through logic both ways, by the first two levels of their
+# names, so that a cut's nets can be told apart by what they carry
+def is_stop(inst):
+    master = inst.getMaster()
+    return master.isBlock() or any(mterm.getName() in ("CLK", "GCLK") for mterm in master.getMTerms())
+
+
+def unit(inst):
+    if inst.getMaster().isBlock() and "." not in inst.getName():
+        return inst.getName()
+    parts = inst.getName().replace("\\", "").split(".")
+    name = ".".join(parts[:2]) if len(parts) > 2 else ".".join(parts[:-1]) or parts[0]
+    return re.sub(r"\[\d+\]", "", re.sub(r"\$.*", "", name))
+
+
+def cone(net, forward, found, seen):
+    if net is None or net.getId() in seen or len(seen) > 200:
+        return
+    seen.add(net.getId())
+    for bterm in net.getBTerms():
+        if (bterm.getIoType() == "INPUT") != forward:
+            found.add("pin " + re.sub(r"\[\d+\]", "", bterm.getName()))
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() if forward else iterm.isOutputSignal():
+            inst = iterm.getInst()
+            if is_stop(inst):
+                found.add(unit(inst))
+            else:
+                for other in inst.getITerms():
+                    if other.isOutputSignal() if forward else other.isInputSignal():
+                        cone(other.getNet(), forward, found, seen)
+
+
+def carried(net_names):
+    pairs = {}
+    for name in net_names:
+        net = block.findNet(name)
+        if net is None or net.getSigType() != "SIGNAL":
+            continue
+        sources, sinks = set(), set()
+        cone(net, False, sources, set())
+        cone(net, True, sinks, set())
+        key = f"{' '.join(sorted(sources))} > {' '.join(sorted(sinks))}"
+        pairs[key] = pairs.get(key, 0) + 1
+    return dict(sorted(pairs.items(), key=lambda item: -item[1])[:12])
+
+
 # cuts at both edges of the middle gap and through its middle
 middle = (die.xMin() + die.xMax()) // 2
 half_gap = round(float(env.get("MIDDLE_GAP_UM", 0)) / 2 * dbu)
@@ -110,6 +164,7 @@ for side, line in (("west", middle - half_gap), ("middle", middle), ("east", mid
         "usable_tracks_by_layer": {name: round(value) for name, value in tracks.items()},
         "usable_tracks": round(sum(tracks.values())),
         "load_pct": round(100 * sum(len(found) for found in crossing.values()) / max(sum(tracks.values()), 1), 1),
+        "most_nets_by_units": carried(nets),
     }
 
 # the router's own report of gcells over capacity
@@ -122,7 +177,7 @@ with open(f"{out}/reports/5_1_congestion.rpt") as handle:
 
 summary = {
     "gcell_um": gcell / dbu,
-    "adjustment": adjustment,
+    "adjustment": {name: share[name] for name in horizontal + vertical},
     "router_overflow_gcells": len(overflow),
     "estimated_gcells_over_90pct": int((load > 0.9).sum()),
     "cuts": cuts,

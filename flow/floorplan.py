@@ -82,9 +82,12 @@ if level == "temari_d2d":
     sram_height = max(inst.getMaster().getHeight() / dbu
                       for inst in block.getInsts() if inst.getMaster().isBlock()
                       and inst.getMaster().getName() not in block_masters)
+    # the pins place the ports on a 2.16 um grid in y, so the lane band
+    # comes out at least as high as its setting
+    lane_band = math.ceil((margin + float(env["LANE_BAND_UM"])) / 2.16 - 1e-9) * 2.16 - margin
     floor["width_um"] = 4 * port_width + 3 * spacing + keepout + 2 * spacing
-    floor["height_um"] = (float(env["LANE_BAND_UM"]) + port_height + float(env["STATION_BAND_UM"])
-                          + sram_height + float(env["NORTH_BAND_UM"]))
+    floor["height_um"] = (lane_band + port_height + float(env["STATION_BAND_UM"])
+                          + sram_height + float(env["NORTH_BAND_UM"]) + 0.048)
     width = max(width, floor["width_um"])
     height = max(core_needed / width, floor["height_um"])
 

@@ -3,8 +3,14 @@ source flow/load.tcl
 
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+  foreach {layers share} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
 flow_hook before_global_route
-global_route -allow_congestion -verbose \
+# the overflow still falls after the default 50 rounds, so the router gets 100
+global_route -allow_congestion -verbose -congestion_iterations 100 \
   -congestion_report_file $out/reports/5_1_congestion.rpt \
   -guide_file $out/5_1_groute.guide
 

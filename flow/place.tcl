@@ -21,6 +21,68 @@ if {[file exists $out/3_lanes.tcl]} {
   source $out/3_lanes.tcl
 }
 
+# top: one buffer of one kind on every south pin that is wired straight to a
+# block's pin, fixed in the lane band under the pin, so that every lane and
+# forwarded clock has the same stub; repairs must leave them as they are
+if {[info exists ::env(LANE_BUFFER)]} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::env(LANE_BUFFER)]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < [$core yMin] + $row_height} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pin [$bterm getBBox]
+    if {$net eq "NULL" || [$pin yMin] != [$die yMin] || [llength [$net getITerms]] != 1
+        || [string match *_rst_n [$bterm getName]]} {
+      continue
+    }
+    if {![[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set x [expr {[$core xMin] + round(($centre - [$master getWidth] / 2 - [$core xMin]) / double($site_width)) * $site_width}]
+    for {set step 0} {$step < 40} {incr step} {
+      set trial [expr {$x + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+      set free 1
+      foreach span $taken {
+        if {$trial < [lindex $span 1] && $trial + [$master getWidth] > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
+    if {!$free} {
+      error "no room for a lane buffer under [$bterm getName]"
+    }
+    set buffer [insert_buffer -buffer_cell $::env(LANE_BUFFER) -net [$net getName] \
+      -buffer_name lane_buffer -net_name lane_stub]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setLocation $trial [$core yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $trial [expr {$trial + [$master getWidth]}]]
+    set_dont_touch [list [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        set_dont_touch [list [[$iterm getNet] getName]]
+      }
+    }
+    incr buffers
+  }
+  puts "lane buffers: $buffers"
+}
+
 flow_hook before_place
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl

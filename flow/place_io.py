@@ -214,9 +214,11 @@ else:
     for inst, found in zip(data, numbers):
         bank = int(found[bank_field[0]])
         macro = int(found[macro_field[0]])
+        # each pair stands at the outer end of its slot, so that the widest
+        # space of a half lies by the gap, where the trunks come down
         low, high = halves[macro // 4]
         pitch = (high - low) / 4
-        left = low + (macro % 4) * pitch + (pitch - pair_width) / 2
+        left = low + (macro % 4) * pitch + (0 if macro < 4 else pitch - pair_width - 0.054)
         pair_span[macro] = (left, left + pair_width)
         if bank == 0:
             x, orient = left, "MY"
@@ -229,8 +231,8 @@ else:
 
     # middle gap: the mask map beside the ingress at its west end, the
     # default map beside the egress control at its east end, both with their
-    # pins towards the middle, and the entry bitmaps in the middle, where the
-    # entry control sits between the halves
+    # pins towards the middle, and the entry bitmaps in the middle with their
+    # pins east, where the placer puts most of the entry control
     maps = masters["fakeram_256x64"]
     mask = [inst for inst in maps if "mask" in inst.getName()]
     default = [inst for inst in maps if "default" in inst.getName()]
@@ -242,7 +244,7 @@ else:
     bitmap_width = um(bitmap[0].getMaster().getWidth())
     halo = float(env["MACRO_HALO_UM"])
     for inst, x, orient in ((mask[0], gap_x0 + 4 * halo, "MY"),
-                            (bitmap[0], middle - bitmap_width / 2, "R0"),
+                            (bitmap[0], middle - bitmap_width / 2, "MY"),
                             (default[0], gap_x1 - 4 * halo - map_width, "R0")):
         x = grid(x, 0.054)
         commands.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {row_y:.3f}}} "
@@ -267,22 +269,148 @@ else:
     for offset, name in enumerate(select("tx_clk") + select("tx_clk90") + select("tx_rst_n")):
         place_at(name, "south", clock_x + 1.5 * offset, vertical[0])
 
-    # north: the vector ports over the middle, the output containers and
-    # bitmap bits over the pair that stores them
+    # north: the containers of pair k over its channel, where the egress
+    # reads them; the egress's other outputs at the east end of the gap, by
+    # the default map and the egress control, and the ingress's control,
+    # profile and bitmap at its west end, by the mask map
+    pin_step = max(min_tracks * um(db_tech.findLayer(name).getPitch()) for name in vertical) / len(vertical)
     for macro in range(8):
         left, right = pair_span[macro]
-        containers = [f"out_data[{bit}]" for bit in range(256 * macro, 256 * macro + 256)]
-        containers += [f"out_bitmap[{bit}]" for bit in range(8 * macro, 8 * macro + 8)]
-        taken.update(containers)
-        place_pins(containers, "north", left, right, vertical)
-    place_pins(select("out_valid") + select("out_ready") + select("out_err") + select("out_profile*")
-               + select("in_*"), "north", gap_x0, gap_x1, vertical)
+        containers = select(f"out_data[{256 * macro}:{256 * macro + 255}]")
+        centre, half = (left + right) / 2, max(channel, 1.2 * pin_step * len(containers)) / 2
+        place_pins(containers, "north", centre - half, centre + half, vertical)
+
+    # the vector's beats side by side, bit by bit, so that each trunk's
+    # multiplexer and staging for one bit lie under their four pins
+    vector = select("in_data*")
+    beats = 4
+    beat_width = len(vector) // beats
+    vector = [vector[beat * beat_width + bit] for bit in range(beat_width) for beat in range(beats)]
+    half_vector = len(vector) // 2
+    place_pins(select("in_profile*") + select("in_bitmap*") + vector[:half_vector]
+               + select("in_valid") + select("in_ready") + vector[half_vector:]
+               + select("out_valid") + select("out_ready") + select("out_err") + select("out_profile*")
+               + select("out_bitmap*"), "north", gap_x0, gap_x1, vertical)
 
     # west: clocks, resets, ring and scan; the core clock at the station band
     station = (port_y + port_height + row_y) / 2
     place_pins(select("scan_*"), "west", core_y0 + 2, port_y + port_height - 2, horizontal)
     place_pins(select("core_clk") + select("core_rst_n"), "west", station - 2, station + 2, horizontal)
     place_pins(select("ring_*"), "west", row_y, core_y1 - 2, horizontal)
+
+    # regions: the registers behind each group of a port's pins stand over
+    # those pins, and each reset synchronizer where its reset is needed. Both
+    # are found in the netlist, by tracing pins through repeaters
+    def is_repeater(inst):
+        return inst.getMaster().getName().startswith(("BUF", "INV", "HB"))
+
+    def is_register(inst):
+        names = {mterm.getName() for mterm in inst.getMaster().getMTerms()}
+        return "CLK" in names and ("QN" in names or "Q" in names)
+
+    def registers_from(net, forward, seen=None):
+        seen = set() if seen is None else seen
+        if net is None or net.getId() in seen:
+            return []
+        seen.add(net.getId())
+        found = []
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if (iterm.isInputSignal() if forward else iterm.isOutputSignal()):
+                if is_register(inst):
+                    found.append(inst)
+                elif is_repeater(inst):
+                    for other in inst.getITerms():
+                        if (other.isOutputSignal() if forward else other.isInputSignal()):
+                            found += registers_from(other.getNet(), forward, seen)
+        return found
+
+    # a region is sized for its registers at a third of its area, so that the
+    # logic between them fits too
+    row_height = block.getRows()[0].getSite().getHeight() / dbu
+    fill = 0.35
+
+    def add_region(name, registers, x0, x1, y0=None, y1=None, minimum_height=0.0):
+        """Region of at least the height that the registers need, from y0 up or from y1 down."""
+        registers = sorted({inst.getName() for inst in registers})
+        area = sum(um(block.findInst(inst).getMaster().getWidth()) * um(block.findInst(inst).getMaster().getHeight())
+                   for inst in registers)
+        height = max(minimum_height, math.ceil(area / fill / (x1 - x0) / row_height) * row_height)
+        y0 = y1 - height if y0 is None else y0
+        box = [round(value * dbu) for value in (x0, y0, x1, y0 + height)]
+        commands.append(f"set region [odb::dbRegion_create $block {name}]")
+        commands.append(f"odb::dbBox_create $region {box[0]} {box[1]} {box[2]} {box[3]}")
+        commands.append("$region setRegionType INCLUSIVE")
+        commands.append(f"set group [odb::dbGroup_create $region {name}]")
+        commands.append("foreach name {" + " ".join(f"{{{inst}}}" for inst in registers) + "} {")
+        commands.append("  $group addInst [$block findInst $name]")
+        commands.append("}")
+        record["regions"][name] = [round(um(value), 3) for value in box] + [len(registers)]
+
+    # the registers behind each group of a port's north pins stand over
+    # that group, above a strip left to the pins' own wiring, through which
+    # the trunks and buses would otherwise reach them
+    record["regions"] = {}
+    pin_strip = 4.0
+    for number, inst in enumerate(port_insts):
+        groups = {}
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            box = mterm.getBBox()
+            if box.yMax() < port_master.getHeight() or iterm.getNet() is None or mterm.getSigType() == "CLOCK":
+                continue
+            found = registers_from(iterm.getNet(), forward=mterm.getIoType() == "OUTPUT")
+            if found:
+                entry = groups.setdefault(mterm.getName().split("_")[0], [[], math.inf, -math.inf])
+                entry[0] += found
+                entry[1] = min(entry[1], port_x[number] + um(box.xMin()))
+                entry[2] = max(entry[2], port_x[number] + um(box.xMax()))
+        for prefix, (registers, low, high) in sorted(groups.items()):
+            add_region(f"{inst.getName()}_{prefix}", registers, low, high,
+                       y0=port_y + port_height + halo + pin_strip)
+
+    # a reset synchronizer whose reset gates an output through logic (a
+    # ready, whose budget leaves the gate the least time) stands under that
+    # output in the middle of the station band, from where its reset reaches
+    # the whole die soonest; any other stands beside its reset pin
+    def gated_outputs(net, depth=4):
+        found, frontier, seen = set(), [net], set()
+        for _ in range(depth):
+            following = []
+            for each in frontier:
+                if each is None or each.getId() in seen:
+                    continue
+                seen.add(each.getId())
+                for bterm in each.getBTerms():
+                    drivers = [iterm.getInst() for iterm in each.getITerms() if iterm.isOutputSignal()]
+                    if bterm.getIoType() == "OUTPUT" and drivers and not is_register(drivers[0]):
+                        found.add(bterm.getName())
+                for iterm in each.getITerms():
+                    inst = iterm.getInst()
+                    if iterm.isInputSignal() and not is_register(inst) and not inst.getMaster().isBlock():
+                        following += [other.getNet() for other in inst.getITerms() if other.isOutputSignal()]
+            frontier = following
+        return found
+
+    size = 20 * row_height
+    for bterm in block.getBTerms():
+        if bterm.getIoType() != "INPUT" or not bterm.getName().endswith("rst_n"):
+            continue
+        first = registers_from(bterm.getNet(), forward=True)
+        if not first:
+            continue
+        outputs = [other.getNet() for stage in first for other in stage.getITerms() if other.isOutputSignal()]
+        second = [reg for net in outputs for reg in registers_from(net, forward=True)]
+        gated = sorted(name for stage in second for other in stage.getITerms() if other.isOutputSignal()
+                       for name in gated_outputs(other.getNet()))
+        if gated:
+            x = record["pins"][gated[0]][2]
+            add_region(f"sync_{bterm.getName()}", first + second, x - size / 2, x + size / 2, y0=station - size / 2,
+                       minimum_height=size)
+        else:
+            y = record["pins"][bterm.getName()][3]
+            add_region(f"sync_{bterm.getName()}", first + second, core_x0, core_x0 + size, y0=y - size / 2,
+                       minimum_height=size)
 
 missing = [name for name in ports if name not in taken]
 if missing:
