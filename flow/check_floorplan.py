@@ -76,8 +76,13 @@ if float(env["CORE_UTILIZATION"]) != target["utilization"]:
     fail("settings", f"CORE_UTILIZATION {env['CORE_UTILIZATION']} against {target['utilization']}")
 if env["MAX_ROUTING_LAYER"] != target["top_layer"]:
     fail("settings", f"MAX_ROUTING_LAYER {env['MAX_ROUTING_LAYER']} against {target['top_layer']}")
-if level == "temari_port" and float(env["LINK_BAND_UM"]) > target["link_band_um"]:
-    fail("settings", f"LINK_BAND_UM {env['LINK_BAND_UM']} above {target['link_band_um']}")
+# the lane flops sit in rows along the south edge; a fence for the link
+# domains, where one is set, stays within the band
+if level == "temari_port":
+    if not env.get("LANE_ROWS"):
+        fail("settings", "LANE_ROWS is not set, so the lane flops are not held to the south rows")
+    if env.get("LINK_BAND_UM") and float(env["LINK_BAND_UM"]) > target["link_band_um"]:
+        fail("settings", f"LINK_BAND_UM {env['LINK_BAND_UM']} above {target['link_band_um']}")
 if level == "temari_d2d":
     if float(env["KEEPOUT_UM"]) != target["keepout_um"]:
         fail("settings", f"KEEPOUT_UM {env['KEEPOUT_UM']} against {target['keepout_um']}")
@@ -288,7 +293,7 @@ chain_lengths = []
 
 
 def is_repeater(inst):
-    return inst.getMaster().getName().startswith(("BUF", "INV", "HB"))
+    return inst.getMaster().getName().startswith(("BUF", "INV", "HB", "DLL"))
 
 
 def scan_loads(net, depth=0):
@@ -300,6 +305,13 @@ def scan_loads(net, depth=0):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith("SDF"):
             pins.append(iterm)
+        elif inst.getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in[") and depth < 64:
+            # a port's chain: go on from the matching scan output of the block
+            through = inst.findITerm(iterm.getMTerm().getName().replace("scan_in", "scan_out"))
+            if through is not None and through.getNet() is not None:
+                more_pins, more_ports = scan_loads(through.getNet(), depth + 1)
+                pins += more_pins
+                ports += more_ports
         elif is_repeater(inst) and depth < 64:
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
@@ -355,14 +367,19 @@ for net in block.getNets():
     if wire is None:
         continue
     routed += 1
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getName() in above:
-            fail("layers", f"net {net.getName()} is routed on {layer.getName()}")
-            break
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    high = None
+    while high is None and paths.getNextPath(path):
+        step = odb.dbWirePathShape()
+        while paths.getNextShape(step):
+            layer = step.shape.getTechLayer()
+            if layer is not None and layer.getName() in above:
+                high = layer.getName()
+                break
+    if high is not None:
+        fail("layers", f"net {net.getName()} is routed on {high}")
 notes.append(f"{routed} signal nets have wires")
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):

@@ -12,12 +12,32 @@ set out $::env(OUT)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# TIMING_CORNERS names the corners of a session that repairs at several; the
+# memories' typical view stands in every corner, a block's view is its own
+if {[info exists ::env(TIMING_CORNERS)] && $::env(TIMING_CORNERS) ne ""} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    set corner_libs $::env([string toupper $corner]_LIB_FILES)
+    if {[info exists ::env(MACRO_LIBS)]} {
+      lappend corner_libs {*}$::env(MACRO_LIBS)
+    }
+    if {[info exists ::env(BLOCK_LIBS)]} {
+      lappend corner_libs {*}[string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]
+    }
+    foreach lib $corner_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(LAYOUT_DONT_USE)
 
-if {[info exists flow_input]} {
+if {[info exists flow_input] && [file extension $flow_input] eq ".odb"} {
+  read_db $flow_input
+} elseif {[info exists flow_input]} {
   read_def $flow_input
 } else {
   read_verilog $out/synth/synth.v

@@ -6,6 +6,7 @@ DESIGN_JSON := designs/temari_port.json
 export VERILOG_TOP_PARAMS := $(if $(B),B=$(B))
 export SYNTH_BLACKBOXES :=
 export SDC_FILE := constraints/temari_port.func.sdc
+export SHIFT_SDC_FILE := constraints/temari_port.shift.sdc
 
 # synthesis
 export SYNTH_MEMORY_MAX_BITS := 16384
@@ -22,8 +23,7 @@ export PIN_LAYER_VERTICAL := M5
 export PIN_LAYER_HORIZONTAL := M4
 export PIN_MIN_TRACKS := 2
 
-# transmit and receive clock domains in the southern band, lane flops in the rows along the edge
-export LINK_BAND_UM := 15
+# lane flops in the rows along the south edge
 export LANE_ROWS := 3
 export MACRO_HALO_UM := 2
 
@@ -36,9 +36,41 @@ export ROUTING_LAYER_ADJUSTMENT := 0.25
 # placement
 export PLACE_DENSITY := 0.70
 
+# clock trees: SLVT buffers, a non-default rule on the upper levels
+export CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export CLOCK_NDR := half
+export CTS_MAX_SKEW := 30
+
+# lane chains and their branches; the lanes' branch is delayed to about the
+# mean arrival of tx_clk, which the shift mode's pin budget counts from, and
+# the forwarded clock's branch so that the lanes' setup and hold slacks at
+# the slow corner come out even
+export LANE_FLOP_SIZE := x4
+export LANE_GATE_SIZE := x2
+export LANE_SPLIT_BUFFER := BUFx2_ASAP7_75t_SL
+export LANE_BRANCH_ROOT := BUFx16f_ASAP7_75t_SL
+export LANE_BRANCH_LEAF := BUFx8_ASAP7_75t_SL
+export LANE_BRANCH_FANOUT := 16
+export LANE_BRANCH_DELAY := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export FORWARD_BRANCH_DELAY := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+
+# repair after the tree and the global route, at both corners
+export SETUP_MARGIN_PS := 10
+export HOLD_MARGIN_PS := 5
+export HOLD_BUFFER_PERCENT := 20
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# fill and the GDS: pin shapes (x/251) copied to the drawing datatype
+export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export GDS_PIN_LAYERS := 20/251:20/0 30/251:30/0 40/251:40/0 50/251:50/0 60/251:60/0
+
 # clocks for the equivalence check
 export EQUIV_CLOCKS := core_clk tx_clk tx_clk90 rx_fclk ring_clk
 
 # the furthest stage that the flow reaches so far
-LAST_STAGE := views
-LAST_FIGURES := 3_place
+LAST_STAGE := route
+CHECK_DEF := $(OUT)/final/final.def
+EQUIV_STAGE := final/final
+LAST_FIGURES := 5_3_route

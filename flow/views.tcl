@@ -1,24 +1,25 @@
-# a block's timing views, one session a corner; the first session builds a
-# trial clock tree on the placed block, since a view of its unbuffered clock
-# nets would show the whole tree's load at each clock pin
-if {$::env(VIEW_CORNER) eq "slow"} {
-  set flow_input $::env(OUT)/3_place.def
-} else {
-  set flow_input $::env(OUT)/views/trial_tree.def
-}
+# a block's timing view at one corner, the only one of the session; the SDC
+# leaves out the outside drivers and keeps the forwarded clock a plain output
+set timing_view 1
+set clock_tree_built 1
+set flow_input $::env(OUT)/final/final.odb
 source flow/load.tcl
 
-if {$::env(VIEW_CORNER) eq "slow"} {
-  set_wire_rc -clock -layer M5
-  clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
-  detailed_placement
-  connect_supplies
-  write_def $out/views/trial_tree.def
-} else {
-  set_propagated_clock [all_clocks]
-}
+set corner $::env(VIEW_CORNER)
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-report_clock_latency > $out/reports/4_views_$::env(VIEW_CORNER)_latency.txt
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
-  $out/views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+# the parent derates the block's arcs with its own cells, so the view holds
+# none
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/views/$::env(DESIGN_NAME)_$corner.spef
+read_spef $out/views/$::env(DESIGN_NAME)_$corner.spef
+report_clock_latency > $out/reports/7_views_${corner}_latency.txt
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $out/views/$::env(DESIGN_NAME)_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$::env(DESIGN_NAME).lef
+}

@@ -35,5 +35,32 @@ whose scan input passed through buffers that placement had added was not
 followed, and 562 flops were reported in no chain. The check now follows
 chains through buffers and inverters.
 
-The routing-layer rule has only been run on placed designs, which have no
-signal wires; it reads wires once the flow routes.
+Routed layouts
+--------------
+
+The routing-layer rule first met wires on the port's final DEF of the
+integration build of commit 8bbf196's tree. Its wire walk called an odb
+iterator that this release's Python does not have, so it now walks the
+wire's paths. On that DEF the check passes, and chains are followed through
+the lockup latches and, at the top, through each port's chain from its
+``scan_in`` to its ``scan_out``:
+
+.. code-block:: text
+
+   note: utilization 71.4 % (target 64.0 % at the floorplan)
+   note: 8 chains of 3609 to 3610 flops
+   note: 83306 signal nets have wires
+   check_floorplan temari_port: PASS (0 failures)
+
+A copy of the check that takes M5 as the port's top routing layer fails on
+the same DEF:
+
+.. code-block:: text
+
+   FAIL settings: MAX_ROUTING_LAYER M6 against M5
+   FAIL layers: net core_clk is routed on M6
+   FAIL layers: net cr_beat_ret is routed on M6
+
+The port's check now reads its final DEF, and the top's its placed DEF until
+the top is routed. The link-band setting is optional since the band was
+removed (review row 33); where it is set it must stay within 15 um.

@@ -1,0 +1,12 @@
+set flow_input $::env(OUT)/6_1_fill.odb
+source flow/load.tcl
+
+# the DEF and database are written before extraction, which drops the
+# router's patches
+write_db $out/final/final.odb
+write_def $out/final/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $out/final/final.v
+write_verilog -include_pwr_gnd $out/final/final_power.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final/final.spef
