@@ -89,6 +89,13 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# the top's one-cycle hops across the storage row need sized repeaters, not
+# only the slew repair above
+if {[info exists ::env(PLACE_REPAIR_TIMING)]} {
+  flow_hook before_place_repair
+  repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 check_placement -verbose
 connect_supplies

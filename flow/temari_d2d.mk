@@ -49,8 +49,10 @@ export ROUTING_LAYER_ADJUSTMENT := 0.25
 # M5 to M7 reach no cell or memory pin, so they keep less room for pin access
 export LAYER_ADJUSTMENTS := M5-M7 0.15
 
-# placement; one lane buffer between each lane's pin and its port's pin
+# placement with setup repair for the long hops, and one lane buffer between
+# each lane's pin and its port's pin
 export PLACE_DENSITY := 0.65
+export PLACE_REPAIR_TIMING := 1
 export LANE_BUFFER := BUFx4_ASAP7_75t_SL
 
 # clocks for the equivalence check
