@@ -1,5 +1,8 @@
 include = "signoff/temari_port.limits.toml"
 design = "designs/temari_port.json"
+# tx_clk and tx_clk90 come from one PLL at a fixed phase, and the lanes
+# launched on tx_clk are timed against the forwarded clock from tx_clk90
+related_clocks = [["tx_clk", "tx_clk90"]]
 
 [files]
 synth = "build/temari_port/synth/synth.v"
@@ -65,3 +68,113 @@ load_ff = 2
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain; they drive only scan inputs"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "reset synchronizer: core_rst_n is sampled by the two-flop synchronizer of core_clk, whose output is the domain's synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_tx_reset.stage", "u_tx90_reset.stage"]
+reason = "reset synchronizers: tx_rst_n is sampled by one two-flop synchronizer on tx_clk and one on tx_clk90, so that no path runs between the two clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_reset.stage"]
+reason = "reset synchronizer: rx_rst_n is sampled by the two-flop synchronizer of rx_fclk, whose output is the domain's synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+reason = "reset synchronizer: ring_rst_n is sampled by the two-flop synchronizer of ring_clk, whose output is the domain's synchronous reset"
+
+# dual-clock buffers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txbuf.write_gray", "u_txbuf.read_gray", "u_rxbuf.write_gray", "u_rxbuf.read_gray"]
+reason = "two-stage synchronizer of a Gray-coded pointer: the write and read pointers of the transmit and receive buffers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_txbuf.storage"]
+reason = "FIFO words: the transmit buffer's storage is written on core_clk and read on tx_clk at a read pointer that advances only behind the synchronized Gray write pointer; a word that the serializer stages while the buffer is empty is marked invalid and dropped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rxbuf.storage"]
+reason = "FIFO words: the receive buffer's storage is written on rx_fclk and read on core_clk at a read pointer that advances only behind the synchronized Gray write pointer; a word that the extractor loads while the buffer is empty is marked invalid and dropped"
+
+# reset handshakes of the buffers and request and acknowledge crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txbuf.u_write_reset.state", "u_txbuf.u_read_reset.state", "u_rxbuf.u_write_reset.state", "u_rxbuf.u_read_reset.state", "u_ring_node.u_ring_reset.state", "u_ring_node.u_core_reset.state", "u_link.u_payload.u_source_reset.state", "u_link.u_payload.u_destination_reset.state", "u_link.u_report.u_source_reset.state", "u_link.u_report.u_destination_reset.state"]
+reason = "two-stage synchronizer of the Gray-coded reset handshake state that each side of a dual-clock FIFO or a request and acknowledge crossing shows the other side"
+
+# request and acknowledge handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle", "u_link.u_payload.request_toggle", "u_link.u_payload.ack_toggle", "u_link.u_report.request_toggle", "u_link.u_report.ack_toggle"]
+reason = "two-stage synchronizers of the request and acknowledge toggles of the ring node's register access and of the link's payload and report handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "request and acknowledge handshake of the ring node: the request fields are written on ring_clk and held while the toggles differ, and the core registers take them only while access_valid, which follows the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data", "u_ring_node.core_error"]
+reason = "request and acknowledge handshake of the ring node: the access result is held on core_clk while the toggles differ, and the ring side loads it only on a change of the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_payload.request_data", "u_link.u_report.request_data"]
+reason = "request and acknowledge handshake: the request data register is held while the toggles differ, and the destination loads it only on a change of the synchronized request toggle"
+
+# link counts and state
+[[crossing]]
+scheme = "synchroniser"
+stages = 3
+from = ["u_link.u_cross_sent.gray", "u_link.u_cross_received.gray", "u_link.u_cross_errors.gray"]
+reason = "three-stage synchronizer of a Gray-coded count that steps once a source cycle: the sent, received and error counts into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_cross_finished.gray", "u_link.u_cross_returned.gray"]
+reason = "two-stage synchronizer of a Gray-coded count that steps once a source cycle: the finished and returned counts from rx_fclk into tx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_control.open_count_gray", "u_link.u_control.release_gray", "u_link.u_control.next_sequence_gray"]
+reason = "two-stage synchronizer of a Gray-coded count into tx_clk: the open count, and the release count and next sequence number, which step by one a core cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_control.link_code", "u_link.u_control.train_toggle", "u_link.u_control.open_toggle", "u_link.u_control.link_open", "u_link.u_serializer.train_epoch", "u_link.u_serializer.train_done", "u_link.u_serializer.open_epoch", "u_link.u_serializer.open_done", "u_link.u_serializer.transmit_up"]
+reason = "two-stage synchronizers of link state: the Gray-coded link code and the entry toggles into tx_clk, their echoes (each pair changes one bit at a time) and transmit_up into core_clk, and link_open into rx_fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_framer.aligned", "u_link.u_receive.beat[2]", "u_link.u_receive.receive_up"]
+reason = "two-stage synchronizers of single receive-side levels: the alignment flag, the heartbeat (bit 2 of a free-running count) and receive_up into core_clk, and receive_up into tx_clk"
+
+# settings
+[[crossing]]
+scheme = "synchroniser"
+from = ["node_id_core"]
+reason = "quasi-static setting: the ring node number follows cr_port_id, which is tied for each port instance, so it changes only as a core reset ends; it reaches ring_clk through a two-stage synchronizer"
