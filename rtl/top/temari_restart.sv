@@ -118,7 +118,7 @@ module temari_restart (
   logic       fresh;
   logic       sibling_zero;
   logic       sibling_same;
-  logic       sibling_next;
+  logic       sibling_above;
   logic [6:0] case_key;
   action_t    action;
 
@@ -126,22 +126,23 @@ module temari_restart (
   assign fresh = (rnum == 4'd0);
   assign sibling_zero = (report_rnum == 4'd0);
   assign sibling_same = (report_rnum == rnum);
-  assign sibling_next = (report_rnum == number_next);
-  assign case_key = {fresh, sibling_zero, sibling_same, sibling_next, report_prop, propose, heard[report_port]};
+  assign sibling_above = (report_rnum > rnum);
+  assign case_key = {fresh, sibling_zero, sibling_same, sibling_above, report_prop, propose, heard[report_port]};
 
   // restart table, one row per case; rows do not overlap
-  // key: fresh, h = 0, h = g, h = next(g), hp, propose, heard[p]
+  // key: fresh, h = 0, h = g, h > g, hp, propose, heard[p]
   // action: number, propose, heard, window restart, link flush
   always_comb begin
     casez (case_key)
       7'b1_1_?_?_?_?_?: action = '{NUMBER_FIRST, PROPOSE_SET, HEARD_KEEP, 1'b0, 1'b0};
-      7'b1_0_?_?_1_?_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_KEEP, 1'b0, 1'b0};
+      7'b1_0_?_?_1_?_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_SET, 1'b0, 1'b0};
       7'b1_0_?_?_0_?_?: action = NONE;
       7'b0_0_1_?_?_?_?: action = '{NUMBER_KEEP, PROPOSE_CLEAR, HEARD_SET, 1'b0, 1'b0};
       7'b0_1_0_?_?_1_?: action = NONE;
       7'b0_1_0_?_?_0_1: action = '{NUMBER_NEXT, PROPOSE_SET, HEARD_CLEAR, 1'b1, 1'b1};
       7'b0_1_0_?_?_0_0: action = NONE;
-      7'b0_0_0_1_1_?_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_ONLY, 1'b1, 1'b1};
+      7'b0_0_0_?_1_0_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_ONLY, 1'b1, 1'b1};
+      7'b0_0_0_1_1_1_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_ONLY, 1'b1, 1'b1};
       default: action = NONE;
     endcase
     if (!report_valid) begin
