@@ -16,6 +16,22 @@ package temari_scoreboard_pkg;
   bit sib_outage [4] = '{default: 1'b0};
   int sib_inject [4] = '{default: 0};
   int sib_timeout_ticks = 600;
+  int sib_send_until = -1;
+  bit sib_retrain [4] = '{default: 1'b0};
+  bit sib_retrain_at_open [4] = '{default: 1'b0};
+  bit sib_slip [4] = '{default: 1'b0};
+  int sib_shape_percent = 0;
+  bit sib_open_damage [4] = '{default: 1'b0};
+  bit sib_hold_sync [4] = '{default: 1'b0};
+  int sib_release_damage [4] = '{default: 0};
+  int sib_pause_at [4] = '{default: -1};
+  bit sib_finish_check [4] = '{default: 1'b0};
+
+  // the sibling's own core reset: 1 at its next tick, 2 when a flit of the design that carries the sibling's
+  // proposed number is framed, 4 as soon as its first proposal has left on one link
+  int sib_core_reset_when = 0;
+  bit watch_design_proposal = 1'b0;
+  bit design_proposal_framed = 1'b0;
 
   // figures gathered by the sibling
   real util_from = 0.0;
@@ -28,10 +44,13 @@ package temari_scoreboard_pkg;
   int latency_count = 0;
   int sib_flits_sent [4] = '{default: 0};
   int sib_flits_received [4] = '{default: 0};
+  int sib_flits_framed [4] = '{default: 0};
+  real sib_last_framed [4] = '{default: 0.0};
   int sib_crc_injected [4] = '{default: 0};
   int sib_discard_expected [4] = '{default: 0};
   int sib_retrains [4] = '{default: 0};
   int sib_restarts = 0;
+  int sib_core_resets = 0;
   int sib_late = 0;
   int sib_buffer_peak = 0;
   int lost_at_sibling = 0;
@@ -105,7 +124,9 @@ package temari_scoreboard_pkg;
   int ours_epoch = 0;
   int accepted_total = 0;
   int accepted_in_epoch = 0;
+  int accepted_since_reset = 0;
   int ours_delivered = 0;
+  int ours_last_port = -1;
 
   // vectors of the sibling, checked at out_*
   typedef struct {
@@ -126,6 +147,8 @@ package temari_scoreboard_pkg;
   int out_in_epoch = 0;
   int out_errors = 0;
   int out_errors_in_epoch = 0;
+  int out_since_reset = 0;
+  int out_errors_since_reset = 0;
   int sib_sent_total = 0;
   real last_out_time = 0.0;
   real out_ready_low_time = 0.0;
@@ -334,6 +357,7 @@ package temari_scoreboard_pkg;
       ours.push_back(entry);
       accepted_total++;
       accepted_in_epoch++;
+      accepted_since_reset++;
       history_push(0, t, accepted_in_epoch);
     endfunction
 
@@ -361,6 +385,7 @@ package temari_scoreboard_pkg;
       end
       ours[position].state = 1;
       ours_delivered++;
+      ours_last_port = port;
       if (got.profile != ours[position].profile)
         board_error($sformatf("sequence %0d: profile %0d, expected %0d", index & 255, got.profile,
                               ours[position].profile));
@@ -513,6 +538,7 @@ package temari_scoreboard_pkg;
       now_ns = t;
       out_total++;
       out_in_epoch++;
+      out_since_reset++;
       history_push(1, t, out_in_epoch);
       for (int i = 0; i < 256; i++)
         if (default_pending[i] >= 0 && map_writes[default_pending[i]].resolved) begin
@@ -532,6 +558,7 @@ package temari_scoreboard_pkg;
       if (error_flag) begin
         out_errors++;
         out_errors_in_epoch++;
+        out_errors_since_reset++;
         // the receive buffer and the up path hold a vector for well under 200 ns after its last flit
         if (!entry.lossy &&
             !disturbed_between(entry.t_sent - 200.0, entry.t_last_launch < 0.0 ? t : entry.t_last_launch + 200.0))
@@ -645,24 +672,49 @@ package temari_scoreboard_pkg;
     static function void board_core_reset_release(real t);
       foreach (map_writes[i]) map_writes[i].resolved = 1'b1;
       maps_reset();
-      ours_epoch++;
-      ours_epoch_base.push_back(ours.size());
-      ours_released.push_back(0);
       accepted_in_epoch = 0;
       out_in_epoch = 0;
       out_errors_in_epoch = 0;
+      accepted_since_reset = 0;
+      out_since_reset = 0;
+      out_errors_since_reset = 0;
       history_push(0, t, 0);
       history_push(1, t, 0);
       board_disturb(t, "core reset released");
     endfunction
 
+    // A session is the sibling's window epoch from the first link that leaves TRAIN in it. The design's own
+    // window restart is not visible at its pins. It falls before that point, or a later session follows, and no
+    // vector crosses in either direction before the point.
+    static function void board_session(int epoch, real t);
+      now_ns = t;
+      while (ours_epoch_base.size() <= epoch) begin
+        ours_epoch_base.push_back(ours.size());
+        ours_released.push_back(0);
+      end
+      ours_epoch_base[epoch] = ours.size();
+      ours_epoch = epoch;
+      sib_epoch = epoch;
+      accepted_in_epoch = 0;
+      out_in_epoch = 0;
+      out_errors_in_epoch = 0;
+      history_push(0, t, 0);
+      history_push(1, t, 0);
+      $display("note %0.3f ns: the dies paired in session %0d", t, epoch);
+    endfunction
+
     static function void board_sib_restart(int epoch, real t);
       now_ns = t;
       sib_restarts++;
-      sib_epoch = epoch;
-      if (epoch > core_resets)
-        board_error($sformatf("sibling restarted its window (epoch %0d) without a core reset here", epoch));
+      if (sib_restarts > core_resets + sib_core_resets)
+        board_error($sformatf("sibling restarted its window (epoch %0d) without a core reset of either die", epoch));
       board_disturb(t, "sibling restarted its window");
+    endfunction
+
+    static function void board_sib_core_reset(int epoch, real t);
+      now_ns = t;
+      sib_core_resets++;
+      board_disturb(t, $sformatf("sibling core reset (epoch %0d)", epoch));
     endfunction
 
     // figures at the end of a run
@@ -795,6 +847,14 @@ package temari_scoreboard_pkg;
 
   function automatic void board_sib_restart(int epoch, real t);
     temari_scoreboard::board_sib_restart(epoch, t);
+  endfunction
+
+  function automatic void board_sib_core_reset(int epoch, real t);
+    temari_scoreboard::board_sib_core_reset(epoch, t);
+  endfunction
+
+  function automatic void board_session(int epoch, real t);
+    temari_scoreboard::board_session(epoch, t);
   endfunction
 
   function automatic int ours_open_count();

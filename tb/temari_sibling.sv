@@ -75,6 +75,14 @@ module temari_sibling (
   bit seen_valid [4];
   bit [7:0] seen_report [4];
 
+  // finished count of the design after a directed retrain, against the flits sent in READY
+  bit finish_pending [4];
+  bit [5:0] finish_expected [4];
+  real finish_from [4];
+  longint vector_sent_at [4];
+
+  int release_damage_gap [4] = '{default: 0};
+
   int phase [4];
   int good_run [4];
   int fail_run [4];
@@ -97,6 +105,7 @@ module temari_sibling (
   bit propose;
   bit heard_number [4];
   int epoch;
+  int paired_epoch;
   int next_sequence;
   bit [7:0] peer_released;
   int head;
@@ -248,14 +257,13 @@ module temari_sibling (
     train_sent[p] = 0;
   endfunction
 
-  function automatic void restart_window(bit [3:0] number);
+  function automatic void window_clear(string why);
     epoch++;
-    restart_number = number;
     propose = 1'b0;
     for (int p = 0; p < 4; p++) begin
       heard_number[p] = 1'b0;
       current_active[p] = 1'b0;
-      if (link_state[p] != LINK_TRAIN) leave_to_train(p, "window restart");
+      if (link_state[p] != LINK_TRAIN) leave_to_train(p, why);
       transmit_queue[p].delete();
       receive_buffer[p].delete();
     end
@@ -266,13 +274,31 @@ module temari_sibling (
     head_timer = 0;
     lost_until = 0;
     pending_valid = 1'b0;
+  endfunction
+
+  function automatic void restart_window(bit [3:0] number);
+    window_clear("window restart");
+    restart_number = number;
     board_sib_restart(epoch, $realtime);
+  endfunction
+
+  // the sibling's core_clk reset: fresh, with every link back to four TRAIN flits; alignment is kept
+  function automatic void core_reset_self();
+    window_clear("core reset");
+    restart_number = 4'd0;
+    for (int p = 0; p < 4; p++) begin
+      train_sent[p] = 0;
+      peer_seen[p] = 1'b0;
+      peer_state[p] = LINK_TRAIN;
+    end
+    board_sib_core_reset(epoch, $realtime);
   endfunction
 
   function automatic bit [3:0] next_number(bit [3:0] number);
     return (number == 4'd15) ? 4'd1 : number + 4'd1;
   endfunction
 
+  // restart table
   function automatic void restart_rules(int p, bit [3:0] peer, bit peer_propose);
     if (restart_number == 0) begin
       if (peer == 0) begin
@@ -281,6 +307,7 @@ module temari_sibling (
       end else if (peer_propose) begin
         restart_number = peer;
         propose = 1'b0;
+        heard_number[p] = 1'b1;
       end
     end else if (peer == restart_number) begin
       heard_number[p] = 1'b1;
@@ -290,7 +317,7 @@ module temari_sibling (
         restart_window(next_number(restart_number));
         propose = 1'b1;
       end
-    end else if (peer == next_number(restart_number) && peer_propose) begin
+    end else if (peer_propose && (!propose || peer > restart_number)) begin
       restart_window(peer);
       heard_number[p] = 1'b1;
     end
@@ -305,6 +332,7 @@ module temari_sibling (
     for (int s = 2; s <= 6; s++)
       if (flit[32*s +: 32] != TRAIN_FILL) good = 1'b0;
     if (!good) model_error($sformatf("port %0d: malformed training flit %h", p, flit));
+    if (flit[35:32] == 0 && flit[36]) model_error($sformatf("port %0d: a fresh design proposes", p));
   endfunction
 
   function automatic void take_counts(int p, flit_t flit, real t_launch);
@@ -345,10 +373,29 @@ module temari_sibling (
       if (trace)
         $display("trace %0.3f ns: port %0d training flit state %0d number %0d propose %0d, sibling state %0d number %0d propose %0d",
                  $realtime, p, state, flit[35:32], flit[36], link_state[p], restart_number, propose);
+      // every flit sent in READY was idle or had left the buffer, so the design has finished all of them
+      if (finish_pending[p] && item.t_launch >= finish_from[p] && state == LINK_TRAIN) begin
+        finish_pending[p] = 1'b0;
+        if (flit_finished(flit) != finish_expected[p])
+          model_error($sformatf("port %0d: finished count %0d in the design's TRAIN flit after the sibling's retrain, while the sibling sent %0d flits in READY",
+                                p, flit_finished(flit), finish_expected[p]));
+        else $display("note %0.3f ns: port %0d finished count %0d after the sibling's retrain", $realtime, p,
+                      flit_finished(flit));
+      end
+      if (finish_pending[p] && item.t_launch >= finish_from[p] && state != LINK_TRAIN) begin
+        finish_pending[p] = 1'b0;
+        model_error($sformatf("port %0d: no TRAIN flit of the design after the sibling's retrain", p));
+      end
       peer_seen[p] = 1'b1;
       peer_state[p] = state;
       peer_number[p] = flit[35:32];
       restart_rules(p, flit[35:32], flit[36]);
+      // held in SYNC, so the design's link waits in OPEN, then a retrain
+      if (sib_retrain_at_open[p] && state == LINK_OPEN && link_state[p] == LINK_SYNC) begin
+        sib_retrain_at_open[p] = 1'b0;
+        leave_to_train(p, "directed retrain while the design is in OPEN");
+        return;
+      end
       if (link_state[p] == LINK_READY && state < LINK_OPEN)
         leave_to_train(p, $sformatf("training flit with state %0d", state));
       else if (link_state[p] == LINK_OPEN && state == LINK_TRAIN)
@@ -392,11 +439,17 @@ module temari_sibling (
     case (link_state[p])
       LINK_TRAIN:
         if (aligned[p] && peer_seen[p] && peer_number[p] == restart_number && restart_number != 0 &&
-            train_sent[p] >= 4)
+            train_sent[p] >= 4) begin
           link_state[p] = LINK_SYNC;
+          if (paired_epoch != epoch) begin
+            paired_epoch = epoch;
+            board_session(epoch, $realtime);
+          end
+        end
       LINK_SYNC:
         if (!aligned[p] || peer_number[p] != restart_number) link_state[p] = LINK_TRAIN;
-        else if (peer_state[p] >= LINK_SYNC && receive_buffer[p].size() == 0) begin
+        else if (peer_state[p] >= LINK_SYNC && receive_buffer[p].size() == 0 && !sib_retrain_at_open[p] &&
+                 !sib_hold_sync[p]) begin
           link_state[p] = LINK_OPEN;
           counting[p] = 1'b0;
           finished_visible[p] = 0;
@@ -405,12 +458,13 @@ module temari_sibling (
           peer_open_seen[p] = 1'b0;
         end
       LINK_OPEN:
-        if (open_training_sent[p] >= 2 && peer_open_seen[p] && hold_ticks[p] >= HOLD_TICKS) begin
+        if (open_training_sent[p] >= 2 && peer_open_seen[p] && hold_ticks[p] >= HOLD_TICKS && !sib_open_damage[p]) begin
           link_state[p] = LINK_READY;
           sent_count[p] = 0;
           heard[p] = 0;
           heard_total[p] = 0;
           sent_total[p] = 0;
+          vector_sent_at[p] = 0;
         end
       default: ;
     endcase
@@ -428,13 +482,18 @@ module temari_sibling (
       if (sib_inject[p] == 1 || sib_inject[p] == 2) fill = random_range(20, 40);
     end
     vector.bitmap = random_bitmap('1, fill);
+    // some vectors carry a whole beat, or are full
+    if (sib_shape_percent > 0 && random_range(1, 100) <= sib_shape_percent) begin
+      if (random_range(0, 3) == 0) vector.bitmap = '1;
+      else vector.bitmap |= 64'hFFFF << (16 * random_range(0, 3));
+    end
     vector.data = keep_marked(random_data(), vector.bitmap);
     vector.profile = 8'(random_range(0, sib_profile_count - 1));
     return vector;
   endfunction
 
   function automatic bit window_open();
-    return mod256(next_sequence - int'(peer_released)) < 128;
+    return mod256(next_sequence - int'(peer_released)) < 128 || next_sequence <= sib_send_until;
   endfunction
 
   function automatic int choose_port(int flits);
@@ -567,7 +626,26 @@ module temari_sibling (
   endfunction
 
   function automatic void tick();
+    if (sib_core_reset_when == 1) begin
+      sib_core_reset_when = 0;
+      core_reset_self();
+    end
     for (int p = 0; p < 4; p++) begin
+      if (sib_retrain[p]) begin
+        sib_retrain[p] = 1'b0;
+        if (sib_finish_check[p]) begin
+          sib_finish_check[p] = 1'b0;
+          if (link_state[p] != LINK_READY) model_error($sformatf("port %0d: finished-count check asked for while the link is not READY", p));
+          else if (heard_total[p] < vector_sent_at[p])
+            model_error($sformatf("port %0d: finished-count check asked for while vector flits are unfinished", p));
+          else begin
+            finish_pending[p] = 1'b1;
+            finish_expected[p] = 6'(sent_count[p]);
+            finish_from[p] = $realtime + 40.0;
+          end
+        end
+        if (link_state[p] != LINK_TRAIN) leave_to_train(p, "directed retrain");
+      end
       if (sib_outage[p] != outage_active[p]) begin
         outage_active[p] = sib_outage[p];
         if (outage_active[p]) begin
@@ -586,6 +664,10 @@ module temari_sibling (
         buffered_t entry = receive_buffer[p].pop_front();
         if (link_state[p] == LINK_OPEN || link_state[p] == LINK_READY) begin
           sib_flits_received[p]++;
+          if (sib_flits_received[p] == sib_pause_at[p]) begin
+            sib_pause_at[p] = -1;
+            sib_pause_drain[p] = 1'b1;
+          end
           sib_last_received[p] = $realtime;
           extract(p, entry.flit, entry.t_launch);
           seen_report[p] = 8'(flit_sequence(entry.flit) + 1);
@@ -604,6 +686,7 @@ module temari_sibling (
   function automatic flit_t next_flit(int p);
     flit_t flit;
     bit corrupt = 1'b0;
+    bit damage_release = 1'b0;
     while (finish_due[p].size() > 0 && finish_due[p][0] <= $realtime) begin
       void'(finish_due[p].pop_front());
       finished_visible[p]++;
@@ -615,25 +698,68 @@ module temari_sibling (
         corrupt = item.corrupt;
         sib_flits_sent[p]++;
         sib_last_sent[p] = $realtime;
+        vector_sent_at[p] = sent_total[p] + 1;
         board_sib_flit_sent(item.epoch, item.index, !corrupt, $realtime);
       end else begin
         flit = idle_flit(8'(next_sequence));
         board_sib_idle_sent(epoch, next_sequence, $realtime);
+        // damaged flits three apart, so that the alignment holds
+        if (sib_release_damage[p] > 0 && release_damage_gap[p] == 0) begin
+          damage_release = 1'b1;
+          sib_release_damage[p]--;
+          release_damage_gap[p] = 3;
+        end else if (release_damage_gap[p] > 0) release_damage_gap[p]--;
       end
       sent_count[p]++;
       sent_total[p]++;
     end else begin
       flit = training_flit(restart_number, propose, link_state[p]);
       if (link_state[p] == LINK_OPEN) open_training_sent[p]++;
+      // the design is in OPEN and has had no idle or vector flit yet, so this flit is not counted on either side
+      if (link_state[p] == LINK_OPEN && sib_open_damage[p] && peer_state[p] == LINK_OPEN) begin
+        sib_open_damage[p] = 1'b0;
+        corrupt = 1'b1;
+        board_disturb($realtime, $sformatf("sibling damages an OPEN training flit on link %0d", p));
+      end
       if (link_state[p] == LINK_TRAIN && train_sent[p] < 4) train_sent[p]++;
+      if (sib_core_reset_when == 4 && propose) begin
+        sib_core_reset_when = 0;
+        $display("note %0.3f ns: the sibling's proposal %0d leaves on link %0d alone; the sibling is reset", $realtime,
+                 restart_number, p);
+        core_reset_self();
+      end
     end
     flit = stamp(flit, 6'(finished_visible[p]), 8'(head));
     if (corrupt) begin
       flit[45] = ~flit[45];
       flit[130] = ~flit[130];
-      sib_crc_injected[p]++;
+      if (flit_kind(flit) != KIND_TRAIN) sib_crc_injected[p]++;
+    end
+    // an idle flit whose release count is damaged to a value ahead of the true one; it fails its crc
+    if (damage_release) begin
+      int k = 0;
+      while (k < 6 && flit[24 + k]) k++;
+      flit[24 + k] = ~flit[24 + k];
+      board_disturb($realtime, $sformatf("sibling damages the release count of an idle flit on link %0d (%0d to %0d)",
+                                         p, head & 255, flit_release(flit)));
     end
     return flit;
+  endfunction
+
+  // triggers for core resets in quick succession, taken as a training flit is framed, ahead of the pipeline
+  function automatic void training_framed(flit_t flit);
+    bit [3:0] number = flit[35:32];
+    if (sib_core_reset_when == 2 && propose && restart_number != 0 && number == restart_number) begin
+      sib_core_reset_when = 0;
+      $display("note %0.3f ns: the design carries the sibling's proposal %0d back; the sibling is reset", $realtime,
+               number);
+      core_reset_self();
+    end
+    if (watch_design_proposal && flit[36] && number != 0) begin
+      watch_design_proposal = 1'b0;
+      design_proposal_framed = 1'b1;
+      $display("note %0.3f ns: the design proposes %0d", $realtime, number);
+    end
   endfunction
 
   // framing of the design's lanes
@@ -664,8 +790,13 @@ module temari_sibling (
     end
     if (good) begin
       fail_run[p] = 0;
+      if (flit_kind(flit) >= KIND_START) begin
+        sib_flits_framed[p]++;
+        sib_last_framed[p] = t;
+      end
       item.what = EVENT_GOOD;
       receive_events[p].push_back(item);
+      if (flit_kind(flit) == KIND_TRAIN) training_framed(flit);
       return;
     end
     if (!disturbed_between(t - 300.0, t))
@@ -685,6 +816,7 @@ module temari_sibling (
     restart_number = 0;
     propose = 1'b0;
     epoch = 0;
+    paired_epoch = -1;
     next_sequence = 0;
     peer_released = 0;
     head = 0;
@@ -718,6 +850,8 @@ module temari_sibling (
       seen_valid[p] = 1'b0;
       heard_number[p] = 1'b0;
       current_active[p] = 1'b0;
+      finish_pending[p] = 1'b0;
+      vector_sent_at[p] = 0;
     end
     #(0.111);
     forever begin
@@ -741,7 +875,13 @@ module temari_sibling (
       #(start_offset[p]);
       forever begin
         if (outage_active[p]) #(4.0 * half_period[p]);
-        else begin
+        else if (sib_slip[p]) begin
+          sib_slip[p] = 1'b0;
+          board_disturb($realtime, $sformatf("sibling link %0d slips one bit time", p));
+          #(0.200);
+          clock_out = ~clock_out;
+          #(half_period[p] - 0.200);
+        end else begin
           flit = next_flit(p);
           for (int b = 0; b < 4; b++) begin
             lane_out = flit[64*b +: 64];

@@ -203,7 +203,9 @@ module temari_tb;
   bit lowfill_shapes = 1'b0;
   bit offer_held = 1'b0;
   bit single_request = 1'b0;
+  int offer_containers = -1;
   longint core_cycle = 0;
+  real core_edge_ns = 0.0;
   int accepted_run = 0;
   int core_reset_edges = 0;
   int init_edges_left = 0;
@@ -222,6 +224,12 @@ module temari_tb;
       endcase
     end else masked = random_bitmap(mask, fill);
     extra = random_bitmap(~mask, random_range(0, extra_bits));
+    // a vector of a given flit count: its first containers, profile 0
+    if (offer_containers >= 0) begin
+      masked = (offer_containers >= 64) ? '1 : ((64'd1 << offer_containers) - 64'd1);
+      extra = '0;
+      profile = 8'd0;
+    end
     in_data <= random_data();
     in_bitmap <= masked | extra;
     in_profile <= profile;
@@ -230,6 +238,7 @@ module temari_tb;
   always @(posedge core_clk) begin
     bit accepted;
     core_cycle++;
+    core_edge_ns = $realtime;
     now_ns = $realtime;
     accepted = in_valid === 1'b1 && in_ready === 1'b1;
     if (core_rst_n === 1'b0) core_reset_edges++;
@@ -595,15 +604,35 @@ module temari_tb;
     id = ring_post(0, 0, 16'h0300, 64'd0, 0.0);
     ring_wait(id, status, value);
     if (status != 8'd2) board_error($sformatf("read of an unused top address returned status %0d", status));
+    map_expect(0, 1);
+    id = ring_post(0, 0, 16'h0207, 64'd0, 0.0);
+    ring_wait(id, status, value);
+    if (status != 8'd2) board_error($sformatf("read of an unused top address returned status %0d", status));
+    map_expect(1, 3);
     id = ring_post(9, 1, 16'h0001, 64'h0123_4567_89AB_CDEF, 0.0);
     ring_wait(id, status, value);
     if (value != 64'h0123_4567_89AB_CDEF) board_error("frame for node 9 came back changed");
   endtask
 
+  // a proposing die may restart once more when a later proposal crosses its own, so with core resets on both
+  // dies the count lies between the two bounds
   task automatic final_checks();
     mask_switch_check();
-    if (sib_restarts != core_resets)
+    if (sib_core_resets == 0 && sib_restarts != core_resets)
       board_error($sformatf("the sibling restarted %0d times for %0d core resets", sib_restarts, core_resets));
+    if (sib_core_resets != 0 && (sib_restarts < core_resets || sib_restarts > core_resets + sib_core_resets))
+      board_error($sformatf("the sibling restarted %0d times for %0d core resets here and %0d of its own",
+                            sib_restarts, core_resets, sib_core_resets));
+  endtask
+
+  // vector flits each way on every port; only where no link was disturbed since the core reset
+  task automatic flit_counter_checks();
+    for (int p = 0; p < 4; p++) begin
+      register_check(1 + p, 16'h0002, 64'hFFFF_FFFF, 64'(sib_flits_received[p]), $sformatf("FLITS_SENT of port %0d", p));
+      register_check(1 + p, 16'h0003, 64'hFFFF_FFFF, 64'(sib_flits_sent[p] - sib_crc_injected[p]),
+                     $sformatf("FLITS_RECEIVED of port %0d", p));
+    end
+    ring_settle();
   endtask
 
   task automatic counter_checks();
@@ -616,9 +645,9 @@ module temari_tb;
     window[31:29] = 3'd0;
     window[35:32] = 4'hF;
     window[63:36] = '0;
-    register_check(0, 16'h0202, 64'hFFFF_FFFF, 64'(accepted_in_epoch), "VECTORS_IN");
-    register_check(0, 16'h0203, 64'hFFFF_FFFF, 64'(out_in_epoch), "VECTORS_OUT");
-    register_check(0, 16'h0204, 64'hFFFF_FFFF, 64'(out_errors_in_epoch), "VECTORS_LOST");
+    register_check(0, 16'h0202, 64'hFFFF_FFFF, 64'(accepted_since_reset), "VECTORS_IN");
+    register_check(0, 16'h0203, 64'hFFFF_FFFF, 64'(out_since_reset), "VECTORS_OUT");
+    register_check(0, 16'h0204, 64'hFFFF_FFFF, 64'(out_errors_since_reset), "VECTORS_LOST");
     register_check(0, 16'h0206, 64'hFFFF_FFFF, 64'd0, "RESTARTS");
     register_check(0, 16'h0201, 64'hF_1FFF_FFFF, window, "WINDOW_STATUS");
     ring_settle();
@@ -680,12 +709,16 @@ module temari_tb;
   endtask
 
   task automatic core_reset(real phase);
-    real release_time;
-    int id_mask;
-    int id_timeout;
     // a transfer is pending when the reset falls
     do @(posedge core_clk); while (!(in_valid === 1'b1 && in_ready === 1'b1));
     #(phase);
+    core_reset_pulse();
+  endtask
+
+  task automatic core_reset_pulse();
+    real release_time;
+    int id_mask;
+    int id_timeout;
     core_rst_n = 1'b0;
     board_core_reset_assert($realtime);
     head_timeout_value = 1024;
@@ -733,6 +766,7 @@ module temari_tb;
     #(1300.0);
     drain(500.0);
     counter_checks();
+    flit_counter_checks();
     if (util_all_flits == 0) board_error("no flit slots were counted for the link use");
     else $display("FIGURE link_util_pct %0.2f", 100.0 * real'(util_vector_flits) / real'(util_all_flits));
   endtask
@@ -773,6 +807,7 @@ module temari_tb;
     int first;
     longint first_cycle;
     real rate;
+    real start;
     bring_up();
     setup_maps();
     fill_min = 0;
@@ -800,7 +835,113 @@ module temari_tb;
     swap_percent = 20;
     ready_percent = 80;
     #(400.0);
-    drain(400.0);
+
+    // the next lap of a released entry
+    ready_hold_low = 1'b1;
+    start = $realtime;
+    while (((sibling.next_sequence - int'(sibling.peer_released)) & 255) != 128 && $realtime - start < 600.0) #(2.0);
+    if (((sibling.next_sequence - int'(sibling.peer_released)) & 255) != 128)
+      board_error("the sibling's window did not fill while out_ready was low");
+    next_lap_case();
+    ready_hold_low = 1'b0;
+    ready_percent = 100;
+    drain(1200.0);
+    register_check(0, 16'h0205, 64'hFFFF_FFFF, 64'd0, "BEATS_LATE after the next lap's vector");
+    ring_settle();
+  endtask
+
+  // restart number and propose flag of the design against the sibling's, once paired
+  task automatic restart_state_check(string why);
+    bit [63:0] expected = '0;
+    expected[27:24] = sibling.restart_number;
+    register_check(0, 16'h0201, 64'h1F00_0000, expected, $sformatf("restart number and propose after %s", why));
+  endtask
+
+  task automatic quick_reset_settle(string why);
+    wait_links(1500.0, why);
+    while (init_edges_left > 0) @(posedge core_clk);
+    #(150.0);
+    recovery_check($realtime - 140.0);
+    restart_state_check(why);
+  endtask
+
+  // after its own core reset the design restarts at most once: for a proposal that it took or a later one
+  // that crossed its own
+  task automatic restarts_check(string why);
+    bit [63:0] value;
+    register_read(0, 16'h0206, value);
+    if (value[31:0] > 32'd1) board_error($sformatf("RESTARTS reads %0d after %s", value[31:0], why));
+    else $display("note %0.3f ns: %0d window restarts of the design after %s", $realtime, value[31:0], why);
+    ring_settle();
+  endtask
+
+  // The sibling restarts for the design's reset and proposes, and is reset itself with the proposal on the wire.
+  // With links 1 to 3 stopped and the sibling reset as its first proposal leaves, the design sees that proposal
+  // once and then only the fresh sibling's 0, or its 1 with propose (the link-protocol model's counterexamples for
+  // taking a proposal without setting heard, and for adopting one). A proposal repeated on every link would set
+  // heard through the row for h = g, and the design keeps one report per port, so a single flit among four busy
+  // links may never be weighed. Reset once the design's answer is framed, the design has taken many proposals.
+  task automatic resets_design_then_sibling(int when, int only_link, string why);
+    real start;
+    sib_core_reset_when = when;
+    if (only_link >= 0) begin
+      foreach (sib_outage[p]) sib_outage[p] = p != only_link;
+      #(100.0);
+      core_reset_pulse();
+      start = $realtime;
+      while (sibling.link_state[only_link] != LINK_READY && $realtime - start < 600.0) #(1.0);
+      one_link_traffic(only_link, why);
+      foreach (sib_outage[p]) sib_outage[p] = 1'b0;
+    end else core_reset(0.200);
+    quick_reset_settle(why);
+    if (sib_core_reset_when != 0) begin
+      board_error("the design never carried the sibling's proposal back, so the sibling was not reset");
+      sib_core_reset_when = 0;
+    end
+    restarts_check(why);
+  endtask
+
+  // more than a window of small vectors over one link, which the release counts of that link alone must open
+  task automatic one_link_traffic(int link, string why);
+    real start = $realtime;
+    int fills [4] = '{fill_min, fill_max, sib_fill_min, sib_fill_max};
+    fill_min = 0;
+    fill_max = 4;
+    sib_fill_min = 0;
+    sib_fill_max = 4;
+    while (accepted_in_epoch < 150 && $realtime - start < 1500.0) #(5.0);
+    if (accepted_in_epoch < 150)
+      board_error($sformatf("%0d vectors accepted in %0.0f ns over link %0d alone after %s", accepted_in_epoch,
+                            $realtime - start, link, why));
+    fill_min = fills[0];
+    fill_max = fills[1];
+    sib_fill_min = fills[2];
+    sib_fill_max = fills[3];
+  endtask
+
+  // the design restarts for the sibling's reset and proposes on link 3 alone, and is reset with the proposal on
+  // its lanes: the fresh sibling takes it while the fresh design sees the sibling's earlier 0 (the model's
+  // counterexample for adopting a proposal)
+  task automatic resets_sibling_then_design();
+    real start;
+    string why = "core resets of the sibling and then the design, with link 3 running";
+    foreach (sib_outage[p]) sib_outage[p] = p != 3;
+    #(100.0);
+    start = $realtime;
+    design_proposal_framed = 1'b0;
+    watch_design_proposal = 1'b1;
+    sib_core_reset_when = 1;
+    while (!design_proposal_framed && $realtime - start < 400.0) #(0.1);
+    if (!design_proposal_framed) begin
+      board_error("the design did not propose a restart number after the sibling's core reset");
+      watch_design_proposal = 1'b0;
+    end
+    core_reset_pulse();
+    start = $realtime;
+    while (sibling.link_state[3] == LINK_TRAIN && $realtime - start < 600.0) #(1.0);
+    foreach (sib_outage[p]) sib_outage[p] = 1'b0;
+    quick_reset_settle(why);
+    restarts_check(why);
   endtask
 
   task automatic run_reset_core();
@@ -808,14 +949,21 @@ module temari_tb;
     bit [63:0] value;
     bring_up();
     setup_maps();
+    ready_percent = 60;
     start_traffic();
     wait_links(700.0, "reset");
     #(150.0);
+    resets_design_then_sibling(4, 0, "core resets of the design and then the sibling, with link 0 running");
+    resets_design_then_sibling(2, -1, "core resets of the design and then the sibling, with the design's answer on the wire");
+    resets_sibling_then_design();
     foreach (phases[i]) begin
+      // the egress holds vectors from the first one after the second reset
+      if (i == 1) ready_hold_low = 1'b1;
       core_reset(phases[i] < core_period ? phases[i] : core_period - 0.009);
       wait_links(900.0, "core reset");
       while (init_edges_left > 0) @(posedge core_clk);
       #(150.0);
+      ready_hold_low = 1'b0;
     end
     recovery_check($realtime - 140.0);
     ring_settle();
@@ -855,7 +1003,59 @@ module temari_tb;
     end
     since = $realtime - 250.0;
     recovery_check(since);
+    flush_charge_sweep();
     drain(900.0);
+    steering_check();
+  endtask
+
+  task automatic wait_link(int p, real limit_ns, string why);
+    real start = $realtime;
+    while (sibling.link_state[p] != LINK_READY) begin
+      #(5.0);
+      if ($realtime - start > limit_ns) begin
+        board_error($sformatf("link %0d not READY %0.0f ns after %s", p, limit_ns, why));
+        return;
+      end
+    end
+  endtask
+
+  // Port 0 alone takes vectors. A tx reset flushes its backlog, and a vector offered a few cycles later is
+  // accepted in one trial in the last cycle before port 0 leaves READY, so that its charge falls in the cycle
+  // in which the flush returns its slots. Every slot must still come back (the steering check that follows).
+  task automatic flush_charge_sweep();
+    for (int p = 1; p < 4; p++) register_write(1 + p, 16'h0000, 64'd0);
+    #(150.0);
+    for (int k = 4; k <= 12; k++) begin
+      real asserted;
+      ingress_mode = 1;
+      #(60.0);
+      ingress_mode = 2;
+      single_request = 1'b0;
+      repeat (12) @(posedge core_clk);
+      // the same phase of tx_clk against core_clk in every trial, so that the reset reaches the steering in
+      // the same core cycle each time
+      do @(posedge tx_clk); while ($realtime - core_edge_ns < 0.25 || $realtime - core_edge_ns > 0.40);
+      #(0.050);
+      asserted = $realtime;
+      tx_rst_n = 1'b0;
+      board_disturb($realtime, "tx_rst_n asserted");
+      repeat (k) @(posedge core_clk);
+      single_request = 1'b1;
+      while ($realtime < asserted + 7.9) @(posedge core_clk);
+      @(posedge tx_clk);
+      #(0.130);
+      tx_rst_n = 1'b1;
+      board_disturb($realtime, "tx_rst_n released");
+      // a vector offered too late waits for port 0 to return to READY
+      while (single_request && $realtime < asserted + 900.0) @(posedge core_clk);
+      if (single_request) board_error("port 0 took no vector within 900 ns of a tx reset");
+      while (sibling.link_state[0] == LINK_READY && $realtime < asserted + 300.0) #(1.0);
+      wait_link(0, 900.0, "tx reset with port 0 alone");
+    end
+    ingress_mode = 1;
+    for (int p = 1; p < 4; p++) register_write(1 + p, 16'h0000, 64'd1);
+    wait_links(900.0, "link enable");
+    #(200.0);
   endtask
 
   task automatic run_reset_rx();
@@ -914,9 +1114,16 @@ module temari_tb;
     end
     map_expect(0, 1);
     register_check(0, 16'h0103, 64'hFFFF_FFFF_FFFF_FFFF, default_value[3], "DEFAULT_MAP of profile 3");
-    register_check(1, 16'h0000, 64'h1, 64'h1, "LINK_CONTROL of port 0");
+    // every node answers once the ring is back
+    for (int p = 0; p < 4; p++)
+      register_check(1 + p, 16'h0000, 64'h1, 64'h1, $sformatf("LINK_CONTROL of port %0d after the ring resets", p));
+    ring_settle();
+    #(500.0);
+    for (int p = 0; p < 4; p++)
+      register_check(1 + p, 16'h0000, 64'h1, 64'h1, $sformatf("LINK_CONTROL of port %0d 500 ns later", p));
     drain(500.0);
     counter_checks();
+    flit_counter_checks();
   endtask
 
   task automatic run_lane_errors();
@@ -935,6 +1142,8 @@ module temari_tb;
     foreach (kinds[i]) begin
       sib_inject[ports[i]] = kinds[i];
       while (sib_inject[ports[i]] != 0) #(5.0);
+      // port 0 then finds its flit boundary at the other bit-time parity
+      if (kinds[i] == 4) sib_slip[ports[i]] = 1'b1;
       #(120.0);
     end
     wait_links(900.0, "alignment loss");
@@ -979,20 +1188,81 @@ module temari_tb;
                             ours_delivered - delivered_before));
     sib_outage[2] = 1'b0;
     wait_links(900.0, "outage");
+    // a shorter outage of port 0; the sibling then damages one of its OPEN training flits, which neither side
+    // counts, and the design's finished count must equal the sibling's sent count when the sibling retrains
+    sib_outage[0] = 1'b1;
+    #(100.0);
+    register_check(1, 16'h0001, 64'h3, 64'd0, "LINK_STATUS state of port 0 during the outage");
+    register_check(0, 16'h0201, 64'h1_0000_0000, 64'd0, "dn_ready of port 0 in WINDOW_STATUS during the outage");
+    ring_settle();
+    sib_open_damage[0] = 1'b1;
+    sib_outage[0] = 1'b0;
+    wait_links(900.0, "outage of port 0");
+    #(200.0);
+    sib_traffic = 1'b0;
+    #(150.0);
+    sib_finish_check[0] = 1'b1;
+    sib_retrain[0] = 1'b1;
+    #(20.0);
+    wait_links(900.0, "the sibling's retrain of link 0");
+    sib_traffic = 1'b1;
     // the link enable setting holds port 1 in TRAIN
     register_write(2, 16'h0000, 64'd0);
     #(200.0);
     if (sibling.link_state[1] == LINK_READY) board_error("port 1 stayed READY with its link enable cleared");
     register_write(2, 16'h0000, 64'd1);
     wait_links(900.0, "link enable");
+    // the sibling retrains link 3 on its own, and the design's link must leave READY on its TRAIN flits; then
+    // the sibling stays in SYNC until the design's link is in OPEN and retrains again, and the design's link
+    // must leave OPEN, which is no retrain
+    sib_retrain[3] = 1'b1;
+    sib_retrain_at_open[3] = 1'b1;
+    #(20.0);
+    wait_links(900.0, "the sibling's retrain of link 3");
+    register_check(4, 16'h0005, 64'hFFFF_FFFF, 64'd1, "RETRAINS of port 3 after the sibling retrained it");
+    if (sib_retrain_at_open[3]) begin
+      board_error("the design's link 3 never showed OPEN after the sibling's retrain");
+      sib_retrain_at_open[3] = 1'b0;
+    end
     since = $realtime;
     #(200.0);
     recovery_check(since);
     drain(900.0);
+    steering_check();
+  endtask
+
+  // With every slot and credit back, isolated vectors tie on free slots, so each goes to the port after the
+  // last one chosen; a port whose count lost slots would be passed over
+  task automatic steering_check();
+    int ports [$];
+    string order = "";
+    ingress_mode = 2;
+    for (int k = 0; k < 6; k++) begin
+      int delivered = ours_delivered;
+      longint start = core_cycle;
+      single_request = 1'b1;
+      while (single_request && core_cycle < start + 400) @(posedge core_clk);
+      while (ours_delivered == delivered && core_cycle < start + 400) @(posedge core_clk);
+      if (ours_delivered == delivered) begin
+        board_error("an isolated vector was not delivered within 400 cycles");
+        single_request = 1'b0;
+        break;
+      end
+      ports.push_back(ours_last_port);
+      order = {order, $sformatf(" %0d", ours_last_port)};
+      while (core_cycle < start + 90) @(posedge core_clk);
+    end
+    for (int k = 1; k < ports.size(); k++)
+      if (ports[k] != (ports[k-1] + 1) % 4) begin
+        board_error($sformatf("isolated vectors went to ports%s, not in turn", order));
+        break;
+      end
+    ingress_mode = 0;
   endtask
 
   task automatic run_idle_gap();
     int errors_before;
+    real start;
     bring_up();
     set_head_timeout(200);
     sib_timeout_ticks = 250;
@@ -1026,6 +1296,20 @@ module temari_tb;
                             sibling.next_sequence & 255));
     register_write(4, 16'h0000, 64'd1);
     wait_links(900.0, "link enable");
+    // third gap with port 0 held in OPEN, where no flit of the sibling makes its reports valid
+    sib_hold_sync[0] = 1'b1;
+    sib_retrain[0] = 1'b1;
+    start = $realtime;
+    while (!(sibling.link_state[0] == LINK_SYNC && sibling.peer_state[0] == LINK_OPEN) && $realtime - start < 400.0)
+      #(1.0);
+    if ($realtime - start >= 400.0) board_error("the design's link 0 did not reach OPEN while the sibling held SYNC");
+    errors_before = out_errors;
+    #(400.0);
+    if (out_errors != errors_before)
+      board_error($sformatf("a vector timed out during an idle gap with port 0 held in OPEN (head %0d)",
+                            sibling.next_sequence & 255));
+    sib_hold_sync[0] = 1'b0;
+    wait_links(900.0, "the sibling's hold in SYNC");
     // a real loss still times out
     start_traffic();
     errors_before = out_errors;
@@ -1036,9 +1320,38 @@ module temari_tb;
     drain(600.0);
   endtask
 
+  // out_ready is held low until the sibling's window is full. The vector waiting at out_* was read from its entry
+  // into the skid buffer, which released that entry, so the sibling may send the next lap's vector for it: its
+  // beats must pass the epoch check and the vector must leave intact once the head reaches it
+  task automatic next_lap_case();
+    int held = -1;
+    real start = $realtime;
+    while (out_valid !== 1'b1 && $realtime - start < 50.0) @(posedge core_clk);
+    if (out_valid !== 1'b1) board_error("no vector waits at out_* while out_ready is held low");
+    foreach (sib_queue[i])
+      if (held < 0 && sib_queue[i].epoch == sib_epoch) held = sib_queue[i].index;
+    if (held < 0) begin
+      board_error("the scoreboard holds no sibling vector for the one waiting at out_*");
+      return;
+    end
+    sib_send_until = held + 128;
+    start = $realtime;
+    while (sibling.next_sequence <= held + 128 && $realtime - start < 100.0) #(1.0);
+    if (sibling.next_sequence <= held + 128)
+      board_error($sformatf("the sibling did not send sequence %0d, the next lap of the vector at out_*",
+                            (held + 128) & 255));
+    else $display("note %0.3f ns: sibling sequence %0d sent while sequence %0d waits at out_*", $realtime,
+                  (held + 128) & 255, held & 255);
+    sib_send_until = -1;
+    // its flits land while the held vector still waits
+    #(60.0);
+    if (out_valid !== 1'b1) board_error("the vector at out_* left while out_ready was low");
+  endtask
+
   task automatic run_backpressure();
     real start;
     int peak = 0;
+    sib_shape_percent = 15;
     bring_up();
     set_head_timeout(900);
     start_traffic();
@@ -1047,7 +1360,11 @@ module temari_tb;
     while ((sibling.head & 255) < 190) #(5.0);
     sib_pause_release = 1'b1;
     start = $realtime;
+    // flits on link 0 that fail their crc carry a release count ahead of the sibling's; the design must not use it
+    while (accepted_in_epoch - sibling.head < 100 && $realtime - start < 500.0) #(2.0);
+    sib_release_damage[0] = 8;
     while (accepted_in_epoch - sibling.head < 128 && $realtime - start < 500.0) #(2.0);
+    #(100.0);
     if (accepted_in_epoch - sibling.head != 128)
       board_error($sformatf("the window stopped at %0d outstanding vectors", accepted_in_epoch - sibling.head));
     register_write(2, 16'h0000, 64'd0);
@@ -1066,21 +1383,108 @@ module temari_tb;
     #(50.0);
     ready_hold_low = 1'b0;
     ready_percent = 100;
-    // the sibling stops reading its receive buffer, so the credit runs out
     #(100.0);
-    sib_pause_drain[0] = 1'b1;
-    #(200.0);
-    if (sibling.receive_buffer[0].size() < 24)
-      board_error($sformatf("port 0 stopped at %0d flits in the sibling's buffer", sibling.receive_buffer[0].size()));
-    sib_pause_drain[0] = 1'b0;
-    #(100.0);
+    full_transmit_buffer();
     drain(700.0);
+  endtask
+
+  // one vector of the given flit count, offered alone; returns whether it was accepted within the limit
+  task automatic offer_flits(int flits, int limit_cycles, output bit taken);
+    int accepted_before = accepted_run;
+    int waited = 0;
+    offer_containers = (flits == 1) ? 4 : 4 + 6 * (flits - 1);
+    ingress_mode = 2;
+    offer_held = 1'b0;
+    single_request = 1'b1;
+    while (single_request && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    single_request = 1'b0;
+    repeat (2) @(posedge core_clk);
+    taken = accepted_run != accepted_before;
+    offer_containers = -1;
+  endtask
+
+  // Port 0 alone takes vectors. The sibling stops reading its receive buffer at a chosen count of vector flits,
+  // so that port 0 runs out of credit once the buffer holds its 32 flits, and the vectors offered then take
+  // every flit slot of port 0: its transmit buffer is full, with its write pointer at entry 24. Vectors then
+  // flow again and must arrive intact. The first round finds how many flits the transmit side has read beyond
+  // those framed at the sibling, from the free slots at which port 0 stops taking one-flit vectors (10).
+  task automatic full_transmit_buffer();
+    int ahead = 0;
+    for (int p = 1; p < 4; p++) register_write(1 + p, 16'h0000, 64'd0);
+    for (int round = 0; round < 2; round++) begin
+      int sent_clean;
+      int target;
+      int charged = 0;
+      int free_slots;
+      real start;
+      bit taken;
+      ingress_mode = 0;
+      start = $realtime;
+      while ((ours_open_count() != 0 || sibling.receive_buffer[0].size() != 0) && $realtime - start < 1000.0) #(10.0);
+      #(50.0);
+      // every flit of port 0 has left, so all its slots are free
+      sent_clean = sib_flits_framed[0];
+      target = sent_clean + 4 + ((24 - ahead - (sent_clean + 4)) & 31);
+      sib_pause_at[0] = target - (sib_flits_framed[0] - sib_flits_received[0]);
+      // port 0 kept at 11 free slots or more until the credit runs out
+      start = $realtime;
+      while ($realtime - start < 1500.0) begin
+        free_slots = 32 - (charged - (sib_flits_framed[0] - sent_clean));
+        if (sib_pause_drain[0] && sibling.receive_buffer[0].size() == 32 && sib_flits_framed[0] == target + 32 &&
+            $realtime - sib_last_framed[0] > 30.0)
+          break;
+        if (free_slots >= 12) begin
+          int flits = (free_slots - 11 > 11) ? 11 : free_slots - 11;
+          offer_flits(flits, 400, taken);
+          if (taken) charged += flits;
+        end else #(2.0);
+      end
+      if (sibling.receive_buffer[0].size() != 32 || sib_flits_framed[0] != target + 32) begin
+        board_error($sformatf("port 0 stopped with %0d flits in the sibling's buffer of 32 (%0d vector flits sent, expected %0d)",
+                              sibling.receive_buffer[0].size(), sib_flits_framed[0] - sent_clean, target + 32 - sent_clean));
+        break;
+      end
+      free_slots = 32 - (charged - (sib_flits_framed[0] - sent_clean)) + ahead;
+      if (round == 0) begin
+        int taken_count = 0;
+        do begin
+          offer_flits(1, 40, taken);
+          if (taken) taken_count++;
+        end while (taken && taken_count < 40);
+        ahead = 10 + taken_count - free_slots;
+        $display("note %0.3f ns: port 0 took %0d one-flit vectors from %0d free slots by the count; %0d flits read ahead",
+                 $realtime, taken_count, free_slots, ahead);
+        if (ahead < 0 || ahead > 4) board_error($sformatf("port 0 had %0d free slots more than its flits show", ahead));
+      end else begin
+        while (free_slots >= 11) begin
+          int flits = (free_slots >= 22 || free_slots == 11) ? 11 : free_slots - 11;
+          offer_flits(flits, 40, taken);
+          if (!taken) begin
+            board_error($sformatf("port 0 did not take a vector of %0d flits with %0d free slots", flits, free_slots));
+            break;
+          end
+          free_slots -= flits;
+        end
+        if (free_slots != 0) board_error($sformatf("port 0 left with %0d free flit slots, not 0", free_slots));
+        #(150.0);
+      end
+      sib_pause_drain[0] = 1'b0;
+    end
+    ingress_mode = 1;
+    #(200.0);
+    for (int p = 1; p < 4; p++) register_write(1 + p, 16'h0000, 64'd1);
+    wait_links(900.0, "link enable");
+    #(100.0);
   endtask
 
   task automatic run_ring_collide();
     bit [63:0] words [4];
     profile_count = 4;
     sib_profile_count = 4;
+    sib_shape_percent = 15;
     bring_up();
     set_head_timeout(900);
     start_traffic();
@@ -1104,15 +1508,37 @@ module temari_tb;
     end
     map_expect(0, 0);
     map_expect(1, 1);
+    back_to_back();
     drain(500.0);
+  endtask
+
+  // a read and two writes to each port's node back to back, so that each write starts before the frame
+  // ahead of it has left the node; every access is done in time
+  task automatic back_to_back();
+    int ids [12];
+    for (int n = 0; n < 12; n++)
+      ids[n] = ring_post(1 + n / 3, (n % 3 == 0) ? 0 : 1, 16'h0000, 64'd1, 0.0);
+    foreach (ids[n]) begin
+      bit [7:0] status;
+      bit [63:0] back;
+      ring_wait(ids[n], status, back);
+      if (status != 8'd1)
+        board_error($sformatf("frame %0d of three back to back to node %0d returned status %0d", n % 3 + 1,
+                              1 + n / 3, status));
+      else if (n % 3 == 0 && back != 64'd1)
+        board_error($sformatf("LINK_CONTROL of node %0d reads %h back to back", 1 + n / 3, back));
+    end
   endtask
 
   initial begin
     #(0.001);
     case (test_name)
       "workload": watchdog_ns = 4500.0;
-      "reset_core": watchdog_ns = 5500.0;
-      "outage": watchdog_ns = 6500.0;
+      "reset_core": watchdog_ns = 10000.0;
+      "reset_ring": watchdog_ns = 8000.0;
+      "reset_tx": watchdog_ns = 9000.0;
+      "backpressure": watchdog_ns = 10000.0;
+      "outage": watchdog_ns = 8000.0;
       default: watchdog_ns = 5000.0;
     endcase
     sib_fill_min = 32;
