@@ -234,9 +234,9 @@ BENCH_TOP = $(shell $(PYTHON) flow/design_files.py --bench-top $(DESIGN_JSON))
 sim:
 	$(call run_simulation,$(TEST))
 
-# sign-off's lock, design and bench checks of this level
+# sign-off's lock, design, bench and mutant checks of this level
 bench:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out $(OUT)/signoff_bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(OUT)/signoff_bench
 
 model:
 	$(MAKE) -C model/murphi
