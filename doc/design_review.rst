@@ -285,3 +285,62 @@ This review took the changed plan, which is the specification with rows 17 to
      - In OPEN only a TRAIN flit leaves; in READY any state below OPEN leaves;
        a retrain sends at least four TRAIN flits.
      - every bench run (bring-up); link-protocol model
+
+Findings during implementation
+------------------------------
+
+These faults were found while the layout, the bench and the unit benches
+were built, after the third review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A frame is already arriving when ``ring_rst_n`` is released. Node 0
+       loses its first byte and decodes a data byte as a header, and the
+       short frame's read leaves its result at the head of port 1's result
+       buffer, so that node answers status 3 until the next ring reset. A
+       result acknowledged in the cycle in which its frame leaves blocks a
+       node in the same way.
+     - serious
+     - After its reset a node takes bytes only from a frame boundary, and a
+       result that arrives as its frame leaves is dropped.
+     - ``test=reset_ring``; the ring node's unit testbench
+   * - 32
+     - A core access that outlasts the ring crossing's reset handshake (a
+       mask-map access during the map's 256-cycle initialization) can take
+       the next request's acknowledge, so a write is lost with status 1 or a
+       read returns the wrong data.
+     - moderate
+     - None yet. It needs a core-side copy of the request fields (about 80
+       flops a node) or a change in the top's register unit. Listed as
+       ``ring_access_outlasts_reset``.
+     - no testbench run; a unit-testbench probe shows the new request
+       presented while the old one is held
+   * - 33
+     - The port's receive domain was fenced into the southern 15 um. Its
+       receive buffer holds about 8,600 registers, and the port's global
+       route overflowed by 22,785 tracks above the band (19,764 with a 30 um
+       band).
+     - serious
+     - The fence is removed. The lane flops stay in the rows along the south
+       edge, and the receive tree is built from the pin to the capture flops
+       first, with the buffer storage behind its clock gates.
+     - port route (``runs/port_first_route.rst``): 53 tracks of overflow at
+       placement, 0 router violations
+   * - 34
+     - The port's packer took a new vector only after every data flit of the
+       previous one was built, so at low fill a port stood idle up to five
+       cycles a vector and four ports took 0.39 vectors per cycle against
+       the top's 0.5.
+     - moderate
+     - The next vector's chunks follow without a gap, only its start flit
+       waits for the previous vector's last data flit, and steering counts a
+       beat credit in the cycle in which it returns.
+     - ``test=lowfill`` (0.501 vectors per cycle)

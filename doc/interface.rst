@@ -379,6 +379,13 @@ that is not finished when its bytes leave returns status 3 and is abandoned if
 it has not started; a write that has started completes. Frames for other nodes
 pass unchanged.
 
+After a ring reset a node takes bytes only from a frame boundary, that is
+after it has seen ``ring_in_valid`` low. A frame that is already arriving when
+the die leaves ring reset, two ``ring_clk`` cycles after ``ring_rst_n`` rises,
+is lost whole, and a frame that starts within the next two cycles returns
+status 3. A result that reaches the ring side in the cycle in which its
+frame's status byte leaves is dropped.
+
 Core-domain registers and memories are reached by a request and acknowledge
 crossing, which takes at most 6 ring cycles when the core does not stall it.
 
@@ -514,8 +521,8 @@ Shared resources
    * - receive default map
      - ring access against the egress
      - the egress read waits one cycle. A vector read from its entry after
-       the write uses the new word; up to three vectors already in the skid
-       buffer keep the old one.
+       the write uses the new word; up to four vectors already read from
+       their entries keep the old one.
    * - one macro pair
      - several stations, or a station and the cross bus
      - one write per macro per cycle; the order among writers is free

@@ -198,7 +198,8 @@ Steering
 The port for the next vector is chosen from state alone, a cycle ahead of the
 vector. A port is eligible when its ``dn_ready`` is high, its down trunk can
 take four beats in the next four cycles, it has beat credit for a whole vector
-(4 beats), and the top's count of its free flit slots is at least 11. Among
+(4 beats, counting a credit that returns in the same cycle), and the top's
+count of its free flit slots is at least 11. Among
 eligible ports, the one with the most free flit slots wins, and ties go round
 robin starting after the last port chosen. The accepted vector takes the next
 sequence number (8 bits). One cycle after acceptance the masked bitmap is
@@ -233,6 +234,12 @@ vector with its start flit, which takes ``s`` containers from beat 0, fills
 data flits with six containers each, and computes the partial CRC of each
 flit. Flits go straight into the transmit buffer, which is the dual-clock FIFO
 into ``tx_clk``.
+
+The packer takes the chunks of the next vector right behind those of the
+last one, into the next whole flit of its accumulator. The next vector's start
+flit waits until the last vector's data flits have been built, and the
+vector's last chunk waits for its start flit, so the flits of each vector stay
+together and in order.
 
 Each flit in the transmit buffer carries the link's open count (2 bits) of the
 moment that its vector's beat 0 was taken. The serializer sends a vector flit
@@ -309,7 +316,9 @@ writers the order is free. A station whose word cannot be written holds
 A beat with sequence number ``q`` is accepted only while ``(q - head) mod 256``
 is below 128, where ``head`` is the sequence number of the head entry. Any other
 beat belongs to an earlier lap, is dropped and is counted. This is the epoch
-check: bit 7 of the sequence number is the entry's epoch.
+check: bit 7 of the sequence number is the entry's epoch. The check is applied while a
+beat waits in its station, so a beat whose entry leaves before the beat is
+written is dropped and counted.
 
 Beat 0 writes the entry's bitmap, its profile ID and its epoch. Entries with
 an even number keep their bitmap in the ``fakeram7_128x64`` macro, and entries
@@ -323,7 +332,10 @@ Egress
 
 The head entry is read as soon as it is complete, whatever ``out_ready`` says,
 into a skid buffer, and vectors leave one per cycle while entries are complete
-and the skid buffer has room. The containers come from the eight macros of
+and the skid buffer has room. The skid buffer is the output register, one skid
+register and the output registers of the two banks' macros, which hold a
+vector's words until the next read of that bank. At most four vectors are
+between the read and the pins. The containers come from the eight macros of
 the head's bank, and the profile's receive default map is read in the same
 cycle. The output bitmap is the stored bitmap OR the default map word. A
 container valid only by default is zero, and so is every container that the
@@ -560,6 +572,593 @@ out of reset.
    * - ``ring_rst_n``
      - loses the ring frames in flight; settings and counters are kept
 
+Floorplan
+---------
+
+The die is a rectangle of 1,067.6 x 229.0 um, 4.66 to 1, whose long south
+edge faces the sibling die. It is built in horizontal bands that follow the
+data flow from the lanes at the south edge to the vector pins at the north
+edge. The lane band holds one buffer for every lane pin, and the four ports
+stand on it in order from west to east, each above its own feed points. Over
+the ports the station band holds the stations that exchange beats with each
+port and the trunks between them. The storage row holds the reassembly
+memories in eight pairs, with a gap in the middle for the ingress, the maps
+and the entry and egress control, and a narrow north band holds the egress
+output registers under the vector pins. The 40 x 40 um keep-out takes the
+south-east corner, east of port 3.
+
+The outline and the figures of this section come from run o15 of the run
+table (recorded as "Top: global route overflow, placement by query and the
+power mesh"), which placed and globally routed the top on the port of run r1
+(recorded as "First route of the port"). The port's own figures are those of
+r1. The memories are stand-in macros with abstract views and typical timing
+only, so every figure that contains their area is an estimate.
+
+.. list-table:: Main dimensions of the die (run o15)
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Place (um)
+   * - die
+     - 1,067.634 x 228.960
+     - origin at the south-west corner
+   * - core
+     - 1,065.474 x 226.800
+     - 1.08 from every edge of the die
+   * - lane band
+     - 3.24 high
+     - y = 1.08 to 4.32
+   * - row of ports
+     - four ports of 243.864 x 96.660, 10.0 apart
+     - y = 4.32 to 100.98, x = 1.104 to 1,006.584
+   * - station band
+     - 70.09 high
+     - y = 100.98 to 171.07
+   * - storage row
+     - 46.80 high
+     - y = 171.07 to 217.87
+   * - north band
+     - 10.01 high
+     - y = 217.87 to 227.88
+   * - middle gap of the storage row
+     - 150.0 wide
+     - x = 458.8 to 608.8
+   * - keep-out
+     - 40 x 40
+     - x = 1,027.634 to 1,067.634, y = 0 to 40
+
+The height is the sum of the bands: 3.24 + 96.66 + 70 + 46.8 + 10 = 226.70 um,
+plus 0.05 um of placement grid, rounded up to 840 rows of 0.27 um, which gives
+226.80 um of core. The width is the row of ports with its channels, two more
+channel widths between port 3 and the keep-out, and the keep-out:
+4 x 243.864 + 3 x 10 + 2 x 10 + 40 = 1,065.46 um, rounded up to whole sites.
+Neither figure depends on the utilization at present (see Sizes from measured
+areas).
+
+Lane band
+^^^^^^^^^
+
+The lane band lies between the south edge of the core and the ports. It is
+set at 3 um and comes out at 3.24 um (12 rows), because the ports' origins
+lie on a 2.16 um grid in y, the pitch at which the rows and the M4 and M5
+tracks of the port and the top coincide. Every lane, forwarded-clock and
+received-clock pin of the top is wired through exactly one
+``BUFx4_ASAP7_75t_SL`` to the port pin straight above it. The buffer is fixed
+in the first row of the band under its pin and kept from repair, 520 in all
+(4 x 130). Each lane pin of the top lies directly below the port pin that it
+serves, so that every stub from feed point to port pin has the same cell and
+the same length. The receive resets pass the band without a buffer.
+
+Ports
+^^^^^
+
+The ports ``u_port0`` to ``u_port3`` are placed unrotated (R0) at x = 1.104,
+254.976, 508.848 and 762.720 um and y = 4.32 um, with origins on the 0.048 um
+pitch of M4 and M5 so that the port's pins lie on the top's tracks. The
+channels between them are 10.0 um wide, against the specification's limit of
+12 um, and each carries the ring hop from one port to the next. Port 3 ends
+21.0 um west of the keep-out, so its lanes lie above their feed points like
+those of the other ports.
+
+.. list-table:: Pin sides of a port (run r1, spans from the west or south end)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Layer
+   * - north
+     - down bus ``dn_*``
+     - 2.6 to 114.5
+     - M5
+   * - north
+     - ``core_clk``, ``core_rst_n``, credits and reports ``cr_*``
+     - 114.8 to 129.1
+     - M5
+   * - north
+     - up bus ``up_*``
+     - 129.4 to 241.4
+     - M5
+   * - south
+     - ``tx_lane[31:0]``, ``tx_clk``, ``tx_fclk``, ``tx_clk90``,
+       ``tx_lane[63:32]``, ``tx_rst_n``
+     - 5.7 to 116.3
+     - M5
+   * - south
+     - ``rx_lane[31:0]``, ``rx_fclk``, ``rx_rst_n``, ``rx_lane[63:32]``
+     - 127.7 to 238.1
+     - M5
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 6.3 to 51.8
+     - M4
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - 59.6 to 90.3
+     - M4
+   * - east
+     - ``ring_out_*``
+     - 59.9 to 90.0
+     - M4
+
+Keep-out
+^^^^^^^^
+
+The keep-out covers the 40 x 40 um at the south-east corner of the die and
+is reserved for the link PLL and its regulator. The rows end at its west
+edge, a placement blockage covers it, and routing obstructions cover it on
+M1 to M5, so it holds no cell, pin or wire below M6. Wires and straps on M6
+to M9 may cross it (o15 has power straps on M6 to M9 there). ``tx_clk``,
+``tx_clk90`` and ``tx_rst_n`` enter on the south edge 1.5 um apart, starting
+6 um west of the keep-out (x = 1,021.6 to 1,024.7 um), next to the link PLL
+that drives them.
+
+Station band
+^^^^^^^^^^^^
+
+The station band holds each port's down station and up station over that
+port. The two down trunks run along it from the vector pins in the middle to
+the stations of each half, and so do the shared cross word buses and the
+ports' reports. The registers behind each group of a port's north pins are
+found by tracing every pin through repeaters, and are held in a region over
+that group. A region starts 6 um above the port, which leaves 2 um beside
+the port and a 4 um strip to the pins' own wiring, and is sized so that its
+registers fill about a third of it, which leaves room for the logic between
+them.
+
+.. list-table:: Regions over each port (run o15)
+   :header-rows: 1
+
+   * - Pin group
+     - Registers
+     - Width x height (um)
+   * - down bus ``dn_*``
+     - 595
+     - 112.0 x 5.67
+   * - credits and reports ``cr_*``
+     - 22
+     - 10.3 x 2.43
+   * - up bus ``up_*``
+     - 1,193
+     - 111.8 x 11.34
+
+The reset synchronizer of ``core_rst_n`` stands in a 5.4 um square region in
+the middle of the band, centred under ``in_ready`` at x = 533.8 um and y =
+136.0 um. Its reset gates ``in_ready``, whose 320 ps budget leaves the gate
+the least time, and from the middle its reset reaches the whole die soonest.
+The synchronizer of ``ring_rst_n`` stands beside its pin at the west edge.
+
+The band was first set at 43 um. With that setting the bands add up to 195.7
+um, less than the core height that 62% utilization needs, so the utilization
+set the height and the band took what remained, about 61 um in the run before
+o15 (a die of 1,069.6 x 215.7 um). Far more wires cross the line beside the
+middle gap than the first estimate of about 1,400. In o15, 2,146 nets cross
+the west edge of the gap, 2,763 the middle of the die and 2,286 the east edge,
+mostly the trunks to the down stations (513 to 572 at each cut), the entry
+control and the words from the hubs to the pairs. The global route trials of
+o15 gave 108 tracks of overflow with a 64 um band and an 8 um north band and
+75 with 70 um and 10 um, and the last changes of that run brought the overflow
+to 26 tracks. The band is therefore set at 70 um, which now sets the height of
+the die. The middle cut then loads 53% of its 5,739 usable tracks, and the
+edges of the gap 36% and 41% of 6,549.
+
+Storage row
+^^^^^^^^^^^
+
+The storage row holds the sixteen ``fakeram7_64x256`` macros (33.25 x 46.8 um)
+in eight pairs, pairs 0 to 3 over the west half and pairs 4 to 7 over the
+east half. Pair ``k`` is macro ``k`` of bank 0 and macro ``k`` of bank 1, which
+hold containers ``8*k`` to ``8*k+7``, so pairs 0 to 3 hold beats 0 and 1 and
+pairs 4 to 7 beats 2 and 3. Bank 0 is mirrored (MY) and bank 1 unrotated (R0),
+so that the pins of both face the 18 um channel between them, from which
+both macros are written and read. A pair is 2 x 33.25 + 18 = 84.5 um wide.
+Each half is cut into four slots of 114.4 um, and each pair
+stands at the outer end of its slot, so that 29.9 um lie between the pairs
+and between the innermost pairs and the gap, where the trunks come down.
+
+.. list-table:: Memories of the storage row (run o15, y = 171.07 um)
+   :header-rows: 1
+
+   * - Memory
+     - Orientation
+     - West edge x (um)
+   * - pair 0, bank 0 and bank 1
+     - MY, R0
+     - 1.08, 52.33
+   * - pair 1
+     - MY, R0
+     - 115.51, 166.75
+   * - pair 2
+     - MY, R0
+     - 229.93, 281.18
+   * - pair 3
+     - MY, R0
+     - 344.36, 395.66
+   * - mask map, ``fakeram_256x64``
+     - MY, pins east towards the middle
+     - 466.83
+   * - entry bitmaps, ``fakeram7_128x64``
+     - MY, pins east
+     - 525.47
+   * - receive default map, ``fakeram_256x64``
+     - R0, pins west towards the middle
+     - 584.12
+   * - pair 4
+     - MY, R0
+     - 638.71, 689.96
+   * - pair 5
+     - MY, R0
+     - 753.14, 804.38
+   * - pair 6
+     - MY, R0
+     - 867.56, 918.81
+   * - pair 7
+     - MY, R0
+     - 981.99, 1,033.24
+
+The mask map stands at the west end of the gap, beside the ingress, and the
+default map at the east end, beside the egress control, both with their pins
+towards the middle. The entry bitmaps stand in the middle of the gap with
+their pins east, where the placer puts most of the entry control. The north
+band above the row holds the egress output registers under the ``out_*``
+pins.
+
+Pins of the top
+^^^^^^^^^^^^^^^
+
+.. list-table:: Pins of the top (run o15)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Place (um)
+     - Layer
+   * - ``in_profile``, ``in_bitmap``
+     - north
+     - x = 458.9 to 463.8, by the mask map
+     - M5 and M7
+   * - ``in_data`` with ``in_valid`` and ``in_ready`` in its middle
+     - north
+     - x = 463.8 to 603.7
+     - M5 and M7
+   * - ``out_valid``, ``out_ready``, ``out_err``, ``out_profile``,
+       ``out_bitmap``
+     - north
+     - x = 603.8 to 608.8, by the default map
+     - M5 and M7
+   * - ``out_data[256*k+255:256*k]``
+     - north
+     - 19.6 um centred on the channel of pair ``k``
+     - M5 and M7
+   * - ``txP_lane``, ``txP_fclk``, ``rxP_lane``, ``rxP_fclk``, ``rxP_rst_n``
+     - south
+     - straight below the same pin of port P
+     - M5
+   * - ``tx_clk``, ``tx_clk90``, ``tx_rst_n``
+     - south
+     - x = 1,021.6 to 1,024.7
+     - M5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - y = 3.7 to 98.4, beside port 0
+     - M4
+   * - ``core_clk``, ``core_rst_n``
+     - west
+     - y = 135.0 and 137.1, the middle of the station band
+     - M4
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - west
+     - y = 172.5 to 224.6, beside the storage row
+     - M4
+
+The north pins alternate between M5 and M7. The four beats of each data bit
+stand side by side (``in_data[j]``, ``in_data[512+j]``, ``in_data[1024+j]``,
+``in_data[1536+j]``), so that each trunk's multiplexer and staging for one bit
+lie under its four pins. In bit order the four pins of a bit would stand
+37.5 um apart, and both trunks would cross the middle of the die nearly
+whole. Each 256-bit slice of ``out_data`` stands over the channel of the pair
+that holds the same containers, where the egress reads them. The slice takes
+19.6 um, a little more than the channel, because its pins stand two tracks
+apart on M5 and M7.
+
+Port layout
+^^^^^^^^^^^
+
+The port's core is 241.704 x 94.500 um and its die 243.864 x 96.660 um
+(r1). The transmit path runs from the down bus pins on the west half of the
+north edge south to the transmit lanes under the west half, and the receive
+path from the receive lanes under the east half north to the up bus pins on
+the east half. Each transmit lane's two launch flops and XOR gate, the
+forwarding pair and its XOR, and each receive lane's capture flops with their
+input buffers are fixed in the three rows along the south edge, each lane
+under its pin. One row holds only about 180 scan flops, so neighbouring lanes
+take turns over the three rows. The rest of the port, the transmit and
+receive clock domains included, is placed by the placer.
+
+The receive buffer's storage is not held in a southern band. A fence that
+held the ``tx_clk``, ``tx_clk90`` and ``rx_fclk`` registers in the southern
+15 um contained about 8,600 registers, most of them the receive buffer's
+storage, so some 8,000 wires to the read multiplexers outside it crossed one
+horizontal line. The port's global route then overflowed by 22,785 tracks
+(M3 12,437, M5 10,155), and by 19,764 with a 30 um band. The fence was
+replaced by the lane rows alone and by a receive tree that serves the capture
+flops on a branch of their own (see Clock trees). Without the fence the
+placed port routed globally with 53 tracks of overflow, and detailed routing
+ended with no router or antenna violation (r1).
+
+Routing layers and supplies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock routing
+     - Power
+     - Kept back at global route
+   * - port
+     - M2 to M6
+     - M4 to M6
+     - rails on M1 and M2 and straps on M5 and M6 on a 5.4 um pitch, whose
+       M6 straps are the port's supply pins
+     - 25%
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - as in the port, with M7 straps over the ports' M6 pins and the mesh on
+       M8 and M9
+     - 25% on M2 to M4, 15% on M5 to M7
+
+M1 carries only the rails and the cells' own pins at both levels. M8 and M9
+carry the top's power mesh, fed at VDD and VSS bumps that stand on a 50 um
+square pitch for each supply, the VSS array 25 um from the VDD array in both
+directions. Run o15 has 84 VDD and 88 VSS bumps. The mesh and its bumps are
+described in the integration manual (Power).
+
+Sizes from measured areas
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each level is sized from its synthesized netlist, with every flop counted as
+the scan flop that replaces it. Utilization at the top is the area of the
+top's cells, the memories and the four port footprints over the core less the
+keep-out. The port starts at 64% and the top at 62%. The outline is fixed at
+RTL freeze by the same derivation from that netlist's areas.
+
+The port's cells take 14,580.2 um2 (r1, 28,832 flops). At 64% they need
+14,580.2 / 0.64 = 22,781.6 um2 of core. With the height at 0.39 of the width,
+the shape of the first estimate, the core is 241.69 x 94.26 um, which whole
+sites and rows make 241.704 x 94.500 um, 63.8% used. The 1.08 um margins
+give a footprint of 243.864 x 96.660 = 23,571.9 um2.
+
+The top's cells take 18,420.8 um2 (o15, 36,149 flops) and the memories
+26,663.2 um2 (estimate): sixteen of 33.25 x 46.8 um, one of 16.72 x 21.6 um
+and two of 16.72 x 42.0 um. With the four footprints of 94,287.6 um2 the top
+counts 139,371.6 um2. At 62% that needs 224,792.9 um2, plus 1,600 um2 of
+keep-out, 226,392.9 um2 of core. At 5 to 1 this is 1,063.9 x 212.8 um, which
+is narrower than the row of ports (1,065.46 um), so the row sets the width and
+the utilization a height of 212.49 um (787 rows). The bands need 226.80 um,
+so they set the height, and the top starts at
+139,371.6 / (1,065.474 x 226.800 - 1,600) = 58.1% (estimate), below the
+specification's 62%. The top's cells would have to reach 27,880 um2,
+9,459 um2 more than in o15, before the utilization set the height again.
+
+.. list-table:: Outlines from measured areas
+   :header-rows: 1
+
+   * - Figure
+     - Port (r1)
+     - Top (o15)
+   * - cells, flops as scan flops
+     - 14,580.2 um2
+     - 18,420.8 um2
+   * - memories
+     -
+     - 26,663.2 um2 (estimate)
+   * - port footprints
+     -
+     - 4 x 23,571.9 um2
+   * - starting utilization
+     - 64%
+     - 62%
+   * - core at that utilization
+     - 241.704 x 94.500 um
+     - 1,065.474 x 212.490 um (estimate)
+   * - core of the bands
+     -
+     - 1,065.474 x 226.800 um
+   * - core used
+     - 241.704 x 94.500 um
+     - 1,065.474 x 226.800 um
+   * - die
+     - 243.864 x 96.660 um
+     - 1,067.634 x 228.960 um, 4.66 to 1
+   * - utilization at the start
+     - 63.8%
+     - 58.1% (estimate)
+   * - utilization after placement
+     -
+     - 60.6% (estimate)
+   * - utilization after detailed routing
+     - 72.3%
+     - not routed
+
+The port's rise to 72.3% after routing comes from the clock trees, the
+12,258 delay cells of hold repair and the other repairs. At RTL freeze the
+width is the larger of the row of ports and the 5 to 1 core, and the height
+the larger of the 62% height and the sum of the bands.
+
+Clock trees
+-----------
+
+Every clock enters at a pin of the top, and no clock is divided. Each port
+has its own trees from its clock pins, built and measured on the routed port
+of r1. The top's trees, which carry each clock from its
+pin to the ports' clock pins and the top's own registers, are not built yet.
+The top's flow stops at global route with an ideal ``core_clk``, and there
+``tx_clk`` and ``tx_clk90`` run unbuffered from their pins to the ports (7 ns
+of slew at port 0's pin in o15). No clock figure of the die has been
+measured.
+
+.. list-table:: Trees by clock
+   :header-rows: 1
+
+   * - Clock
+     - At the top
+     - In the port (built in r1)
+   * - ``core_clk``
+     - SLVT trunk on M6 and M7 with a non-default rule, from the west pin
+       along the station band to each port's ``core_clk`` pin and to the
+       top's clusters, balanced against each port's own insertion, not
+       built
+     - one tree over 19,886 registers
+   * - ``tx_clk``, ``tx_clk90``
+     - two matched SLVT trunks from the pins west of the keep-out, west
+       along the lane band to each port's pins, not built
+     - trees over the transmit domains, and short branches for the 128
+       launch flops and the 2 forwarding flops
+   * - ``rxP_fclk``
+     - one lane buffer from the feed point to port P's ``rx_fclk`` pin,
+       placed in o15
+     - a branch for the 128 capture flops and a tree over the rest of the
+       7,488 registers
+   * - ``ring_clk``
+     - a plain tree, not built
+     - a plain tree over 384 registers
+
+In mode ``shift`` every root carries the test clock, so the same trees serve
+both modes.
+
+Port trees
+^^^^^^^^^^
+
+The trees are built from SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f`` and
+``BUFx16f``, with a ``BUFx16f`` at each root), with a non-default rule on the
+upper half of the levels and a skew bound of 30 ps, and are routed on M4 to
+M6. In r1 the tree builder placed 3,169 buffers for 28,842 sinks.
+
+Sign-off holds the ``core_clk`` registers behind the port's pins within 35 ps
+of their mean arrival. They are given no branch of their own. The tree's skew
+bound holds the 1,263 registers behind the ``dn_*``, ``up_*`` and ``cr_*``
+pins within 11.5 ps of their mean at the slow corner (r1).
+
+Before the tree is built, each lane's chain is made equal to the forwarded
+clock's. An inverter in front of an XNOR is folded into an XOR, the launch
+and forwarding flops become ``x4`` SLVT scan flops and the gate an ``x2`` SLVT
+XOR, and each flop's other loads move behind a ``BUFx2`` beside it, so that
+flop and XOR drive the pin alone. After the tree is built, the lane flops
+leave it for branches of their own, each a ``BUFx16f`` root at the clock pin
+and ``BUFx8`` leaves over 16 flops each, taken in order of x. The transmit
+branch carries two ``BUFx2`` and a ``BUFx12f`` between root and leaves, which
+brings the launch flops to the mean arrival of ``tx_clk``, from which the
+shift mode's pin budget counts. The forwarding branch carries five ``BUFx2``,
+which centres the lanes' setup and hold at the slow corner. The receive
+branch serves the 128 capture flops from the ``rx_fclk`` pin. The chains and
+branches are held as built through every later repair.
+
+The rest of the ``rx_fclk`` tree reaches the framer and the receive buffer's
+storage, which lies behind 78 clock gates, so that tree is as deep as the
+``core_clk`` tree.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+The figures below are nominal arrivals without derates on r1's routed and
+extracted layout, from the target scripts' run on that layout (recorded as
+"Target scripts before the die is routed"), except the rows marked r1, which
+come from r1's own corner reports and count the 5% derate. The targets are
+the specification's, and those of insertion and of skew across the hierarchy
+apply to the die.
+
+.. list-table:: Clock trees of the port
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Slow
+     - Fast
+   * - ``core_clk`` insertion from the port's pin
+     - under 650 ps
+     - 227.5 ps
+     - 141.1 ps
+   * - ``core_clk`` skew within the port
+     - under 60 ps
+     - 27.1 ps
+     - 19.5 ps
+   * - pin registers from their mean arrival (r1)
+     - within 35 ps
+     - 11.5 ps
+     - 9.6 ps
+   * - ``tx_clk`` and ``tx_clk90`` insertion
+     - under 380 ps
+     - 153.0, 132.0 ps
+     - 91.1, 74.3 ps
+   * - launch flops against the forwarding flops
+     - within 20 ps
+     - 13.0 ps
+     - 5.5 ps
+   * - ``rx_fclk`` insertion
+     - under 180 ps
+     - 195.4 ps, missed
+     - 119.4 ps
+   * - ``rx_fclk`` spread over all 7,488 sinks
+     - under 25 ps
+     - 130.3 ps, missed
+     - 81.9 ps, missed
+   * - ``rx_fclk`` at the 128 capture flops
+     -
+     - 65.1 to 71.0 ps
+     -
+   * - ``ring_clk`` arrival (r1)
+     - slew only
+     - 147.1 to 157.9 ps
+     - 95.4 to 102.3 ps
+
+The receive tree reaches its capture flops within 6 ps of each other and the
+framer and the receive buffer up to 130 ps later. The spread target counts
+every sink of the tree, so it is missed while the lanes themselves are close,
+and the insertion misses at the slow corner on the same late sinks.
+
+Shares left to the top
+^^^^^^^^^^^^^^^^^^^^^^
+
+The port's figures fix what is left to the top's trees at the slow corner.
+
+* The ``core_clk`` trunk from the west pin to each port's ``core_clk`` pin has
+  650 - 227.5 = 422.5 ps of insertion, and the differences between the four
+  port pins and the top's own registers have 120 - 27.1 = 92.9 ps of skew.
+* The ``tx_clk`` and ``tx_clk90`` trunks have 380 - 153.0 = 227 ps to the
+  farthest port, port 0, whose clock pins lie about 962 um from the die's,
+  and may differ by 20 - 13.0 = 7 ps at any port's pins.
+* The ``rxP_fclk`` stubs have nothing left. The port alone exceeds the
+  insertion target, before the lane buffer and stub at the top are counted.
+
+These shares are derived, not measured. The die's insertion, skew across the
+hierarchy, transmit match and receive figures, and the transmit window at the
+feed points, are measured only once the top's trees are built and the die is
+routed.
+
 Latency
 -------
 
@@ -589,17 +1188,40 @@ Throughput
 ----------
 
 Typical fill is 32 valid containers after masking. Such a vector takes six
-flits (``s = 4``, then 28 containers in five data flits), so each link carries one
-vector per 9.6 ns and the four links 0.42 vectors per ns. The top delivers one
-vector every two cycles, 0.71 vectors per ns, and a port at ``B = 16`` packs a
-vector in four cycles.
+flits (``s = 4``, then 28 containers in five data flits), so each link carries
+one vector per 9.6 ns and the four links 0.42 vectors per ns. The links set
+the throughput at typical fill. The top delivers at most one vector every two
+cycles (0.5 vectors per cycle, 0.71 vectors per ns), because each half's down
+trunk carries a vector in four cycles and the halves take turns.
 
-A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top sets the
-throughput when the four links together can carry more than 0.71 vectors per
-ns, which is when a vector takes fewer than 3.5 flits, that is at 15 valid
-containers or fewer. The up stations need one word per 8 valid containers per
-link, below one word a cycle in every case, and the cross buses carry at most
-half of two ports' words, so the receive side never limits below the top.
+At ``B = 8`` a port packs a beat as two chunks of eight containers, one chunk
+per cycle whether or not it holds a valid container, so it takes a vector in
+eight cycles. With the vectors spread evenly, the four ports take 0.5 vectors
+per cycle, which is exactly the top's rate. Two conditions hold the ports
+at that rate:
+
+* The chunks of a vector follow those of the vector before it without a
+  gap. The vector's start flit waits until the last data flit of the vector
+  before it has been built, and its last chunk waits for its start flit.
+* The eight beats of the input buffer cover the beat credit loop. Nine cycles
+  pass from the packer's take of a beat to the arrival of a beat that its
+  credit pays for: two registers in the port and two at the top on the way
+  back, then the steering register, the ingress register, the down station,
+  the port's pin register and the buffer write. Steering counts a credit in
+  the cycle in which it arrives.
+
+A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top and the ports
+set the throughput, at 0.5 vectors per cycle, when the four links together
+can carry more than 0.71 vectors per ns, which is when a vector takes fewer
+than 3.5 flits, that is at 15 valid containers or fewer. Neither has a cycle
+to spare there, so every cycle in which ``in_ready`` is low for another
+reason (a ring access to the mask map, a full sequence window, a port out of
+READY) is lost at low fill. The testbench's low-fill run (0 to 6 valid
+containers) measures 0.501 vectors per cycle.
+
+The up stations need one word per 8 valid containers per link, below one
+word a cycle in every case, and the cross buses carry at most half of two
+ports' words, so the receive side never limits below the top.
 
 Protocol models
 ---------------

@@ -28,3 +28,19 @@ ci4,temari_d2d,global route,11bf6d6cd6f4,,181626 instances,147128,64.8,-1504.1,-
 ci5,temari_port,placement,dc59326d438b,8,70859 instances,15099,65.8,-103.8,-3323,-28.0,,,first_ci.rst
 ci5,temari_d2d,placement,dc59326d438b,,183467 instances,147274,64.8,-1860.5,-1586063,-648.0,,,first_ci.rst
 ci5,temari_d2d,global route,dc59326d438b,,183467 instances,147274,64.8,-2081.2,-2099919,-233.1,2834,,first_ci.rst
+r1,temari_port,detailed route,9c40ff9 (port RTL) with the layout scripts of port_first_route.rst,8,85768 instances,16504,72.3,-27.1,,-28.3,55,0,port_first_route.rst
+scan1,temari_port,placement,779a2cbb5f14,8,71589 instances,15189,66.1,-82.9,-3017,-28.5,,,scan_chains.rst
+scan1,temari_d2d,placement,779a2cbb5f14,,171105 instances,145469,64.6,-915.0,-973842,-564.4,,,scan_chains.rst
+toprtl-0,temari_d2d,synthesis,top pipelining after 9c40ff9,8,91450,42556.8,,-2 (estimate),,,,,top_size_and_wires.rst
+toprtl-0,temari_d2d,placement,top pipelining after 9c40ff9,8,181626 instances,147128.4,64.6,-1352.5,-1117313,-647.5,,,top_size_and_wires.rst
+toprtl-0,temari_d2d,global route,top pipelining after 9c40ff9,8,181626 instances,147128.4,64.6,-1504.1,-1441883,-232.9,1126,,top_size_and_wires.rst
+toprtl-1,temari_d2d,synthesis,top size and wires,8,83008,41215.5,,-1 (estimate),,,,,top_size_and_wires.rst
+toprtl-1,temari_d2d,placement,top size and wires,8,173787 instances,145638.7,64.6,-1481.5,-1077154,-645.0,,,top_size_and_wires.rst
+toprtl-1,temari_d2d,global route,top size and wires,8,173787 instances,145638.7,64.6,-1583.3,-1461349,-233.8,980,,top_size_and_wires.rst
+o15,temari_d2d,placement,16f2854cf57c,8,171647 instances,145962,60.6,-2202.8,-947465,-642.6,,,top_global_route_overflow.rst
+o15,temari_d2d,global route,16f2854cf57c,8,171647 instances,145962,60.6,-2619.3,-1215425,-236.2,26,,top_global_route_overflow.rst
+portrtl0,temari_port,placement,9c40ff9 (port RTL) on the flow of port_lowfill_timing.rst,8,70366 instances,15065,65.9,-32.3,-1019,-46.4,,,port_lowfill_timing.rst
+portrtl1,temari_port,placement,port RTL of port_lowfill_timing.rst,8,70215 instances,15102,65.9,-27.6,-932,-43.7,,,port_lowfill_timing.rst
+ring1,temari_d2d,bench,9c40ff9 with the ring node of ring_node_reset.rst,,,,,,,,,,ring_node_reset.rst
+xing1,temari_port,detailed route (crossings),routed layout of run r1,8,,,,,,,,,clock_crossings.rst
+xing1,temari_d2d,placement (crossings),placed layout of run toprtl-1,,,,,,,,,,clock_crossings.rst
