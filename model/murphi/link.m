@@ -12,7 +12,9 @@ const
   NPORT: 4;
   SEQN: 4;
   WIN: 2;
-  GN: 4;
+  GN: 16;
+  START_G: 1;
+  START_TRACE: false;
   OCN: 2;
   CNT: 4;
   RXD: 2;
@@ -25,7 +27,10 @@ const
   PROGRESS: true;
   CORE_FAULTS: true;
   LANE_FAULTS: true;
+  CORE_MAX: 2;
+  LANE_MAX: 2;
   VECTORS: 5;
+  TRAFFIC: true;
 
   -- rules of the specification that the model found wrong: true selects
   -- the corrected rule, false the rule as first written
@@ -36,6 +41,22 @@ const
   FIX_TX_SLOTS: true;
   FIX_ADOPT: true;
   FIX_TIMER_ONE: true;
+  FIX_SERIAL: true;
+  FIX_ADOPT_PROPOSE: true;
+  FIX_ADOPT_HEARD: true;
+  FIX_PASS: true;
+
+  -- a flit may be overtaken by later flits of its die on other links, but
+  -- never by the sibling's answer to one of them
+  SKEW_BOUND: true;
+
+  -- when not 0, the most numbers that next() may make while a flit is on a
+  -- link; serial order needs at most (GN - 2) / 2
+  NEXT_LIMIT: 0;
+
+  -- false drops the count of restarts, which otherwise fails first, so that
+  -- the check of working links can be seen failing alone
+  COUNT_RESTARTS: true;
 
 type
   die_t: 0..1;
@@ -68,6 +89,9 @@ type
     lap_G: bit_t;
     att_G: bit_t;
     age_G: boolean;
+    rank_G: 0..WD-1;
+    wait_G: 0..WD;
+    made_G: 0..7;
   end;
 
   vflit_t: record
@@ -108,11 +132,17 @@ var
   osent: array[port_t] of 0..2;
   sibopen: array[port_t] of boolean;
 
-  -- every link has the same flight time, so flits arrive in the order in
-  -- which they were sent on any link; wp holds the sending port
-  wire: array[0..WD-1] of flit_t;
-  wp: array[0..WD-1] of port_t;
-  wn: 0..WD;
+  -- each port's flits keep their order on its own link only, since every
+  -- link has its own receive clock and crossing; WD bounds the flits on all
+  -- links together
+  wire: array[port_t] of array[0..CHD-1] of flit_t;
+  wn: array[port_t] of 0..CHD;
+
+  -- rank_G of a flit is its place among its die's flits on the links in
+  -- sending order, and wait_G the number of the sibling's oldest flits on
+  -- the links that must arrive before it. ahead_G counts a die's oldest
+  -- flits that a later flit of the same die has overtaken.
+  ahead_G: array[die_t] of 0..WD;
 
   -- die 0: window, steering and transmit
   nseq: seq_t;
@@ -145,6 +175,9 @@ var
   glap_G: array[seq_t] of bit_t;
   att_G: array[port_t] of bit_t;
   faults_G: 0..FAULTS;
+  cores_G: 0..FAULTS;
+  owed_G: array[die_t] of boolean;
+  restarts_G: array[die_t] of 0..FAULTS;
   vectors_G: 0..VECTORS;
 
 function die_of(x: port_t): die_t;
@@ -165,6 +198,16 @@ end;
 function nextg(v: g_t): g_t;
 begin
   if v = GN - 1 then return 1; else return v + 1; endif;
+end;
+
+-- serial order over the non-zero numbers: h is newer than v when it lies
+-- 1 to (GN - 2) / 2 steps after it
+function newer(h: g_t; v: g_t): boolean;
+var n: 0..GN-2;
+begin
+  if h = 0 | v = 0 then return false; endif;
+  n := (h + GN - 1 - v) % (GN - 1);
+  return 1 <= n & n <= (GN - 2) / 2;
 end;
 
 function seqadd(a: seq_t; b: seq_t): seq_t;
@@ -284,6 +327,8 @@ end;
 
 procedure core_reset(d: die_t);
 begin
+  owed_G[d] := false;
+  owed_G[1 - d] := true;
   g[d] := 0;
   prop[d] := false;
   restart(d);
@@ -320,6 +365,11 @@ begin
   endif;
 end;
 
+function lane_fault_allowed(): boolean;
+begin
+  return LANE_FAULTS & faults_G < FAULTS & faults_G - cores_G < LANE_MAX;
+end;
+
 function carries_report(f: flit_t): boolean;
 begin
   return !f.bad & f.kind != K_TRAIN;
@@ -331,12 +381,14 @@ end;
 -- waits until every marked report has been refreshed.
 procedure age_reports();
 begin
-  for i: 0..WD-1 do
-    if i < wn then
-      if carries_report(wire[i]) then
-        wire[i].age_G := true;
+  for x: port_t do
+    for i: 0..CHD-1 do
+      if i < wn[x] then
+        if carries_report(wire[x][i]) then
+          wire[x][i].age_G := true;
+        endif;
       endif;
-    endif;
+    endfor;
   endfor;
   for p: link_t do
     if seenok[p] then seenage_G[p] := true; endif;
@@ -345,12 +397,14 @@ end;
 
 function reports_fresh(): boolean;
 begin
-  for i: 0..WD-1 do
-    if i < wn then
-      if carries_report(wire[i]) then
-        if wire[i].age_G then return false; endif;
+  for x: port_t do
+    for i: 0..CHD-1 do
+      if i < wn[x] then
+        if carries_report(wire[x][i]) then
+          if wire[x][i].age_G then return false; endif;
+        endif;
       endif;
-    endif;
+    endfor;
   endfor;
   for p: link_t do
     if seenok[p] then
@@ -397,6 +451,44 @@ begin
   age_reports();
 end;
 
+-- a number made by next() while flits are on the links
+procedure count_next();
+begin
+  if NEXT_LIMIT = 0 then return; endif;
+  for x: port_t do
+    for i: 0..CHD-1 do
+      if i < wn[x] then
+        if wire[x][i].made_G = NEXT_LIMIT then
+          error "more numbers made by next() than NEXT_LIMIT while a flit is on a link";
+        endif;
+        wire[x][i].made_G := wire[x][i].made_G + 1;
+      endif;
+    endfor;
+  endfor;
+end;
+
+-- A die restarts no more often than the dies are reset, and with a working
+-- link only for a core reset of the sibling since its last restart.
+procedure restart_for(d: die_t);
+begin
+  if COUNT_RESTARTS then
+    if restarts_G[d] >= cores_G then
+      error "window restarted more often than the dies were reset";
+    endif;
+    restarts_G[d] := restarts_G[d] + 1;
+  endif;
+  if !owed_G[d] then
+    for p: link_t do
+      if st[d * NLINK + p] = S_READY
+         & (st[sib(d * NLINK + p)] = S_OPEN | st[sib(d * NLINK + p)] = S_READY) then
+        error "window restarted without a reset of the sibling";
+      endif;
+    endfor;
+  endif;
+  owed_G[d] := false;
+  restart(d);
+end;
+
 -- restart table for a good training flit; true when the die restarted
 function training_action(d: die_t; p: link_t; h: g_t; hp: boolean): boolean;
 begin
@@ -420,16 +512,37 @@ begin
   endif;
   if h = 0 then
     if !prop[d] & heard[d][p] then
-      restart(d);
+      restart_for(d);
       g[d] := nextg(g[d]);
+      count_next();
       prop[d] := true;
       return true;
     endif;
     return false;
   endif;
+
+  if FIX_ADOPT & FIX_SERIAL then
+    if hp & newer(h, g[d]) then
+      restart_for(d);
+      g[d] := h;
+      prop[d] := FIX_ADOPT_PROPOSE;
+      if !FIX_ADOPT_HEARD then
+        heard[d][p] := true;
+      endif;
+      return true;
+    endif;
+    if FIX_PASS & prop[d] & !hp & newer(h, g[d]) then
+      restart_for(d);
+      g[d] := nextg(h);
+      count_next();
+      return true;
+    endif;
+    return false;
+  endif;
+
   if hp & ((!FIX_ADOPT & h = nextg(g[d]))
-            | (FIX_ADOPT & (!prop[d] | h > g[d]))) then
-    restart(d);
+           | (FIX_ADOPT & (!prop[d] | h > g[d]))) then
+    restart_for(d);
     g[d] := h;
     prop[d] := false;
     heard[d][p] := true;
@@ -438,29 +551,71 @@ begin
   return false;
 end;
 
-function chn(x: port_t): 0..WD;
-var n: 0..WD;
+function on_wire(): 0..NPORT*CHD;
+var n: 0..NPORT*CHD;
 begin
   n := 0;
-  for i: 0..WD-1 do
-    if i < wn then
-      if wp[i] = x then n := n + 1; endif;
-    endif;
+  for x: port_t do
+    n := n + wn[x];
   endfor;
   return n;
 end;
 
+function die_flits(d: die_t): 0..WD;
+var n: 0..WD;
+begin
+  n := 0;
+  for p: link_t do
+    n := n + wn[d * NLINK + p];
+  endfor;
+  return n;
+end;
+
+procedure order_send(d: die_t; var f: flit_t);
+begin
+  if SKEW_BOUND then
+    f.rank_G := die_flits(d);
+    f.wait_G := ahead_G[1 - d];
+  endif;
+  if NEXT_LIMIT != 0 then
+    f.made_G := 0;
+  endif;
+end;
+
+-- a flit of die d and rank r arrives
+procedure order_arrive(d: die_t; r: 0..WD);
+begin
+  for x: port_t do
+    for i: 0..CHD-1 do
+      if i < wn[x] then
+        if die_of(x) = d then
+          if wire[x][i].rank_G > r then
+            wire[x][i].rank_G := wire[x][i].rank_G - 1;
+          endif;
+        elsif r < wire[x][i].wait_G then
+          wire[x][i].wait_G := wire[x][i].wait_G - 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  if r < ahead_G[d] then
+    ahead_G[d] := ahead_G[d] - 1;
+  else
+    ahead_G[d] := r;
+  endif;
+end;
+
 function can_queue(x: port_t): boolean;
 begin
-  return wn < WD & chn(x) < CHD;
+  return on_wire() < WD & wn[x] < CHD;
 end;
 
 procedure send(x: port_t; f: flit_t);
 begin
   assert can_queue(x) "wire overflow";
-  wire[wn] := f;
-  wp[wn] := x;
-  wn := wn + 1;
+  wire[x][wn[x]] := f;
+  order_send(die_of(x), wire[x][wn[x]]);
+  wn[x] := wn[x] + 1;
 end;
 
 -- count fields of die 1's flits; die 0's are never read
@@ -524,11 +679,11 @@ begin
         if tx[p][i].seq = q then return true; endif;
       endif;
     endfor;
-    for i: 0..WD-1 do
-      if i < wn then
-        if wp[i] = p & !wire[i].bad
-           & (wire[i].kind = K_START | wire[i].kind = K_DATA) then
-          if wire[i].seq = q then return true; endif;
+    for i: 0..CHD-1 do
+      if i < wn[p] then
+        if !wire[p][i].bad
+           & (wire[p][i].kind = K_START | wire[p][i].kind = K_DATA) then
+          if wire[p][i].seq = q then return true; endif;
         endif;
       endif;
     endfor;
@@ -726,12 +881,16 @@ end;
 startstate "links ready"
 begin
   undefine wire;
-  undefine wp;
-  wn := 0;
+  for x: port_t do
+    wn[x] := 0;
+  endfor;
+  for d: die_t do
+    ahead_G[d] := 0;
+  endfor;
   undefine tx;
   undefine rx;
   for d: die_t do
-    g[d] := 1;
+    g[d] := START_G;
     prop[d] := false;
     gs_G[d] := 0;
     gp_G[d] := 0;
@@ -773,7 +932,28 @@ begin
     glap_G[s] := 0;
   endfor;
   faults_G := 0;
+  cores_G := 0;
   vectors_G := 0;
+  for d: die_t do
+    owed_G[d] := false;
+    restarts_G[d] := 0;
+  endfor;
+
+  -- Start of the skew trace: die 0 proposes 7 and die 1 proposes 1 after
+  -- both dies were reset, and each proposal is on its way on its own link.
+  -- No further fault is injected.
+  if START_TRACE then
+    for d: die_t do
+      restart(d);
+      prop[d] := true;
+    endfor;
+    g[0] := 7;
+    g[1] := 1;
+    send(0, training_flit(0));
+    send(NLINK + 1, training_flit(NLINK + 1));
+    faults_G := FAULTS;
+    cores_G := FAULTS;
+  endif;
 end;
 
 ruleset p: link_t do
@@ -781,7 +961,7 @@ ruleset p: link_t do
   -- die 0 takes a vector and steers it to a READY port with room
   ruleset sz: size_t do
     rule "accept vector"
-      (VECTORS = 0 | vectors_G < VECTORS) & seqdiff(nseq, peer) < WIN
+      TRAFFIC & (VECTORS = 0 | vectors_G < VECTORS) & seqdiff(nseq, peer) < WIN
       & st[p] = S_READY & !dn[p].valid & slots[p] = TXD
     ==>
     begin
@@ -929,7 +1109,7 @@ end;
 ruleset x: port_t do
 
   rule "send training"
-    st[x] != S_READY & wn < WD & chn(x) = 0
+    st[x] != S_READY & wn[x] = 0 & on_wire() < WD
   ==>
   begin
     send(x, training_flit(x));
@@ -942,10 +1122,10 @@ ruleset x: port_t do
   end;
 
   -- An idle flit behind another flit only repeats that flit's counts, so
-  -- idle flits go out on an empty wire. Nothing can be overtaken there,
-  -- and they are received in the same step.
+  -- idle flits go out when no link holds a flit. Nothing can be overtaken
+  -- then, and they are received in the same step.
   rule "send idle"
-    wn = 0 & st[x] = S_READY
+    on_wire() = 0 & st[x] = S_READY
     & (die_of(x) = 1 | !can_send_vector(link_of(x)))
   ==>
   var f: flit_t;
@@ -963,7 +1143,7 @@ ruleset x: port_t do
   end;
 
   rule "rx reset"
-    LANE_FAULTS & faults_G < FAULTS
+    lane_fault_allowed()
   ==>
   begin
     faults_G := faults_G + 1;
@@ -976,49 +1156,52 @@ ruleset x: port_t do
   end;
 end;
 
-rule "deliver flit"
-  wn > 0
-==>
-var f: flit_t;
-    x: port_t;
-begin
-  f := wire[0];
-  x := wp[0];
-  for i: 0..WD-1 do
-    if i + 1 < wn then
-      wire[i] := wire[i + 1];
-      wp[i] := wp[i + 1];
+ruleset x: port_t do
+  rule "deliver flit"
+    wn[x] > 0 & (!SKEW_BOUND | wire[x][0].wait_G = 0)
+  ==>
+  var f: flit_t;
+  begin
+    f := wire[x][0];
+    for i: 0..CHD-1 do
+      if i + 1 < wn[x] then
+        wire[x][i] := wire[x][i + 1];
+      endif;
+    endfor;
+    wn[x] := wn[x] - 1;
+    undefine wire[x][wn[x]];
+    if SKEW_BOUND then
+      order_arrive(die_of(x), f.rank_G);
     endif;
-  endfor;
-  wn := wn - 1;
-  undefine wire[wn];
-  undefine wp[wn];
-  receive(sib(x), f);
+    receive(sib(x), f);
+  end;
 end;
 
 -- damage shows only when the flit arrives, so damaging the newest flit on
--- the wire covers damage at any time
-rule "damage flit"
-  LANE_FAULTS & faults_G < FAULTS & wn > 0
-==>
-begin
-  alias f: wire[wn - 1] do
-    if !f.bad then
-      faults_G := faults_G + 1;
-      undefine f.seq;
-      undefine f.size;
-      undefine f.fin;
-      undefine f.rel;
-      undefine f.tg;
-      undefine f.tprop;
-      undefine f.tst;
-      undefine f.vs_G;
-      undefine f.lap_G;
-      undefine f.att_G;
-      undefine f.age_G;
-      f.bad := true;
-    endif;
-  endalias;
+-- a link covers damage at any time
+ruleset x: port_t do
+  rule "damage flit"
+    lane_fault_allowed() & wn[x] > 0
+  ==>
+  begin
+    alias f: wire[x][wn[x] - 1] do
+      if !f.bad then
+        faults_G := faults_G + 1;
+        undefine f.seq;
+        undefine f.size;
+        undefine f.fin;
+        undefine f.rel;
+        undefine f.tg;
+        undefine f.tprop;
+        undefine f.tst;
+        undefine f.vs_G;
+        undefine f.lap_G;
+        undefine f.att_G;
+        undefine f.age_G;
+        f.bad := true;
+      endif;
+    endalias;
+  end;
 end;
 
 rule "release head"
@@ -1039,15 +1222,16 @@ end;
 
 ruleset d: die_t do
   rule "core reset"
-    CORE_FAULTS & faults_G < FAULTS
+    CORE_FAULTS & faults_G < FAULTS & cores_G < CORE_MAX
   ==>
   begin
     faults_G := faults_G + 1;
+    cores_G := cores_G + 1;
     core_reset(d);
   end;
 
   rule "tx reset"
-    LANE_FAULTS & faults_G < FAULTS
+    lane_fault_allowed()
   ==>
   begin
     faults_G := faults_G + 1;
