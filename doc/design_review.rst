@@ -239,8 +239,8 @@ This review took the changed plan, which is the specification with rows 17 to
        a proposal adopts any proposal other than 0 and its own number, and a
        proposing die adopts one only if it is numerically larger. The
        link-protocol model passes with these rules and fails without each of
-       them. The RTL's restart table and the testbench's sibling still hold
-       the old rows, which stand in the project's pending list.
+       them. The RTL's restart table and the testbench's sibling follow these
+       rows, which row 35 supersedes.
      - link-protocol model (``link_restart``); the testbench does not reset
        the sibling's core
    * - 25
@@ -344,3 +344,21 @@ were built, after the third review.
        waits for the previous vector's last data flit, and steering counts a
        beat credit in the cycle in which it returns.
      - ``test=lowfill`` (0.501 vectors per cycle)
+   * - 35
+     - The links of a die pair differ in delay by a few cycles. A proposes
+       7 and B proposes 1. B takes A's 7 on link 0, and A hears B's 7 and
+       clears its proposal. B's older (1, propose) then arrives on link 2
+       and A, without a proposal, restarts to 1. A holds 1, B holds 7,
+       neither proposes, and the links train for ever (11 of 1,000 random
+       trials of a two-die unit testbench with 0 to 2 cycles of skew).
+     - serious
+     - Restart numbers are compared in serial order. A die adopts only a
+       newer proposal, proposes it until it hears it back and leaves
+       ``heard[p]`` clear, and a proposing die that hears a newer number
+       without a proposal proposes ``next(h)``. The links' delays must
+       differ by less than one link latency. The specification and the
+       link-protocol model hold the rule; the RTL's table and the
+       testbench's sibling do not yet (pending ``restart_link_order``).
+     - link-protocol model ``link_trace``, ``link_restart_progress``,
+       ``link_restart_half``, ``link_restart_wrap``, ``link_mixed``;
+       ``fault_serial`` fails on the previous rows

@@ -481,7 +481,9 @@ dies agree on restarts through the restart number in training flits.
 The die keeps a restart number ``g`` (4 bits) and a propose flag in its core
 domain. A ``core_clk`` reset sets ``g = 0``, which means fresh: the die's window is
 empty and it needs the sibling to restart too. ``next(g)`` is ``g + 1``,
-skipping 0 (1 to 15). For each link the top also keeps a flag ``heard[p]``, set
+skipping 0 (1 to 15). Non-zero numbers are compared in serial order: ``h`` is
+newer than ``g`` when ``(h - g) mod 15`` is 1 to 7, so of two different non-zero
+numbers exactly one is newer than the other. For each link the top also keeps a flag ``heard[p]``, set
 when the sibling has carried the die's current ``g`` on link ``p``, and cleared by
 a restart.
 
@@ -515,22 +517,36 @@ propose flag ``hp``:
    * - ``g``, no propose
      - ``h = 0``, not ``heard[p]``
      - none; the flit was sent before the sibling took ``g``
-   * - ``g``, no propose
-     - ``h`` not 0 and not ``g``, ``hp``
-     - the sibling restarted: restart, ``g = h``, ``heard[p] = 1``
+   * - ``g``
+     - ``h`` newer than ``g``, ``hp``
+     - the sibling restarted: restart, ``g = h``, propose
    * - ``g``, propose
-     - ``h`` not 0 and not ``g``, ``hp``, ``h > g``
-     - restart, ``g = h``, no propose, ``heard[p] = 1``; a proposing die has no
-       link past TRAIN, so the second restart loses nothing
+     - ``h`` newer than ``g``, not ``hp``
+     - the sibling holds a newer number: restart, ``g = next(h)``, propose
    * - ``g``
      - any other
      - none
 
-Links carry vectors only between dies with equal, non-zero restart numbers,
-so a window restarts once for each reset of the sibling's ``core_clk``, however
-many links deliver the news and in whatever order. A ``tx_clk`` or ``rx_fclk``
-reset retrains links without a window restart, and the vectors it loses are
-released as lost by the sibling's head timer.
+A restart clears every ``heard[p]``, and adopting a number does not set it,
+because the proposal may be an old flit from before the sibling's last reset.
+The die proposes the adopted number until it hears it back, so the sibling
+follows even then. A proposing die has no link past TRAIN, so a further
+restart while it proposes loses nothing. A fresh pair starts again at 1,
+which has no place in serial order, and the last row covers that case.
+
+Links carry vectors only between dies with equal, non-zero restart numbers.
+A die with such a link restarts its window only for a ``core_clk`` reset of
+the sibling, once for each, as long as the links keep to the skew bound in
+Timing assumptions. When both dies are reset within a link round trip, a die
+without a working link can restart more than once, but never more often than
+the two dies were reset. A ``tx_clk`` or ``rx_fclk`` reset retrains links
+without a window restart, and the vectors it loses are released as lost by
+the sibling's head timer.
+
+The RTL's restart table and the testbench's sibling still hold the previous
+rows (a die without a proposal adopts any proposal other than 0 and ``g``, a
+proposing die adopts a larger one, and both set ``heard[p]``), which
+deadlock when the links deliver out of their sending order.
 
 Resets
 ------
@@ -1235,7 +1251,9 @@ data, order and progress.
   releases them, and both dies run the link states, the restart handshake,
   the finished and release counts, the reports and the head timer. Flits can
   be damaged, and either die can take a ``core_clk`` reset, a ``tx_clk`` reset or
-  an ``rxP_fclk`` reset in any state. Traffic may stop at any point.
+  an ``rxP_fclk`` reset in any state. Traffic may stop at any point. Each
+  port's flits keep their order on its own link, and the links deliver in
+  any order between them.
 * ``reassembly.m`` is the top's reassembly pipeline cycle by cycle: the entry
   flops (epoch, complete, error, profile valid), the bitmap macro for even
   entries and flops for odd ones, two data banks, two up stations that hold
@@ -1286,9 +1304,22 @@ Timing assumptions
 The models have no time, so the bounds that the design relies on are stated as
 rules of the model:
 
-* Every link has the same flight time, so flits reach the sibling in the order
-  in which they were sent on any link. Without it one flit could stay on a
-  link while the other link completes several handshakes.
+* Each link keeps its flits in order, but the links differ in delay, because
+  each has its own receive clock and report crossing and the top takes the
+  ports' reports in turn. The difference must stay below one link latency
+  (at least the 5.6 ns of launch, flight and capture in Flow control, plus
+  the crossing into ``core_clk``), so that a flit always arrives before the
+  sibling's answer to a later flit of the same die. The model lets a flit be
+  overtaken by any number of later flits of its die on other links, but not
+  by such an answer. The design's worst skew against this bound is not yet
+  derived.
+* Restart numbers are compared in serial order, which holds while fewer than
+  eight numbers are made by ``next()`` during the life of a flit on a link.
+  Under the skew bound a die makes such a number only after a reset of the
+  sibling or by passing a number already on its way. With two ``core_clk``
+  resets the model makes at most two (``link_restart_progress``,
+  ``fault_next_limit``), passes with five restart numbers
+  (``link_restart_range``) and fails with three (``fault_serial_range``).
 * A READY link brings a report every flit time, so a release or seen report is
   never more than a fraction of the window old. The model lets a report be at
   most one release old.
@@ -1354,10 +1385,32 @@ switch, and ``make -C model/murphi faults`` shows the model failing on it.
        proposal on the wire; fresh die 1 takes 2, while fresh die 0 sees die
        1's earlier 0 and proposes 1. Die 0 proposes 1 and die 1 holds 2
        without proposing, and no row applies
-     - a die without a proposal adopts any proposal ``h`` other than 0 and
-       ``g``: restart, ``g = h``, ``heard[p] = 1``. A proposing die adopts such a
-       proposal only if ``h > g``, and ignores it otherwise. A proposing die has
-       no link past TRAIN, so restarting again loses nothing
+     - superseded by the serial-order rows below
+   * - a die without a proposal adopts any proposal other than 0 and ``g``,
+       and a proposing die adopts only a larger number
+     - with links of unequal delay, die 0 proposes 7 and die 1 proposes 1.
+       Die 1 adopts 7 from link 0, and die 0 hears it back and clears its
+       proposal. Die 1's earlier proposal of 1 then arrives on link 1 and die
+       0 restarts to 1. Die 0 holds 1 and die 1 holds 7, neither proposes,
+       and no row applies
+     - numbers are compared in serial order and only a newer proposal is
+       adopted
+   * - a die adopts a newer proposal without proposing it
+     - both dies are reset within a round trip. Die 1's proposal of 2 from
+       before its reset reaches die 0 after die 0 proposed 1, and die 0
+       adopts 2. Fresh die 1 proposes 1 and clears the proposal on die 0's
+       earlier (1, propose). Neither proposes again
+     - the adopted number is proposed until the die hears it back
+   * - a proposing die ignores a newer number held without a proposal
+     - fresh die 0 takes die 1's proposal of 2 from before die 1's reset,
+       while fresh die 1 has seen a 0 of die 0 and proposes 1. Die 0 ignores
+       1 as older, and die 1 ignores 2 because it is not proposed
+     - the proposing die restarts with ``next(h)`` and proposes it
+   * - adopting a proposal sets ``heard[p]``
+     - die 0 adopts die 1's pre-reset 2 on link 1 and marks link 1 heard.
+       Die 1's 0, sent after that reset and already answered on link 0, then
+       restarts die 0 again, and die 1 restarts a third time for two resets
+     - adopting leaves every ``heard[p]`` clear
    * - the epoch check compares a beat with the head of the current cycle
      - the head timer releases entry 0 in the cycle in which a station
        writes the last beat of vector 0; the beat passes the check and lands
@@ -1389,11 +1442,14 @@ Model sizes and runs
      - 2 beats, bitmaps 11 or 10, or ending in ``up_err``
    * - buffers
      - transmit buffer 2 flits, receive buffer 2 flits, counts modulo 4, 3
-       flits on the wire, open count of 1 bit, restart numbers 0 to 3
+       flits on the links and 2 on any one link and direction, open count of
+       1 bit, restart numbers 0 to 15 (0 to 5 in ``link_restart_range``)
      - one beat per station, one queued vector per port, skid buffer 2
    * - start
-     - both dies paired on restart number 1 and every link READY; power-up of
-       two fresh dies is two ``core_clk`` resets
+     - both dies paired on restart number 1 (8 and 14 in two runs) and every
+       link READY, or the first step of the out-of-order trace
+       (``link_trace``); power-up of two fresh dies is two ``core_clk``
+       resets
      - reset
 
 The runs of ``make model`` (4 threads, 300 s limit each) gave:
@@ -1411,44 +1467,80 @@ The runs of ``make model`` (4 threads, 300 s limit each) gave:
      - none
      - unbounded
      - safety
-     - 6,341,787
-     - 40 s
+     - 6,707,739
+     - 55 s
    * - ``link_traffic_progress``
      - none
      - 6
      - safety and progress
-     - 1,990,626
-     - 59 s
+     - 2,110,354
+     - 94 s
    * - ``link_restart``
      - 2 ``core_clk`` resets
      - 1
+     - safety
+     - 10,045,684
+     - 88 s
+   * - ``link_restart_progress``
+     - 2 ``core_clk`` resets
+     - none
+     - safety and progress, at most two numbers made by ``next()``
+     - 1,439,294
+     - 47 s
+   * - ``link_restart_vector``
+     - 2 ``core_clk`` resets
+     - 1 of one flit, 2 flits on the links
      - safety and progress
-     - 3,121,192
-     - 56 s
+     - 1,662,310
+     - 49 s
+   * - ``link_restart_half``, ``link_restart_wrap``
+     - 2 ``core_clk`` resets, starting at 8 and 14
+     - none
+     - safety and progress
+     - 1,269,969 and 1,109,965
+     - 39 s and 31 s
+   * - ``link_restart_range``
+     - 2 ``core_clk`` resets, restart numbers 0 to 5
+     - none
+     - safety and progress
+     - 1,339,680
+     - 40 s
+   * - ``link_trace``
+     - none, from the out-of-order trace
+     - none
+     - safety and progress
+     - 25,073
+     - 1 s
    * - ``link_lanes``
      - 1 damaged flit, ``tx_clk`` or ``rxP_fclk`` reset
      - 2
      - safety
-     - 4,593,970
-     - 22 s
+     - 7,413,856
+     - 61 s
    * - ``link_lanes_progress``
      - 1 damaged flit, ``tx_clk`` or ``rxP_fclk`` reset
      - 1
      - safety and progress
-     - 289,099
-     - 5 s
+     - 520,617
+     - 16 s
+   * - ``link_mixed``
+     - 1 ``core_clk`` reset and 1 lane fault
+     - none
+     - safety and progress
+     - 3,406,020
+     - 104 s
    * - ``reassembly``
      - damaged vectors, lost vectors, timeouts
      - 5
      - safety
      - 1,185,234
-     - 117 s
+     - 120 s
    * - ``reassembly_progress``
      - damaged vectors, lost vectors, timeouts
      - 4
      - safety and progress
      - 288,197
-     - 142 s
+     - 144 s
 
 Every run found no error. The progress runs prove the progress property from
 every state reached after the run's last fault.
@@ -1459,8 +1551,10 @@ What the models leave out
 A run that took longer than 300 s was cut down, and the cut-down runs leave
 these cases unchecked:
 
-* No run combines a ``core_clk`` reset with a damaged flit or a ``tx_clk`` or
-  ``rxP_fclk`` reset, and no run has two of the latter. Runs with faults carry
+* ``link_mixed`` alone combines a ``core_clk`` reset with a lane fault,
+  without vectors; no run has three faults or two lane faults. Progress
+  after two ``core_clk`` resets is proved without vectors, or with one
+  single-flit vector at two flits on the links. Runs with faults carry
   one or two vectors, and the reassembly runs four or five vectors, so no
   faulted run wraps its sequence numbers.
 * Vectors travel one way. The reverse direction runs the same protocol with
