@@ -44,3 +44,5 @@ portrtl1,temari_port,placement,port RTL of port_lowfill_timing.rst,8,70215 insta
 ring1,temari_d2d,bench,9c40ff9 with the ring node of ring_node_reset.rst,,,,,,,,,,ring_node_reset.rst
 xing1,temari_port,detailed route (crossings),routed layout of run r1,8,,,,,,,,,clock_crossings.rst
 xing1,temari_d2d,placement (crossings),placed layout of run toprtl-1,,,,,,,,,,clock_crossings.rst
+mut5,temari_d2d,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
+mut5,temari_port,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
