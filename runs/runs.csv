@@ -46,3 +46,5 @@ xing1,temari_port,detailed route (crossings),routed layout of run r1,8,,,,,,,,,c
 xing1,temari_d2d,placement (crossings),placed layout of run toprtl-1,,,,,,,,,,clock_crossings.rst
 mut5,temari_d2d,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
 mut5,temari_port,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
+ci6,both,CI (17 steps),4fbfd19,8,,,,,,,,,ci_side_by_side.rst
+ci7,both,CI (17 steps),988ef41,8,,,,,,,,,ci_side_by_side.rst
