@@ -362,3 +362,99 @@ were built, after the third review.
      - link-protocol model ``link_trace``, ``link_restart_progress``,
        ``link_restart_half``, ``link_restart_wrap``, ``link_mixed``;
        ``fault_serial`` fails on the previous rows
+
+Review of the changed plan
+--------------------------
+
+The changed specification and interface manual were reviewed against the
+requirements alone, after rows 31 to 35. Rows 36 to 45 are its findings.
+None is fixed yet; each serious and moderate one stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - Entries 8 to 11 are complete and ``out_ready`` is low; the egress
+       has read them, so 10 and 11 wait in the macros' output registers. A
+       station writes beat 0 of entry 12 into bank 0, and the macro's
+       output takes the old contents of the written word, so vector 10
+       leaves with wrong containers and ``out_err`` low. The bitmap macro
+       and a ring write to the default map do the same.
+     - serious
+     - Hold the vectors between the read and the pins in flops, and read
+       only into a free one (about 4,400 flops).
+     - none yet; a directed stall run with station writes to both banks
+       and a default-map write, and the reassembly model with the real
+       egress structure
+   * - 37
+     - The restart rows of row 24 deadlock when the ports carry a change of
+       restart number a ``tx_clk`` cycle apart (the trace of row 35, found
+       independently with 0.3 ns of skew between ports).
+     - serious
+     - As row 35.
+     - link-protocol model with per-link order
+   * - 38
+     - For 120 ps of skew, the top's registers must arrive no earlier than
+       about 322 ps if port 3's arrive at 442 ps; then ``in_ready`` misses
+       its 320 ps budget by about 30 ps and ``out_*`` leave 4.6 ps for the
+       path to the pin.
+     - serious
+     - Derive the trunk's share from the pin budgets (about 148 ps to port
+       3), drive ``in_ready`` and ``out_*`` from SLVT flops at the pins, or
+       cut the port's insertion.
+     - the flat-timing script with planned latencies; sign-off setup and
+       the clock-target script
+   * - 39
+     - A window restart under back-pressure empties the skid buffer, so
+       ``out_valid`` falls without a handshake and vectors already read
+       and released are neither output nor counted as lost.
+     - moderate
+     - Let vectors already read leave, and empty only the entries not read.
+     - none yet; a sibling reset under back-pressure
+   * - 40
+     - The receive tree misses its targets (195.4 ps, 130.3 ps spread)
+       because the 32-flit buffer's storage is on ``rx_fclk``.
+     - moderate
+     - Cross through a 4 to 8 flit dual-clock FIFO and keep the 32-flit
+       buffer on ``core_clk``.
+     - the receive clock-target script
+   * - 41
+     - At port 0 each transmit path is about 462 ps with no common clock
+       path, so 5% derate alone differs by 46 ps against +/- 35 ps.
+     - moderate
+     - State how the window is judged and give it a budget in the shares.
+     - the per-lane interface table at both corners
+   * - 42
+     - Ring reset outcomes are not edge-exact: a frame to node 3 in the two
+       cycles after reset completes with status 1, a frame at the first
+       edge is both lost and status 3, a lost frame's fragment may reach
+       later nodes, and a write in flight may or may not take effect.
+     - moderate
+     - Give per-node, edge-exact outcomes, and have node 0 drive valid low
+       for the rest of a frame it did not take.
+     - none yet; ring-reset cases at each of the first four edges
+   * - 43
+     - The top starts at 58.1% against 62%; at about 5:1 that needs a 56 um
+       station band, which overflowed.
+     - moderate
+     - Listed (``top_start_utilization``), or a 3.9:1 outline.
+     - the floorplan check
+   * - 44
+     - "15 valid containers or fewer" is wrong when beat 0 holds fewer than
+       four (13 in beats 1 to 3 take 4 flits, 0.443 vectors a cycle), and
+       0.501 exceeds the stated ceiling of 0.5 without naming its window.
+     - minor
+     - Correct the threshold and name ``B`` and the window of the figure.
+     - ``test=lowfill`` with a case of 13 containers in beats 1 to 3
+   * - 45
+     - The Floorplan section's bands add to 199.7 um, not 195.7 um, unless
+       the north band of that run was 6 um.
+     - minor
+     - Name that run's north band.
+     - reading of the specification
