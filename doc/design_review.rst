@@ -450,11 +450,13 @@ None is fixed yet; each serious and moderate one stands in the pending list.
        four (13 in beats 1 to 3 take 4 flits, 0.443 vectors a cycle), and
        0.501 exceeds the stated ceiling of 0.5 without naming its window.
      - minor
-     - Correct the threshold and name ``B`` and the window of the figure.
-     - ``test=lowfill`` with a case of 13 containers in beats 1 to 3
+     - The Throughput section now gives the threshold as ``12 + s``
+       containers and names ``B = 8`` and the 500 ns window of the figure.
+     - reading of the specification; no testbench case of 13 containers in
+       beats 1 to 3 yet
    * - 45
      - The Floorplan section's bands add to 199.7 um, not 195.7 um, unless
        the north band of that run was 6 um.
      - minor
-     - Name that run's north band.
+     - The Floorplan section now names that run's north band of 6 um.
      - reading of the specification

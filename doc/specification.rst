@@ -765,8 +765,8 @@ the middle of the band, centred under ``in_ready`` at x = 533.8 um and y =
 the least time, and from the middle its reset reaches the whole die soonest.
 The synchronizer of ``ring_rst_n`` stands beside its pin at the west edge.
 
-The band was first set at 43 um. With that setting the bands add up to 195.7
-um, less than the core height that 62% utilization needs, so the utilization
+The band was first set at 43 um. With that setting and a north band of 6 um,
+the bands add up to 195.7 um, less than the core height that 62% utilization needs, so the utilization
 set the height and the band took what remained, about 61 um in the run before
 o15 (a die of 1,069.6 x 215.7 um). Far more wires cross the line beside the
 middle gap than the first estimate of about 1,400. In o15, 2,146 nets cross
@@ -1229,11 +1229,17 @@ at that rate:
 A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top and the ports
 set the throughput, at 0.5 vectors per cycle, when the four links together
 can carry more than 0.71 vectors per ns, which is when a vector takes fewer
-than 3.5 flits, that is at 15 valid containers or fewer. Neither has a cycle
-to spare there, so every cycle in which ``in_ready`` is low for another
-reason (a ring access to the mask map, a full sequence window, a port out of
-READY) is lost at low fill. The testbench's low-fill run (0 to 6 valid
-containers) measures 0.501 vectors per cycle.
+than 3.5 flits. A vector of three flits holds at most ``12 + s`` valid
+containers, where ``s`` is the count of its start flit, so the top and the
+ports set the throughput at 12 valid containers or fewer in any vector, and
+at 16 or fewer when beat 0 holds at least four (13 containers in beats 1 to
+3 take four flits). Neither has a cycle to spare there, so every cycle in
+which ``in_ready`` is low for another reason (a ring access to the mask map,
+a full sequence window, a port out of READY) is lost at low fill. The
+testbench's low-fill run (0 to 6 valid containers, ``B = 8``) counts the
+vectors accepted in a window of 500 ns, about 705 cycles, and measures 0.501
+vectors per cycle. One vector more or less at the ends of the window moves
+that figure by 0.0014, so it reads as the top's rate of 0.5.
 
 The up stations need one word per 8 valid containers per link, below one
 word a cycle in every case, and the cross buses carry at most half of two
