@@ -106,23 +106,23 @@ reason = "reset synchronizer: ring_rst_n is sampled by the two-flop synchronizer
 # dual-clock buffers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_txbuf.write_gray", "u_txbuf.read_gray", "u_rxbuf.write_gray", "u_rxbuf.read_gray"]
-reason = "two-stage synchronizer of a Gray-coded pointer: the write and read pointers of the transmit and receive buffers"
+from = ["u_txbuf.write_gray", "u_txbuf.read_gray", "u_rxfifo.write_gray", "u_rxfifo.read_gray"]
+reason = "two-stage synchronizer of a Gray-coded pointer: the write and read pointers of the transmit buffer and of the receive FIFO"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_txbuf.storage"]
-reason = "FIFO words: the transmit buffer's storage is written on core_clk and read on tx_clk at a read pointer that advances only behind the synchronized Gray write pointer; a word that the serializer stages while the buffer is empty is marked invalid and dropped"
+from = ["u_txbuf.g_entry*.word"]
+reason = "FIFO words: each entry of the transmit buffer is written on core_clk and read on tx_clk at a read pointer that advances only behind the synchronized Gray write pointer; a word that the serializer stages while the buffer is empty is marked invalid and dropped"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rxbuf.storage"]
-reason = "FIFO words: the receive buffer's storage is written on rx_fclk and read on core_clk at a read pointer that advances only behind the synchronized Gray write pointer; a word that the extractor loads while the buffer is empty is marked invalid and dropped"
+from = ["u_rxfifo.g_entry*.word"]
+reason = "FIFO words: each entry of the receive FIFO is written on rx_fclk and read on core_clk at a read pointer that advances only behind the synchronized Gray write pointer; the receive buffer's entries load the word through clock gates that open only while the synchronized pointers show it written"
 
 # reset handshakes of the buffers and request and acknowledge crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_txbuf.u_write_reset.state", "u_txbuf.u_read_reset.state", "u_rxbuf.u_write_reset.state", "u_rxbuf.u_read_reset.state", "u_ring_node.u_ring_reset.state", "u_ring_node.u_core_reset.state", "u_link.u_payload.u_source_reset.state", "u_link.u_payload.u_destination_reset.state", "u_link.u_report.u_source_reset.state", "u_link.u_report.u_destination_reset.state"]
+from = ["u_txbuf.u_write_reset.state", "u_txbuf.u_read_reset.state", "u_rxfifo.u_write_reset.state", "u_rxfifo.u_read_reset.state", "u_ring_node.u_ring_reset.state", "u_ring_node.u_core_reset.state", "u_link.u_payload.u_source_reset.state", "u_link.u_payload.u_destination_reset.state", "u_link.u_report.u_source_reset.state", "u_link.u_report.u_destination_reset.state"]
 reason = "two-stage synchronizer of the Gray-coded reset handshake state that each side of a dual-clock FIFO or a request and acknowledge crossing shows the other side"
 
 # request and acknowledge handshakes
@@ -145,6 +145,12 @@ reason = "request and acknowledge handshake of the ring node: the access result 
 scheme = "qualified"
 from = ["u_link.u_payload.request_data", "u_link.u_report.request_data"]
 reason = "request and acknowledge handshake: the request data register is held while the toggles differ, and the destination loads it only on a change of the synchronized request toggle"
+
+# credit of the receive buffer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_extract.left_gray"]
+reason = "two-stage synchronizer of a Gray-coded count that steps at most once a core cycle: the flits that left the receive buffer, into rx_fclk for the finished count"
 
 # link counts and state
 [[crossing]]

@@ -23,7 +23,7 @@ module temari_fifo_async #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_gray;
@@ -94,9 +94,13 @@ module temari_fifo_async #(
       .gated_clk(entry_clk[entry])
     );
 
+    logic [WIDTH-1:0] word;
+
     always_ff @(posedge entry_clk[entry]) begin
-      storage[entry] <= write_data;
+      word <= write_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // entries freed by reads, and at a flush the entries still held, each

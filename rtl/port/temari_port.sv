@@ -133,19 +133,20 @@ module temari_port #(
   logic                  txbuf_take;
   logic         flit_lost;
   logic         txbuf_read_hold;
+  logic         rxfifo_write_hold;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic         rxbuf_write_hold;
-  logic         rxbuf_read_hold;
+  logic         rxfifo_read_hold;
+  logic [3:0]   rxfifo_freed;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // receive path
-  logic         rxbuf_write_valid;
-  logic [255:0] rxbuf_write_data;
-  logic         rxbuf_write_ready;
-  logic [5:0]   rxbuf_freed;
-  logic         rxbuf_valid;
-  logic [255:0] rxbuf_data;
-  logic         rxbuf_take;
+  logic         rxfifo_write_valid;
+  logic [209:0] rxfifo_write_data;
+  logic         rxfifo_write_ready;
+  logic         rxfifo_valid;
+  logic [209:0] rxfifo_data;
+  logic         rxfifo_take;
+  logic [5:0]   left_gray;
   logic         rxbuf_empty;
   logic         command_valid;
   logic [1:0]   command_kind;
@@ -378,10 +379,10 @@ module temari_port #(
     .txbuf_data(txbuf_data),
     .txbuf_take(txbuf_take),
     .txbuf_hold(txbuf_read_hold),
-    .rxbuf_write_valid(rxbuf_write_valid),
-    .rxbuf_write_data(rxbuf_write_data),
-    .rxbuf_write_ready(rxbuf_write_ready),
-    .rxbuf_freed(rxbuf_freed),
+    .rxfifo_write_valid(rxfifo_write_valid),
+    .rxfifo_write_data(rxfifo_write_data),
+    .rxfifo_write_ready(rxfifo_write_ready),
+    .left_gray(left_gray),
     .link_ready(link_ready),
     .link_open(link_open),
     .open_count(open_count),
@@ -408,31 +409,34 @@ module temari_port #(
     .event_retrain(event_retrain)
   );
 
-  // receive path
-  temari_fifo_async #(.WIDTH(256), .ADDRESS_BITS(5)) u_rxbuf (
+  // receive path; the credit counts the flits that leave the extractor's
+  // buffer, so the fifo's own count of freed entries is not used
+  temari_fifo_async #(.WIDTH(210), .ADDRESS_BITS(3)) u_rxfifo (
     .test_enable(scan_en),
     .write_clk(rx_fclk),
     .write_rst(rx_rst),
-    .write_valid(rxbuf_write_valid),
-    .write_data(rxbuf_write_data),
-    .write_ready(rxbuf_write_ready),
-    .write_freed(rxbuf_freed),
-    .write_hold(rxbuf_write_hold),
+    .write_valid(rxfifo_write_valid),
+    .write_data(rxfifo_write_data),
+    .write_ready(rxfifo_write_ready),
+    .write_freed(rxfifo_freed),
+    .write_hold(rxfifo_write_hold),
     .read_clk(core_clk),
     .read_rst(core_rst),
-    .read_valid(rxbuf_valid),
-    .read_data(rxbuf_data),
-    .read_take(rxbuf_take),
-    .read_hold(rxbuf_read_hold)
+    .read_valid(rxfifo_valid),
+    .read_data(rxfifo_data),
+    .read_take(rxfifo_take),
+    .read_hold(rxfifo_read_hold)
   );
 
   temari_port_extract u_extract (
     .clk(core_clk),
     .rst(core_rst),
+    .test_enable(scan_en),
     .link_open(link_open),
-    .rxbuf_valid(rxbuf_valid),
-    .rxbuf_data(rxbuf_data),
-    .rxbuf_take(rxbuf_take),
+    .fifo_valid(rxfifo_valid),
+    .fifo_data(rxfifo_data),
+    .fifo_take(rxfifo_take),
+    .left_gray(left_gray),
     .rxbuf_empty(rxbuf_empty),
     .command_valid(command_valid),
     .command_kind(command_kind),
@@ -557,5 +561,6 @@ module temari_port #(
   assign scan_out = '0;
 
   assert property (@(posedge core_clk) disable iff (core_rst) flit_lost |-> txbuf_write_hold);
+  assert property (@(posedge rx_fclk) disable iff (rx_rst) (rxfifo_write_valid && !rxfifo_write_ready) |-> rxfifo_write_hold);
 
 endmodule

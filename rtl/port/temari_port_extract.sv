@@ -1,12 +1,14 @@
 module temari_port_extract (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         link_open,
 
-  input  logic         rxbuf_valid,
-  input  logic [255:0] rxbuf_data,
-  output logic         rxbuf_take,
+  input  logic         fifo_valid,
+  input  logic [209:0] fifo_data,
+  output logic         fifo_take,
+  output logic [5:0]   left_gray,
   output logic         rxbuf_empty,
 
   output logic         command_valid,
@@ -25,6 +27,19 @@ module temari_port_extract (
   localparam logic [1:0] COMMAND_START = 2'd0;
   localparam logic [1:0] COMMAND_DATA = 2'd1;
   localparam logic [1:0] COMMAND_ABORT = 2'd2;
+  localparam int BUFFER_DEPTH = 24;
+
+  // receive buffer
+  logic [4:0]   buffer_count;
+  logic [4:0]   write_index;
+  logic [4:0]   read_index;
+  logic [BUFFER_DEPTH-1:0][209:0] buffer_word;
+  logic [209:0] buffer_head;
+  logic         rxbuf_valid;
+  logic [255:0] rxbuf_data;
+  logic         rxbuf_take;
+  logic [5:0]   left_count;
+  logic [5:0]   left_next;
 
   // flit register
   logic         flit_valid;
@@ -82,6 +97,62 @@ module temari_port_extract (
   logic [3:0]   data_covers;
   logic [3:0]   data_beyond;
 
+  // receive buffer; a flit's credit returns when the extractor takes it.
+  // With the fifo's eight entries it holds the 32 flits of credit, so the
+  // fifo never refuses a flit that the credit admitted
+  assign fifo_take = fifo_valid && (buffer_count != 5'(BUFFER_DEPTH));
+  assign rxbuf_valid = (buffer_count != 5'd0);
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [209:0] word;
+
+    temari_clock_gate u_gate (
+      .clk(clk),
+      .enable(fifo_take && (write_index == 5'(entry))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= fifo_data;
+    end
+
+    assign buffer_word[entry] = word;
+  end
+
+  // the fifo carries the header's kind, sequence and profile or index fields
+  // and slots 1 to 6; the count fields and the crc stay on rx_fclk
+  assign buffer_head = buffer_word[read_index];
+  assign rxbuf_data = {32'd0, buffer_head[209:18], 14'd0, buffer_head[17:0]};
+
+  // gray-coded count of the flits that left, for the receive side's
+  // finished count; it steps at most once a cycle
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      left_count[i] = ^(left_gray >> i);
+    end
+    left_next = left_count + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+      write_index <= '0;
+      read_index <= '0;
+      left_gray <= '0;
+    end else begin
+      buffer_count <= buffer_count + 5'(fifo_take) - 5'(rxbuf_take);
+      if (fifo_take) begin
+        write_index <= (write_index == 5'(BUFFER_DEPTH - 1)) ? 5'd0 : write_index + 5'd1;
+      end
+      if (rxbuf_take) begin
+        read_index <= (read_index == 5'(BUFFER_DEPTH - 1)) ? 5'd0 : read_index + 5'd1;
+        left_gray <= left_next ^ (left_next >> 1);
+      end
+    end
+  end
+
   // the command register takes a command only when empty, which keeps the
   // expansion's take out of this stage; a flit every two cycles is above
   // the link's one every 2.26
@@ -136,7 +207,7 @@ module temari_port_extract (
     if (rst) begin
       rxbuf_empty <= 1'b1;
     end else begin
-      rxbuf_empty <= !rxbuf_valid && !flit_valid;
+      rxbuf_empty <= !fifo_valid && !rxbuf_valid && !flit_valid;
     end
   end
 

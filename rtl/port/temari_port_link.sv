@@ -20,11 +20,11 @@ module temari_port_link (
   output logic         txbuf_take,
   input  logic         txbuf_hold,
 
-  // receive buffer write side
-  output logic         rxbuf_write_valid,
-  output logic [255:0] rxbuf_write_data,
-  input  logic         rxbuf_write_ready,
-  input  logic [5:0]   rxbuf_freed,
+  // receive fifo write side, and the flits that left the receive buffer
+  output logic         rxfifo_write_valid,
+  output logic [209:0] rxfifo_write_data,
+  input  logic         rxfifo_write_ready,
+  input  logic [5:0]   left_gray,
 
   // core side
   output logic         link_ready,
@@ -100,12 +100,15 @@ module temari_port_link (
   // receive side
   logic [63:0]  rise_sample;
   logic [63:0]  fall_sample;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] flit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         check_valid;
   logic         check_good;
   logic         aligned;
   logic [1:0]   offset;
   logic         link_open_at_rx;
+  logic [5:0]   left_gray_at_rx;
   logic [5:0]   finished_total;
   logic [5:0]   returned_total;
   logic         report_valid;
@@ -319,6 +322,17 @@ module temari_port_link (
     .q(link_open_at_rx)
   );
 
+  // a core reset clears the count at once, which can show the receive side
+  // a false step in its last cycles of counting; the stamps that carry it
+  // go out while the link leaves open, and every flit that they admit
+  // arrives after the receive side has stopped taking vector flits
+  temari_sync #(.WIDTH(6)) u_sync_left (
+    .clk(rx_fclk),
+    .rst(rx_rst),
+    .d(left_gray),
+    .q(left_gray_at_rx)
+  );
+
   // receive to transmit
   temari_port_link_count_cross #(.WIDTH(6)) u_cross_finished (
     .source_clk(rx_fclk),
@@ -426,9 +440,9 @@ module temari_port_link (
     .aligned(aligned),
     .offset(offset),
     .link_open(link_open_at_rx),
-    .write_valid(rxbuf_write_valid),
-    .write_ready(rxbuf_write_ready),
-    .write_freed(rxbuf_freed),
+    .write_valid(rxfifo_write_valid),
+    .write_ready(rxfifo_write_ready),
+    .left_gray(left_gray_at_rx),
     .finished_total(finished_total),
     .returned_total(returned_total),
     .report_valid(report_valid),
@@ -440,6 +454,6 @@ module temari_port_link (
     .heartbeat(heartbeat)
   );
 
-  assign rxbuf_write_data = flit;
+  assign rxfifo_write_data = {flit[223:32], flit[17:0]};
 
 endmodule

@@ -11,10 +11,10 @@ module temari_port_link_receive (
   input  logic [1:0]   offset,
   input  logic         link_open,
 
-  // receive buffer write side
+  // receive fifo write side, and the flits that left the receive buffer
   output logic         write_valid,
   input  logic         write_ready,
-  input  logic [5:0]   write_freed,
+  input  logic [5:0]   left_gray,
 
   // counts for the serializer
   output logic [5:0]   finished_total,
@@ -51,6 +51,9 @@ module temari_port_link_receive (
   logic       counting_next;
   logic [5:0] finished_add;
   logic [5:0] last_finished;
+  logic [5:0] left_total;
+  logic [5:0] left_seen;
+  logic [5:0] left_step;
 
   logic [3:0] peer_restart;
   logic       peer_propose;
@@ -81,9 +84,26 @@ module temari_port_link_receive (
   assign good_idle = good && (kind == KIND_IDLE);
   assign good_vector = good && kind[1];
 
-  // buffer write: good start and data flits while open; the framer's flit
+  // fifo write: good start and data flits while open; the framer's flit
   // register still holds the flit in this cycle
   assign write_valid = good_vector && link_open;
+
+  // vector flits that left the receive buffer since the last cycle
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      left_total[i] = ^(left_gray >> i);
+    end
+  end
+
+  assign left_step = left_total - left_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_seen <= '0;
+    end else begin
+      left_seen <= left_total;
+    end
+  end
 
   // finished count: kept running and rebased by the serializer at each
   // link open; it starts at the first good idle or vector flit after open
@@ -99,7 +119,7 @@ module temari_port_link_receive (
       finished_add = finished_add + 6'd1;
     end
     if (counting) begin
-      finished_add = finished_add + write_freed;
+      finished_add = finished_add + left_step;
     end
   end
 
