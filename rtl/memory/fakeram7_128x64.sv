@@ -9,14 +9,16 @@ module fakeram7_128x64 (
 
   logic [63:0] memory [128];
 
-  // a write replaces the word; read data holds between accesses
+  // every access puts the addressed word on rd_out, a write its old
+  // contents, and rd_out is unknown after a cycle without an access
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
-      end else begin
-        rd_out <= memory[addr_in];
       end
+    end else begin
+      rd_out <= 'x;
     end
   end
 

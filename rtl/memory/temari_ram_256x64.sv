@@ -7,6 +7,9 @@ module temari_ram_256x64 (
   output logic [63:0] read_data
 );
 
+  // read_data is valid only in the cycle after a read access; a write puts
+  // the old word there and a cycle without an access leaves it unknown, so
+  // a user takes it into flops in that cycle
   fakeram_256x64 u_macro (
     .clk(clk),
     .ce_in(enable),

@@ -7,6 +7,9 @@ module temari_ram_64x256 (
   output logic [255:0] read_data
 );
 
+  // read_data is valid only in the cycle after a read access; a write puts
+  // the old word there and a cycle without an access leaves it unknown, so
+  // a user takes it into flops in that cycle
   fakeram7_64x256 u_macro (
     .clk(clk),
     .ce_in(enable),

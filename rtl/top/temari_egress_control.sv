@@ -33,6 +33,7 @@ module temari_egress_control #(
   logic       candidate_ready;
   logic [2:0] in_flight;
   logic [2:0] in_flight_next;
+  logic [2:0] stale;
 
   // the candidate is the entry that go will read next; its bitmap and
   // default word are read one cycle ahead and held until go takes them
@@ -41,7 +42,8 @@ module temari_egress_control #(
   assign candidate_profile = go ? profile_next : profile_current;
   assign candidate_read = candidate_ready && (go || !holding) && !map_busy;
 
-  // a ring access to the default map spoils a held word
+  // a candidate that waits across a ring access to the default map is read
+  // again, so that it takes the word that the ring wrote
   assign holding_next = candidate_read || (holding && !go && !map_busy);
 
   // vectors between go and the pins; out_ready reaches only these flops,
@@ -78,17 +80,35 @@ module temari_egress_control #(
       head <= 8'd0;
       holding <= 1'b0;
       go <= 1'b0;
-      in_flight <= 3'd0;
     end else begin
       read_seq <= read_seq_next;
-      if (leave) begin
+      if (leave && (stale == 3'd0)) begin
         head <= head_plus_one;
       end
       holding <= holding_next;
       go <= go_next;
-      in_flight <= in_flight_next;
     end
   end
+
+  // A restart keeps the vectors already read, including one read in the
+  // restart cycle, and they leave ahead of the new window. They are counted
+  // as stale so that their leaving does not move the new window's head.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      in_flight <= 3'd0;
+      stale <= 3'd0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (restart) begin
+        stale <= in_flight_next;
+      end else if (leave && (stale != 3'd0)) begin
+        stale <= stale - 3'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst) stale <= in_flight);
+  assert property (@(posedge core_clk) disable iff (core_rst) in_flight <= 3'(CAPACITY));
 
   // head timer: a valid report n counts when 1 <= (n - head) mod 256 <= 128.
   // The reports are registered, then weighed against the head, and a

@@ -495,7 +495,28 @@ module temari_entry_control (
 
   assert property (@(posedge core_clk) disable iff (core_rst) (candidate_read && candidate[0]) |-> (candidate[6:1] == read_seq[6:1]));
 
-  assign stored_bitmap = read_seq[0] ? odd_hold : ram_bitmap;
+  // the macro's word is valid only in the cycle after the read, so it is
+  // kept in flops while the candidate waits for go
+  logic        ram_fresh;
+  logic [63:0] ram_hold;
+  logic [63:0] even_bitmap;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ram_fresh <= 1'b0;
+    end else begin
+      ram_fresh <= ram_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ram_fresh) begin
+      ram_hold <= ram_bitmap;
+    end
+  end
+
+  assign even_bitmap = ram_fresh ? ram_bitmap : ram_hold;
+  assign stored_bitmap = read_seq[0] ? odd_hold : even_bitmap;
 
   // late beats, one event per cycle; new work waits while the backlog is long
   logic [9:0] late_events;

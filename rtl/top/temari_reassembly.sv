@@ -396,6 +396,13 @@ module temari_reassembly (
       assign write_data[b] = ~near_data;
     end
 
+    // the egress read of go reaches every macro of its bank in the next
+    // cycle, so its words are on the outputs only in the cycle after that
+    assert property (@(posedge core_clk) disable iff (core_rst)
+      (go && !read_seq[0]) |=> (enable[0] && !write[0] && (address[0] == $past(read_seq[6:1]))));
+    assert property (@(posedge core_clk) disable iff (core_rst)
+      (go && read_seq[0]) |=> (enable[1] && !write[1] && (address[1] == $past(read_seq[6:1]))));
+
     temari_ram_64x256 u_bank0 (
       .clk(core_clk),
       .enable(enable[0]),
@@ -506,7 +513,6 @@ module temari_reassembly (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .scan_en(scan_en),
-    .restart(restart_held),
     .go(go),
     .bank(read_seq[0]),
     .complete(complete_current),

@@ -23,10 +23,11 @@ module temari_reassembly_default_map (
     MAP_DONE
   } map_state_t;
 
-  map_state_t state;
-  logic [7:0] init_index;
-  logic       ring_access;
-  logic       initializing;
+  map_state_t  state;
+  logic [7:0]  init_index;
+  logic        ring_access;
+  logic        initializing;
+  logic [63:0] map_word;
 
   // the ring takes the port from the egress for one cycle
   assign initializing = (state == MAP_INIT);
@@ -39,8 +40,29 @@ module temari_reassembly_default_map (
     .write(initializing || (ring_access && map_access_write)),
     .address(initializing ? init_index : (ring_access ? map_access_index : egress_profile)),
     .write_data(initializing ? 64'd0 : map_access_write_data),
-    .read_data(default_bitmap)
+    .read_data(map_word)
   );
+
+  // the word is valid only in the cycle after the read, so the egress keeps
+  // it in flops while its candidate waits for go
+  logic        egress_fresh;
+  logic [63:0] egress_word;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      egress_fresh <= 1'b0;
+    end else begin
+      egress_fresh <= egress_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (egress_fresh) begin
+      egress_word <= map_word;
+    end
+  end
+
+  assign default_bitmap = egress_fresh ? map_word : egress_word;
 
   // done follows the access by two cycles; the requester lowers its valid
   // in the cycle after done, which MAP_DONE waits out
@@ -77,7 +99,7 @@ module temari_reassembly_default_map (
 
   always_ff @(posedge core_clk) begin
     if (state == MAP_CAPTURE) begin
-      map_access_read_data <= default_bitmap;
+      map_access_read_data <= map_word;
     end
   end
 
