@@ -379,15 +379,98 @@ that is not finished when its bytes leave returns status 3 and is abandoned if
 it has not started; a write that has started completes. Frames for other nodes
 pass unchanged.
 
-After a ring reset a node takes bytes only from a frame boundary, that is
-after it has seen ``ring_in_valid`` low. A frame that is already arriving when
-the die leaves ring reset, two ``ring_clk`` cycles after ``ring_rst_n`` rises,
-is lost whole, and a frame that starts within the next two cycles returns
-status 3. A result that reaches the ring side in the cycle in which its
-frame's status byte leaves is dropped.
+A result that reaches the ring side in the cycle in which its frame's status
+byte leaves is dropped, and the frame returns status 3.
 
 Core-domain registers and memories are reached by a request and acknowledge
 crossing, which takes at most 6 ring cycles when the core does not stall it.
+
+Ring reset
+^^^^^^^^^^
+
+``ring_rst_n`` is sampled on the rising edge of ``ring_clk`` by a synchronizer
+in the top and in each port, and every node enters and leaves reset at the
+second edge after the first edge that samples the new level. The outcomes
+below are exact when the pin changes like ``ring_in_*``, within the ring input
+budget. A pin that changes at an edge can reach some nodes one edge later than
+others, and the edges of those nodes then move by one.
+
+A node in reset empties its delay line and its result buffer and drives
+``valid`` low, so every frame on the ring is lost and ``ring_out_valid`` is low
+from the first edge in reset until frames sent after the reset come round.
+Settings, counters and both maps are kept. An access that a node has passed to
+the core domain before the reset is completed there, so a write that has
+started takes effect.
+
+After its reset a node takes bytes only from a frame boundary. A frame whose
+``ring_in_valid`` is high at the node's last edge in reset is dropped whole,
+and the node drives ``valid`` low for the rest of it, so no byte of it reaches
+a later node or ``ring_out_*``. Only node 0 can meet such a frame, because the
+other nodes receive no byte for 16 cycles after the reset. A node starts no
+access in its first seven edges out of reset, while its request and
+acknowledge crossing clears. A read for node 0 whose byte 0 arrives at one of
+node 0's first four edges out of reset therefore returns status 3 with zero
+data and is not made. A write starts at byte 11 and is not affected.
+
+The table counts ``ring_clk`` edges from the edge at which node 0 samples byte
+0 of a frame on ``ring_in_*`` (edge 0). Node n (0 for the top, 1 + P for port
+P) samples byte i of the frame at edge 16n + i, starts a read at edge 16n + 3
+and a write at edge 16n + 11. Byte i leaves on ``ring_out_*`` at edge 80 + i.
+An assertion at edge a means that edge a is the first to sample ``ring_rst_n``
+low, so the nodes are in reset from edge a + 2. A release at edge r means that
+edge r is the first to sample it high, so edge r + 1 is the last edge in reset
+and edge r + 2 the first out of it. The table holds while ``core_clk`` runs out
+of reset, when the reset lasts at least four cycles, when the frame follows at
+least one cycle with ``ring_in_valid`` low, and when no access from before the
+reset is still waiting in the core domain.
+
+.. list-table:: Ring reset against a frame for node n
+   :header-rows: 1
+
+   * - ``ring_rst_n``
+     - Node n
+     - Other nodes
+     - ``ring_out_*``
+     - Write
+   * - asserted at edge 16n or 16n + 1
+     - takes the first one or two bytes, loses them at the reset and makes no
+       access
+     - lose the bytes that they hold; node 0 takes no later byte of the frame
+     - no byte of the frame
+     - no effect
+   * - asserted at edge 16n + 2 or 16n + 3
+     - starts a read at edge 16n + 3 and drops its result; makes no write
+     - as above
+     - no byte of the frame
+     - no effect
+   * - released at edge 0, 1, 2 or 3 (the same for any edge from -1 to 10)
+     - makes no access
+     - node 0 drops the whole frame; the others receive none of it
+     - no byte of the frame
+     - no effect
+   * - released at edge -5, -4, -3 or -2 (byte 0 at one of node 0's first four
+       edges out of reset)
+     - node 0 returns status 3 for a read, with zero data, and makes no access;
+       node 0 serves a write; nodes 1 to 4 serve the frame
+     - pass the frame unchanged
+     - the whole frame, at edges 80 to 91
+     - takes effect
+   * - released at edge -6 or earlier
+     - serves the frame
+     - pass the frame unchanged
+     - the whole frame, at edges 80 to 91
+     - takes effect
+
+For an assertion at any edge a, a write for node n takes effect exactly when a
+is 16n + 10 or later, and a read for node n is made in the core domain exactly
+when a is 16n + 2 or later. The frame leaves ``ring_out_*`` whole when a is 90
+or later. When a is 79 to 89, bytes 0 to a - 79 leave and ``ring_out_valid`` is
+low from edge a + 2. Otherwise no byte of the frame leaves.
+
+A map access that waits for the map's initialization after a core reset can
+outlast a ring reset. It is completed without an answer, and node 0's next
+access starts after it. That access returns status 3 if it is not done before
+its frame's bytes leave, and is still made.
 
 Top registers (node 0)
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -34,6 +34,8 @@ module temari_ring_node #(
   logic [63:0] in_data;
   logic        in_issued;
   logic        in_tag;
+  logic [2:0]  settle_count;
+  logic        settled;
 
   // delay line: byte, valid, issued tag
   logic [7:0]  line_data [DELAY];
@@ -67,11 +69,15 @@ module temari_ring_node #(
   logic [1:0]  ring_state;
   logic        ring_hold;
   logic        ring_clear;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        ring_enter_hold;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  core_state;
   logic        core_hold;
   logic        core_clear;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        core_enter_hold;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        request_toggle_at_core;
   logic        request_toggle_seen;
   logic        ack_toggle;
@@ -98,6 +104,20 @@ module temari_ring_node #(
   end
 
   assign in_valid = ring_in_valid && in_aligned;
+
+  // no access starts in the first seven cycles after the reset. The crossing
+  // runs again after four cycles, or five when the last request left its
+  // toggle set, and a fixed wait gives an early read one outcome whatever
+  // came before
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled = (settle_count == 3'd7);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -127,7 +147,7 @@ module temari_ring_node #(
   end
 
   // a read starts once the address is in, a write once its data is in
-  assign issue = in_valid && in_mine && !busy && (result_count != 2'd2) && !ring_hold && !ring_rst
+  assign issue = in_valid && in_mine && !busy && (result_count != 2'd2) && !ring_hold && !ring_rst && settled
     && (((in_byte == 4'd3) && !in_write) || ((in_byte == 4'd11) && in_write));
 
   always_ff @(posedge ring_clk) begin

@@ -105,9 +105,23 @@ module temari_top_registers (
 
   access_state_t state;
   logic          start;
+  logic          abandoned;
 
   // the ring node holds access_valid until it has seen the done pulse
   assign start = access_valid && !access_done && (state == ACCESS_IDLE);
+
+  // a ring reset lowers access_valid without a done. A map access can
+  // outlast the crossing's reset, so it runs to its end without a done, or
+  // the node would take that done as the answer to its next request
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      abandoned <= 1'b0;
+    end else if (state == ACCESS_IDLE) begin
+      abandoned <= 1'b0;
+    end else if (!access_valid) begin
+      abandoned <= 1'b1;
+    end
+  end
 
   // request fields follow the ring node while idle and hold during an access
   logic        request_write;
@@ -155,7 +169,7 @@ module temari_top_registers (
         end
         ACCESS_REGISTER: begin
           state <= ACCESS_IDLE;
-          access_done <= 1'b1;
+          access_done <= !abandoned && access_valid;
           if (request_write && (access_address == HEAD_TIMEOUT)) begin
             head_timeout <= request_data[15:0];
           end
@@ -164,14 +178,14 @@ module temari_top_registers (
           if (mask_done) begin
             state <= ACCESS_IDLE;
             mask_request <= 1'b0;
-            access_done <= 1'b1;
+            access_done <= !abandoned && access_valid;
           end
         end
         default: begin
           if (map_access_done) begin
             state <= ACCESS_IDLE;
             map_access_valid <= 1'b0;
-            access_done <= 1'b1;
+            access_done <= !abandoned && access_valid;
           end
         end
       endcase
