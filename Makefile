@@ -317,10 +317,12 @@ reset-x:
 	$(call run_reset_x,$(RESET_X_DIR))
 	$(PYTHON) flow/reset_x.py check $(RESET_X_DIR)
 
-# targets of the specification that sign-off does not measure, on each
-# level's final or latest DEF after placement in TARGETS_FROM; the die is
-# read flat with the port's layout. TARGETS_ESTIMATE=1 guesses wires from
-# placement, for work on unrouted layouts, and is never judged.
+# targets of the specification that sign-off does not measure. The physical
+# and clock targets read each level's final or latest DEF after placement in
+# TARGETS_FROM, the interface table, flat timing and latency the final
+# netlists and parasitics; the die is read flat with every port copy.
+# TARGETS_ESTIMATE=1 guesses wires from placement, for work on unrouted
+# layouts, and is never judged.
 TARGETS_FROM ?= $(BUILD)
 TARGETS_OUT := $(BUILD)/targets
 TARGETS_THREADS ?= 2
@@ -332,7 +334,6 @@ TARGETS_TOP_DEF ?= $(call targets_def,temari_d2d)
 TARGETS_PORT_LEF ?= $(TARGETS_FROM)/temari_port/views/temari_port.lef
 TARGETS_START_DEF ?= $(TARGETS_FROM)/$(LEVEL)/2_2_scan.def
 TARGETS_BENCH_LOG ?= $(BUILD)/sim/latency.log
-TARGETS_TABLE ?= $(TARGETS_OUT)/$(LEVEL)/interface_lanes
 TARGETS_CORNERS := slow fast
 TARGETS_DIE := $(filter temari_d2d,$(LEVEL))
 TARGETS_DEF = $(if $(TARGETS_DIE),$(TARGETS_TOP_DEF),$(TARGETS_PORT_DEF))
@@ -367,9 +368,17 @@ targets-physical:
 targets-clocks: targets-probe
 	$(call each,$(TARGETS_CORNERS),$(PYTHON) flow/targets/clocks.py $(TARGETS_OUT)/$(LEVEL)/$$item)
 
-targets-interface: targets-probe
-	$(PYTHON) flow/targets/interface.py --slow $(TARGETS_OUT)/$(LEVEL)/slow --fast $(TARGETS_OUT)/$(LEVEL)/fast \
-	  --csv $(TARGETS_TABLE).csv --rst $(TARGETS_TABLE).rst
+# the per-lane table from the final netlists and parasitics of the flow; the
+# die's holds every port copy
+TARGETS_FINAL_PORT ?= $(TARGETS_FROM)/temari_port/final/final
+TARGETS_FINAL_TOP ?= $(TARGETS_FROM)/temari_d2d/final/final
+TARGETS_FINAL = $(if $(TARGETS_DIE),$(TARGETS_FINAL_TOP),$(TARGETS_FINAL_PORT))
+TARGETS_WITH_PORT = $(if $(TARGETS_DIE),--port-netlist $(TARGETS_FINAL_PORT).v --port-spef $(TARGETS_FINAL_PORT).spef)
+TARGETS_INTERFACE = $(PYTHON) flow/targets/interface.py --level $(LEVEL) --netlist $(TARGETS_FINAL).v \
+  --spef $(TARGETS_FINAL).spef $(TARGETS_WITH_PORT) --sdc constraints/$(LEVEL).func.sdc \
+  --out $(TARGETS_OUT)/$(LEVEL)/interface --threads $(TARGETS_THREADS)
+targets-interface:
+	$(TARGETS_INTERFACE)
 
 # the die's flat timing in both modes at both corners
 targets-flat: targets-extract

@@ -1,194 +1,182 @@
 #!/usr/bin/env python3
-"""The per-lane interface table of every port at both corners: transmit skew and receive margins."""
+"""Per-lane interface table of every port at both corners, from a routed level's netlist and extracted parasitics."""
 import argparse
 import csv
 import os
 import re
-import textwrap
 
-from targets import PORTS, Unreadable, Verdict, main_guard, number, read_probe, read_table
+from targets import (CORNERS, LEVELS, Unreadable, Verdict, kit_lefs, kit_libs, main_guard, need_file, number,
+                     read_table, run_session)
 
-# transmit: each lane transition lies this far ahead of the next forwarded-clock edge
-WINDOW = {"temari_d2d": (165.0, 235.0), "temari_port": (170.0, 230.0)}
-LANE_SPREAD = 40.0
-# receive data window about each forwarded-clock edge, which probe.tcl applies
-VALID = {"temari_d2d": 130, "temari_port": 135}
-WIRES = {"extracted": "parasitics extracted from the routing with the kit's rules",
-         "estimated from placement": "wire parasitics estimated from placement, which no budget is judged on"}
-PLACE = {"temari_d2d": "the bump feed points (the die's pins)", "temari_port": "the port's pins"}
+# the specification's lane timing at the pins
+SKEW_PS = 200.0
+SKEW_TOLERANCE_PS = 35.0
+SPREAD_PS = 40.0
+VALID_PS = 130.0
 
-COLUMNS = ["corner", "port", "lane", "tx_rise_min_ps", "tx_rise_max_ps", "tx_fall_min_ps", "tx_fall_max_ps",
-           "rx_setup_rise_ps", "rx_hold_rise_ps", "rx_setup_fall_ps", "rx_hold_fall_ps", "inside"]
+EDGES = ("rise", "fall")
+COLUMNS = ["corner", "port", "lane", "tx_rise_skew_min_ps", "tx_rise_skew_max_ps", "tx_fall_skew_min_ps",
+           "tx_fall_skew_max_ps", "rx_setup_rise_ps", "rx_hold_rise_ps", "rx_setup_fall_ps", "rx_hold_fall_ps",
+           "result", "misses"]
 
 
 def bounds(row, transitions):
-    """Earliest and latest arrival over the given transitions of one entry."""
-    early, late = [], []
-    for transition in transitions:
-        if row[f"{transition}_early"] != "---":
-            early.append(number(row[f"{transition}_early"], "lane arrival"))
-            late.append(number(row[f"{transition}_late"], "lane arrival"))
-    if not early:
-        raise Unreadable(f"no {'/'.join(transitions)} arrival at port {row['port']} lane {row['lane']}")
+    """Earliest and latest arrival over some transitions of one row of report_arrival."""
+    early = [number(row[f"{name}_early"], "arrival") for name in transitions if row[f"{name}_early"] != "---"]
+    late = [number(row[f"{name}_late"], "arrival") for name in transitions if row[f"{name}_late"] != "---"]
+    if not early or not late:
+        raise Unreadable(f"port {row['port']} lane {row['lane']} has no {'/'.join(transitions)} arrival "
+                         f"from the {row['edge']} edge of {row['clock']}")
     return min(early), max(late)
 
 
-def transmit(folder, level):
-    """Skew bounds of each lane against its forwarded clock, and each lane's own bounds, by launching edge."""
-    rows = read_table(os.path.join(folder, "lanes.tsv"), "lane arrivals",
-                      ["port", "lane", "clock", "edge", "rise_early", "rise_late", "fall_early", "fall_late"])
-    clocks, lanes = {}, {}
-    for row in rows:
-        port = int(row["port"])
-        forwarded = f"tx{port}_fclk" if level == "temari_d2d" else "tx_fclk"
-        if row["lane"] == "fclk" and row["clock"] == forwarded:
-            # the forwarded clock rises on the rising edge and falls on the falling one
-            clocks[(port, row["edge"])] = bounds(row, ["rise" if row["edge"] == "rise" else "fall"])
+def transmit(folder, level, ports):
+    """Arrival bounds of each lane's transitions and of the forwarded clock's edge, by launching edge."""
+    lanes, clocks = {}, {}
+    for row in read_table(os.path.join(folder, "transmit.tsv"), "transmit arrivals",
+                          ["port", "lane", "clock", "edge", "rise_early", "rise_late", "fall_early", "fall_late"]):
+        key = (int(row["port"]), row["edge"])
+        forwarded = f"tx{row['port']}_fclk" if level == "temari_d2d" else "tx_fclk"
+        if row["lane"] == "fclk" and row["clock"] in ("tx_clk90", forwarded):
+            # the forwarded clock rises on each rising edge of tx_clk90 and falls on each falling one; the
+            # constraints make it a clock of its own at the pin, traced from tx_clk90
+            clocks[key] = bounds(row, [row["edge"]])
         elif row["lane"] != "fclk" and row["clock"] == "tx_clk":
-            lanes[(port, int(row["lane"]), row["edge"])] = bounds(row, ["rise", "fall"])
-    skews = {}
-    for (port, lane, edge), (early, late) in lanes.items():
-        if (port, edge) not in clocks:
-            raise Unreadable(f"no {edge} edge of port {port}'s forwarded clock at its pin")
-        clock_early, clock_late = clocks[(port, edge)]
-        skews[(port, lane, edge)] = (clock_early - late, clock_late - early)
-    return skews, lanes
+            lanes[key + (int(row["lane"]),)] = bounds(row, EDGES)
+    for port in ports:
+        for edge in EDGES:
+            if (port, edge) not in clocks:
+                raise Unreadable(f"no {edge} edge of the forwarded clock reaches port {port}'s pin")
+            missing = [lane for lane in range(64) if (port, edge, lane) not in lanes]
+            if missing:
+                raise Unreadable(f"port {port} lanes {missing[:8]} have no transition from the {edge} edge of tx_clk")
+    return lanes, clocks
 
 
-def receive(folder, level):
-    rows = read_table(os.path.join(folder, "receive.tsv"), "receive path ends",
-                      ["input", "endpoint", "check", "edge", "slack_ps"])
+def receive(folder, ports):
+    """Worst slack of each lane by check and capturing edge."""
     margins = {}
-    for row in rows:
-        found = re.fullmatch(r"rx(\d?)_lane\[(\d+)\]", row["input"])
-        if not found:
-            raise Unreadable(f"receive path from {row['input']}, which is no receive lane")
+    for row in read_table(os.path.join(folder, "receive.tsv"), "receive path ends",
+                          ["lane", "endpoint", "check", "clock", "edge", "slack_ps"]):
+        found = re.fullmatch(r"rx(\d?)_lane\[(\d+)\]", row["lane"])
+        if not found or row["check"] not in ("setup", "hold"):
+            raise Unreadable(f"receive row {row} is no lane's setup or hold")
         port = int(found.group(1) or 0)
+        if row["clock"] != (f"rx{port}_fclk" if found.group(1) else "rx_fclk"):
+            raise Unreadable(f"{row['lane']} is captured by {row['clock']} at {row['endpoint']}")
         key = (port, int(found.group(2)), row["check"], row["edge"])
-        slack = number(row["slack_ps"], f"slack into {row['endpoint']}")
+        slack = number(row["slack_ps"], f"slack at {row['endpoint']}")
         margins[key] = min(slack, margins.get(key, slack))
+    for port in ports:
+        for lane in range(64):
+            for check in ("setup", "hold"):
+                for edge in EDGES:
+                    if (port, lane, check, edge) not in margins:
+                        raise Unreadable(f"port {port} lane {lane} has no {check} path to its {edge} capture flop")
     return margins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slow", required=True, help="probe folder of the slow corner")
-    parser.add_argument("--fast", required=True, help="probe folder of the fast corner")
-    parser.add_argument("--csv", required=True, help="the table, one row a lane and corner")
-    parser.add_argument("--rst", required=True, help="the table's page")
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    parser.add_argument("--netlist", required=True, help="the level's final netlist")
+    parser.add_argument("--spef", required=True, help="the level's extracted parasitics")
+    parser.add_argument("--port-netlist", help="the port's final netlist, for the die")
+    parser.add_argument("--port-spef", help="the port's extracted parasitics, for the die")
+    parser.add_argument("--sdc", required=True, help="the level's functional constraints")
+    parser.add_argument("--out", required=True, help="folder for the sessions, the table and its summary")
+    parser.add_argument("--tool", default=os.environ.get("TARGETS_TIMER", "openroad"))
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
-    metas = {corner: read_probe(folder) for corner, folder in (("slow", args.slow), ("fast", args.fast))}
-    for corner, meta in metas.items():
-        if meta["corner"] != corner:
-            raise Unreadable(f"the {corner} folder holds the {meta['corner']} corner")
-    level = metas["slow"]["level"]
-    if metas["fast"]["level"] != level or metas["fast"]["sources"] != metas["slow"]["sources"]:
-        raise Unreadable("the two corners come from different layouts")
-    parasitics = "extracted" if all(meta["parasitics"] == "extracted" for meta in metas.values()) \
-        else "estimated from placement"
-    verdict = Verdict("interface", level, "", parasitics)
-    low, high = WINDOW[level]
-    ports = PORTS if level == "temari_d2d" else [0]
+    die = args.level == "temari_d2d"
+    ports = [0, 1, 2, 3] if die else [0]
+    values = {"TARGET_LEVEL": args.level, "TARGET_LEFS": " ".join(kit_lefs()),
+              "TARGET_NETLIST": need_file(args.netlist, "netlist"), "TARGET_SPEF": need_file(args.spef, "parasitics"),
+              "TARGET_SDC": need_file(args.sdc, "constraints"), "TARGET_VALID_PS": VALID_PS}
+    if die:
+        values["TARGET_PORT_NETLIST"] = need_file(args.port_netlist, "port netlist")
+        values["TARGET_PORT_SPEF"] = need_file(args.port_spef, "port parasitics")
+    sources = [args.netlist, args.spef] + ([args.port_netlist, args.port_spef] if die else [])
+    place = "the die's pins (bump feed points)" if die else "the port's own pins"
+    low, high = SKEW_PS - SKEW_TOLERANCE_PS, SKEW_PS + SKEW_TOLERANCE_PS
 
-    table = []
-    summary = []
-    for corner, folder in (("slow", args.slow), ("fast", args.fast)):
-        skews, lanes = transmit(folder, level)
-        margins = receive(folder, level)
+    # a table or summary of an earlier run must not outlive a run that stops
+    table_path = os.path.join(args.out, "interface_lanes.csv")
+    summary_path = os.path.join(args.out, "interface_summary.txt")
+    for stale in (table_path, summary_path):
+        if os.path.exists(stale):
+            os.remove(stale)
+
+    verdict = Verdict("interface", args.level)
+    verdict.note(f"read {', '.join(sources)}")
+    table, summary = [], []
+    for corner in CORNERS:
+        folder = os.path.join(args.out, corner)
+        os.makedirs(folder, exist_ok=True)
+        for stale in ("clock_edges.tsv", "transmit.tsv", "receive.tsv"):
+            if os.path.exists(os.path.join(folder, stale)):
+                os.remove(os.path.join(folder, stale))
+        values.update({"TARGET_LIBS": " ".join(kit_libs(corner)), "TARGET_OUT": os.path.abspath(folder)})
+        lines = run_session(args.tool, "interface.tcl", values, os.path.join(folder, "interface.log"), args.threads)
+        if not any(line.startswith("figure receive_ends ") for line in lines):
+            raise Unreadable(f"the {corner} session ended without its receive section")
+        lanes, clocks = transmit(folder, args.level, ports)
+        margins = receive(folder, ports)
+
         for port in ports:
             rows = []
             for lane in range(64):
                 row = {"corner": corner, "port": port, "lane": lane}
-                for edge in ("rise", "fall"):
-                    if (port, lane, edge) not in skews:
-                        raise Unreadable(f"port {port} lane {lane} has no transition from the {edge} edge at {corner}")
-                    row[f"tx_{edge}_min_ps"], row[f"tx_{edge}_max_ps"] = skews[(port, lane, edge)]
+                misses = []
+                for edge in EDGES:
+                    clock_early, clock_late = clocks[(port, edge)]
+                    lane_early, lane_late = lanes[(port, edge, lane)]
+                    row[f"tx_{edge}_skew_min_ps"] = clock_early - lane_late
+                    row[f"tx_{edge}_skew_max_ps"] = clock_late - lane_early
+                    if not low <= clock_early - lane_late <= clock_late - lane_early <= high:
+                        misses.append(f"tx {edge} skew")
                     for check in ("setup", "hold"):
-                        key = (port, lane, check, edge)
-                        if key not in margins:
-                            raise Unreadable(f"port {port} lane {lane} has no {check} path to its {edge} capture flop "
-                                             f"at {corner}")
-                        row[f"rx_{check}_{edge}_ps"] = margins[key]
-                tx = [row[f"tx_{edge}_{bound}_ps"] for edge in ("rise", "fall") for bound in ("min", "max")]
-                rx = [row[f"rx_{check}_{edge}_ps"] for check in ("setup", "hold") for edge in ("rise", "fall")]
-                row["inside"] = "yes" if low <= min(tx) and max(tx) <= high and min(rx) >= 0 else "no"
+                        row[f"rx_{check}_{edge}_ps"] = margins[(port, lane, check, edge)]
+                        if margins[(port, lane, check, edge)] < 0:
+                            misses.append(f"rx {check} {edge}")
+                row["result"] = "miss" if misses else "inside"
+                row["misses"] = " ".join(misses)
                 rows.append(row)
             table += rows
 
-            # lane-to-lane spread: every transition that one edge launches, over the port's lanes
-            spread = max(max(lanes[(port, lane, edge)][1] for lane in range(64))
-                         - min(lanes[(port, lane, edge)][0] for lane in range(64)) for edge in ("rise", "fall"))
-            tx_low = min(min(row["tx_rise_min_ps"], row["tx_fall_min_ps"]) for row in rows)
-            tx_high = max(max(row["tx_rise_max_ps"], row["tx_fall_max_ps"]) for row in rows)
-            setup = min(min(row["rx_setup_rise_ps"], row["rx_setup_fall_ps"]) for row in rows)
-            hold = min(min(row["rx_hold_rise_ps"], row["rx_hold_fall_ps"]) for row in rows)
-            outside = sum(row["inside"] == "no" for row in rows)
-            verdict.figure(f"port {port} {corner} transmit skew, earliest", tx_low, (low, high), "window")
-            verdict.figure(f"port {port} {corner} transmit skew, latest", tx_high, (low, high), "window")
-            verdict.figure(f"port {port} {corner} lane-to-lane spread", spread, LANE_SPREAD, "below")
+            spread = max(max(lanes[(port, edge, lane)][1] for lane in range(64))
+                         - min(lanes[(port, edge, lane)][0] for lane in range(64)) for edge in EDGES)
+            skew_low = min(row[f"tx_{edge}_skew_min_ps"] for row in rows for edge in EDGES)
+            skew_high = max(row[f"tx_{edge}_skew_max_ps"] for row in rows for edge in EDGES)
+            setup = min(row[f"rx_setup_{edge}_ps"] for row in rows for edge in EDGES)
+            hold = min(row[f"rx_hold_{edge}_ps"] for row in rows for edge in EDGES)
+            missed = sum(row["result"] == "miss" for row in rows)
+            verdict.figure(f"port {port} {corner} transmit skew, least", skew_low, (low, high), "window")
+            verdict.figure(f"port {port} {corner} transmit skew, greatest", skew_high, (low, high), "window")
+            verdict.figure(f"port {port} {corner} lane-to-lane spread", spread, SPREAD_PS, "below")
             verdict.figure(f"port {port} {corner} receive setup margin", setup, 0.0, "min")
             verdict.figure(f"port {port} {corner} receive hold margin", hold, 0.0, "min")
-            summary.append((port, corner, tx_low, tx_high, spread, setup, hold, outside))
+            verdict.figure(f"port {port} {corner} lanes outside their budget", missed, 0, "max", unit="")
+            summary.append(f"{port:>4} {corner:>6} {skew_low:7.1f} to {skew_high:6.1f} {spread:8.1f} "
+                           f"{setup:8.1f} {hold:8.1f} {missed:6d}")
 
-    os.makedirs(os.path.dirname(os.path.abspath(args.csv)), exist_ok=True)
-    with open(args.csv, "w", newline="") as handle:
+    with open(table_path, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=COLUMNS)
         writer.writeheader()
         for row in table:
             writer.writerow({key: f"{value:.1f}" if isinstance(value, float) else value for key, value in row.items()})
-    write_page(args, level, metas, parasitics, summary, (low, high))
-    verdict.note(f"table in {args.csv} and {args.rst}")
-    return verdict.finish()
-
-
-def write_page(args, level, metas, parasitics, summary, window):
-    low, high = window
-    title = "Lane timing of the die" if level == "temari_d2d" else "Lane timing of the port"
-    source = ", ".join(os.path.relpath(path) for path in metas["slow"]["sources"])
-    lines = [
-        f".. written by flow/targets/interface.py from {source}",
-        "",
-        title,
-        "=" * len(title),
-        "",
-        textwrap.fill(f"Every figure is taken at {PLACE[level]}, from {WIRES[parasitics]}, at the slow "
-        "(SS) and the fast (FF) corner, without derates or clock uncertainty. A transmit skew is the time from a lane "
-        "transition to the next forwarded-clock edge. Its least and greatest values bound every transition "
-        "of the lane that one edge launches, rising or falling, against that edge of the forwarded clock. "
-        f"The budget is {low:g} to {high:g} ps. The receive margins are the slack of each lane's capture flops "
-        f"for data valid from {VALID[level]} ps before to {VALID[level]} ps after each edge of the forwarded clock, "
-        "on the rising and the falling edge, and the budget is zero or more. The lane-to-lane spread is the range of all transitions that one edge launches in a "
-        f"port, and must stay under {LANE_SPREAD:g} ps. The sign-off timing applies the derates and "
-        "uncertainty to the same paths.", 79),
-        "",
-        ".. list-table:: Worst lanes of each port",
-        "   :header-rows: 1",
-        "",
-        "   * - Port",
-        "     - Corner",
-        "     - Transmit skew (ps)",
-        "     - Spread (ps)",
-        "     - Setup margin (ps)",
-        "     - Hold margin (ps)",
-        "     - Lanes outside",
-    ]
-    for port, corner, tx_low, tx_high, spread, setup, hold, outside in summary:
-        lines += [f"   * - {port}", f"     - {corner}", f"     - {tx_low:.1f} to {tx_high:.1f}", f"     - {spread:.1f}",
-                  f"     - {setup:.1f}", f"     - {hold:.1f}", f"     - {outside}"]
-    csv_path = os.path.relpath(os.path.abspath(args.csv), os.path.dirname(os.path.abspath(args.rst)))
-    lines += [
-        "",
-        textwrap.fill("The full table holds one row for each lane and corner. In it ``rise`` and ``fall`` name the "
-                      "edge of the forwarded clock.", 79),
-        "",
-        ".. csv-table:: Every lane",
-        f"   :file: {csv_path}",
-        "   :header-rows: 1",
-        "",
-    ]
-    with open(args.rst, "w") as handle:
-        handle.write("\n".join(lines))
+    status = verdict.finish()
+    with open(summary_path, "w") as handle:
+        handle.write(f"lane timing of {args.level} at {place}, nominal delays on extracted parasitics\n"
+                     f"from {', '.join(sources)}\n"
+                     f"transmit skew {low:g} to {high:g} ps, lane-to-lane spread under {SPREAD_PS:g} ps, "
+                     f"receive data valid {VALID_PS:g} ps either side of each rx_fclk edge, margins at least 0\n\n"
+                     "port corner  transmit skew   spread    setup     hold  lanes missed\n")
+        handle.write("\n".join(summary) + "\n\n")
+        handle.write(f"{'PASS' if status == 0 else 'FAIL'}: {verdict.title}, table in {table_path}\n")
+    verdict.note(f"table {table_path}, summary {summary_path}")
+    return status
 
 
 if __name__ == "__main__":
