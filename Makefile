@@ -380,12 +380,19 @@ TARGETS_INTERFACE = $(PYTHON) flow/targets/interface.py --level $(LEVEL) --netli
 targets-interface:
 	$(TARGETS_INTERFACE)
 
-# the die's flat timing in both modes at both corners
-targets-flat: targets-extract
+# the die's flat timing in both modes at both corners, from the final
+# netlists and parasitics; TARGETS_ESTIMATE=1 takes the top's latest placed
+# DEF with wires estimated from placement instead, which is never judged
+TARGETS_FLAT_TOP = $(if $(TARGETS_ESTIMATE),$(TARGETS_OUT)/temari_d2d/estimate/netlist.v,$(TARGETS_FINAL_TOP).v)
+TARGETS_FLAT_SPEF = $(if $(TARGETS_ESTIMATE),$(TARGETS_OUT)/temari_d2d/estimate/parasitics.spef,$(TARGETS_FINAL_TOP).spef)
+targets-flat:
 	@test -n "$(TARGETS_DIE)" || { echo "targets-flat reads the die: make LEVEL=temari_d2d targets-flat"; exit 2; }
+	$(if $(TARGETS_ESTIMATE),$(PYTHON) flow/targets/extract.py --def "$(TARGETS_TOP_DEF)" --lef $(TARGETS_PORT_LEF) \
+	  --out $(TARGETS_OUT)/temari_d2d/estimate $(EXTRACT_ARGS))
 	$(call each,$(foreach corner,$(TARGETS_CORNERS),func/$(corner) shift/$(corner)),$(PYTHON) flow/targets/flat.py \
 	  --mode $${item%/*} --sdc constraints/temari_d2d.$${item%/*}.sdc --corner $${item#*/} \
-	  --extracted $(TARGETS_OUT)/temari_d2d --port-extracted $(TARGETS_OUT)/temari_port \
+	  --netlist $(TARGETS_FLAT_TOP) --spef $(TARGETS_FLAT_SPEF) $(if $(TARGETS_ESTIMATE),--estimated) \
+	  --port-netlist $(TARGETS_FINAL_PORT).v --port-spef $(TARGETS_FINAL_PORT).spef \
 	  --out $(TARGETS_OUT)/temari_d2d/flat_$${item%/*}_$${item#*/} --threads $(TARGETS_THREADS))
 
 # the testbench's latency run (make sim TEST=latency) and the die's pin paths

@@ -7,7 +7,6 @@ import time
 
 from targets import (CORNERS, Unreadable, Verdict, kit_lefs, kit_libs, main_guard, need_file, number, port_of,
                      read_table, run_session)
-from probe import extracted
 
 
 def main():
@@ -15,26 +14,26 @@ def main():
     parser.add_argument("--mode", required=True, help="name of the mode, such as func or shift")
     parser.add_argument("--sdc", required=True, help="the die's constraints of that mode")
     parser.add_argument("--corner", required=True, choices=CORNERS)
-    parser.add_argument("--extracted", required=True, help="the top's folder from extract.py")
-    parser.add_argument("--port-extracted", required=True, help="the port's folder from extract.py")
+    parser.add_argument("--netlist", required=True, help="the top's final netlist")
+    parser.add_argument("--spef", required=True, help="the top's extracted parasitics")
+    parser.add_argument("--port-netlist", required=True, help="the port's final netlist")
+    parser.add_argument("--port-spef", required=True, help="the port's extracted parasitics, read for every copy")
+    parser.add_argument("--estimated", action="store_true",
+                        help="the top's parasitics are estimated from placement, so nothing is judged")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tool", default=os.environ.get("TARGETS_TIMER", "openroad"),
                         help="the program that runs the timing session")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
-    top = extracted(args.extracted, "top")
-    port = extracted(args.port_extracted, "port")
-    if top["lefs"] == []:
-        raise Unreadable(f"{args.extracted} was extracted without the port's abstract, so it is no die")
     values = {
         "TARGET_LEFS": " ".join(kit_lefs()),
         "TARGET_LIBS": " ".join(kit_libs(args.corner)),
         "TARGET_LEVEL": "temari_d2d",
-        "TARGET_NETLIST": top["netlist"],
-        "TARGET_SPEF": top["spef"],
-        "TARGET_PORT_NETLIST": port["netlist"],
-        "TARGET_PORT_SPEF": port["spef"],
+        "TARGET_NETLIST": need_file(args.netlist, "top netlist"),
+        "TARGET_SPEF": need_file(args.spef, "top parasitics"),
+        "TARGET_PORT_NETLIST": need_file(args.port_netlist, "port netlist"),
+        "TARGET_PORT_SPEF": need_file(args.port_spef, "port parasitics"),
         "TARGET_SDC": need_file(args.sdc, "constraints"),
         "TARGET_OUT": os.path.abspath(args.out),
     }
@@ -50,9 +49,10 @@ def main():
             figures[found.group(1)] = number(found.group(2), found.group(1))
     unmatched = [line for line in lines if "STA-3440" in line]
 
-    parasitics = "extracted" if top["parasitics"] == port["parasitics"] == "extracted" else "estimated from placement"
+    parasitics = "estimated from placement at the top" if args.estimated else "extracted"
     verdict = Verdict("flat", f"temari_d2d {args.mode}", args.corner, parasitics)
-    verdict.note(f"from {top['def']} and {port['def']} with every port copy, in {time.time() - start:.0f} s")
+    verdict.note(f"read {args.netlist} and {args.spef}, and {args.port_netlist} and {args.port_spef} under "
+                 f"u_port0 to u_port3, in {time.time() - start:.0f} s")
     for check in ("setup", "hold"):
         for name in ("worst_ps", "tns_ps", "failing"):
             if f"{check}_{name}" not in figures:
