@@ -395,8 +395,10 @@ targets-flat:
 	  --port-netlist $(TARGETS_FINAL_PORT).v --port-spef $(TARGETS_FINAL_PORT).spef \
 	  --out $(TARGETS_OUT)/temari_d2d/flat_$${item%/*}_$${item#*/} --threads $(TARGETS_THREADS))
 
-# the testbench's latency run (make sim TEST=latency) and the die's pin paths
-targets-latency: targets-probe
-	@test -n "$(TARGETS_DIE)" || { echo "targets-latency reads the die: make LEVEL=temari_d2d targets-latency"; exit 2; }
-	$(call each,$(TARGETS_CORNERS),$(PYTHON) flow/targets/latency.py --bench-log $(TARGETS_BENCH_LOG) \
-	  --probe $(TARGETS_OUT)/temari_d2d/$$item)
+# the testbench's latency run (make sim TEST=latency) and the pin paths of
+# the level's interface table, made afresh; a lane outside its window (status
+# 1) does not stop it. Judged at the die's pins only.
+targets-latency:
+	$(TARGETS_INTERFACE) || [ $$? -eq 1 ]
+	$(PYTHON) flow/targets/latency.py --bench-log $(TARGETS_BENCH_LOG) --level $(LEVEL) \
+	  --interface $(TARGETS_OUT)/$(LEVEL)/interface

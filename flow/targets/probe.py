@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock arrivals, lane transitions and receive margins of one level at one corner."""
+"""Clock arrivals of one level at one corner."""
 import argparse
 import json
 import os
@@ -76,13 +76,13 @@ def main():
         found = re.match(r"figure (\w+) (\d+)$", line)
         if found:
             figures[found.group(1)] = int(found.group(2))
-    for name in ("sinks", "receive_ends", "loaded_unannotated"):
+    for name in ("sinks", "loaded_unannotated"):
         if name not in figures:
             raise Unreadable(f"the probe log has no {name} figure")
     kinds = {source["parasitics"] for source in sources}
     parasitics = "extracted" if kinds == {"extracted"} else "estimated from placement"
-    print(f"probe {args.level} {args.corner}: {figures['sinks']} clock sinks, {figures['receive_ends']} receive "
-          f"path ends, parasitics {parasitics}, in {time.time() - start:.0f} s")
+    print(f"probe {args.level} {args.corner}: {figures['sinks']} clock sinks, parasitics {parasitics}, "
+          f"in {time.time() - start:.0f} s")
     with open(record, "w") as handle:
         json.dump({"level": args.level, "corner": args.corner, "parasitics": parasitics,
                    "sources": [source["def"] for source in sources], "sdc": args.sdc, "tool": args.tool,

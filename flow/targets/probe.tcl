@@ -1,5 +1,5 @@
-# clock arrivals at every register and macro, lane transitions at the pins
-# and receive margins, at one corner, written as tables for the judges
+# clock arrivals at every register and macro at one corner, written as
+# tables for the clock targets
 source [file join [file dirname [info script]] load.tcl]
 
 # nominal figures: no derates and no clock uncertainty
@@ -106,63 +106,3 @@ foreach macro [get_cells -quiet -hierarchical -filter "is_memory == 1"] {
 }
 close $handle
 puts "figure sinks $count"
-
-# lanes and forwarded clocks at the pins: every clock edge and transition
-if {$level eq "temari_d2d"} {
-  set prefixes {tx0 tx1 tx2 tx3}
-} else {
-  set prefixes {tx}
-}
-set handle [open $out/lanes.tsv w]
-puts $handle "port\tlane\tclock\tedge\trise_early\trise_late\tfall_early\tfall_late"
-foreach prefix $prefixes {
-  set port [expr {$prefix eq "tx" ? 0 : [string index $prefix 2]}]
-  set pins [list [get_ports ${prefix}_fclk]]
-  for {set lane 0} {$lane < 64} {incr lane} {
-    lappend pins [get_ports ${prefix}_lane\[$lane\]]
-  }
-  foreach pin $pins {
-    set lane [expr {[regexp {\[(\d+)\]} [get_full_name $pin] -> index] ? $index : "fclk"}]
-    set entries [arrivals $pin]
-    if {![llength $entries]} {
-      error "no clock reaches [get_full_name $pin]"
-    }
-    foreach entry $entries {
-      puts $handle "$port\t$lane\t[join $entry "\t"]"
-    }
-  }
-}
-close $handle
-
-# receive lanes: the worst setup and hold path into each capture flop, with
-# data valid from 130 ps before to 130 ps after each edge at the die's pins
-# and 135 ps at the port's
-if {$level eq "temari_d2d"} {
-  set valid 130
-  set groups {rx0 rx1 rx2 rx3}
-} else {
-  set valid 135
-  set groups {rx}
-}
-set inputs {}
-foreach group $groups {
-  set lanes [get_ports ${group}_lane\[*\]]
-  set clock [get_clocks ${group}_fclk]
-  set_input_delay -clock $clock -max [expr {[get_property $clock period] / 2 - $valid}] $lanes
-  set_input_delay -clock $clock -min $valid $lanes
-  set_input_delay -clock $clock -clock_fall -max [expr {[get_property $clock period] / 2 - $valid}] -add_delay $lanes
-  set_input_delay -clock $clock -clock_fall -min $valid -add_delay $lanes
-  lappend inputs {*}$lanes
-}
-set handle [open $out/receive.tsv w]
-puts $handle "input\tendpoint\tcheck\tclock\tedge\tslack_ps"
-set ends [find_timing_paths -from $inputs -path_delay min_max -group_path_count 100000 -endpoint_path_count 1]
-foreach end $ends {
-  set input [get_full_name [lindex [[$end path] pins] end]]
-  set capture [$end target_clk_edge]
-  set edge [expr {[sta::ClockEdge_transition $capture] eq "^" ? "rise" : "fall"}]
-  set clock [get_name [sta::ClockEdge_clock $capture]]
-  puts $handle "$input\t[get_full_name [$end pin]]\t[$end check_role]\t$clock\t$edge\t[expr {[$end slack] * 1e12}]"
-}
-close $handle
-puts "figure receive_ends [llength $ends]"
