@@ -33,8 +33,16 @@ export MAX_ROUTING_LAYER := M6
 export MIN_CLOCK_ROUTING_LAYER := M4
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 
-# placement
+# placement, after a buffer on every switching port
 export PLACE_DENSITY := 0.70
+export PLACE_LEVEL_SCRIPT := flow/port_buffers.tcl
+export PORT_BUFFER := BUFx2_ASAP7_75t_R
+export LANE_PORT_BUFFER := BUFx2_ASAP7_75t_SL
+
+# placement reruns when the buffer script changes; the rule must not become
+# the default goal, which stays with the Makefile
+$(STAMPS)/place: $(PLACE_LEVEL_SCRIPT)
+.DEFAULT_GOAL :=
 
 # clock trees: SLVT buffers, a non-default rule on the upper levels
 export CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
