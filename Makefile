@@ -105,7 +105,7 @@ $(OUT)/2_4_pdn.def: $(STAMPS)/pdn
 # placement, timed at the slow corner
 $(STAMPS)/place: $(OUT)/2_4_pdn.def $(SDC_FILE) $(BLOCK_LIBS) flow/place.tcl flow/place_lanes.py flow/scan_stitch.tcl flow/timing_summary.py \
   flow/load.tcl FORCE $(DIRS)
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
 $(OUT)/3_place.def: $(STAMPS)/place
 	$(if $(LANE_ROWS),$(DB_PYTHON) flow/place_lanes.py > $(OUT)/logs/3_lanes.log 2>&1 || { tail -20 $(OUT)/logs/3_lanes.log; exit 1; })
 	$(call run_layout,flow/place.tcl,3_place)

@@ -122,7 +122,7 @@ set forward {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^tx_lane\[\d+\]$} $name] || $name eq "tx_fclk"} {
-    set gate [[driver_of [$bterm getNet]] getInst]
+    set gate [lane_gate $name]
     foreach input {A B} {
       set source [driver_of [[pin_of $gate $input] getNet]]
       if {$source ne "NULL" && [is_register [$source getInst]]} {

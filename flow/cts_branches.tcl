@@ -39,16 +39,26 @@ proc pin_of {inst name} {
   return [$inst findITerm $name]
 }
 
+# the output gate behind a lane pin, past the buffer that the port puts on
+# each of its pins
+set lane_buffers {}
+proc lane_gate {port} {
+  set driver [driver_of [[$::block findBTerm $port] getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend ::lane_buffers [$driver getInst]
+    set driver [driver_of [[pin_of [$driver getInst] A] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    error "no driver on $port"
+  }
+  return [$driver getInst]
+}
+
 # the two flops and the output gate behind a lane pin; an inverter between a
 # flop and an XNOR is folded into an XOR, so that every lane, and the
 # forwarded clock, leaves through flop and XOR alone
 proc lane_chain {port} {
-  set net [[$::block findBTerm $port] getNet]
-  set gate_pin [driver_of $net]
-  if {$gate_pin eq "NULL"} {
-    error "no driver on $port"
-  }
-  set gate [$gate_pin getInst]
+  set gate [lane_gate $port]
   set flops {}
   set folded 0
   foreach input {A B} {
@@ -291,7 +301,7 @@ proc remove_idle_clock_buffers {} {
 }
 
 proc hold_lane_chains {} {
-  set insts [concat $::lane_gates $::lane_flops $::forward_flops $::branch_insts]
+  set insts [concat $::lane_gates $::lane_buffers $::lane_flops $::forward_flops $::branch_insts]
   foreach inst $insts {
     $inst setDoNotTouch 1
   }
@@ -299,7 +309,7 @@ proc hold_lane_chains {} {
     $inst setPlacementStatus FIRM
   }
   set nets $::branch_nets
-  foreach gate $::lane_gates {
+  foreach gate [concat $::lane_gates $::lane_buffers] {
     lappend nets [[pin_of $gate Y] getNet]
   }
   foreach net $nets {
@@ -316,7 +326,7 @@ proc find_lane_chains {} {
     if {![regexp {^tx_lane\[\d+\]$} $name] && $name ne "tx_fclk"} {
       continue
     }
-    set gate [[driver_of [$bterm getNet]] getInst]
+    set gate [lane_gate $name]
     lappend ::lane_gates $gate
     foreach input {A B} {
       set flop [[driver_of [[pin_of $gate $input] getNet]] getInst]

@@ -87,6 +87,11 @@ flow_hook before_place
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
+# a level's own steps, once the scan chains are in and ahead of repair
+if {[info exists ::env(PLACE_LEVEL_SCRIPT)]} {
+  source $::env(PLACE_LEVEL_SCRIPT)
+}
+
 estimate_parasitics -placement
 repair_design
 
