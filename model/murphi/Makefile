@@ -1,6 +1,6 @@
 RUN := ./run_model.sh
 
-LINK_RUNS := link_traffic link_traffic_progress link_restart link_restart_progress link_restart_vector link_restart_half link_restart_wrap link_restart_range link_trace link_lanes link_lanes_progress link_mixed
+LINK_RUNS := link_traffic link_traffic_progress link_restart link_restart_progress link_restart_vector link_restart_half link_restart_wrap link_restart_pair link_restart_range link_trace link_lanes link_lanes_progress link_mixed
 REASSEMBLY_RUNS := reassembly reassembly_progress
 
 .PHONY: check faults $(LINK_RUNS) $(REASSEMBLY_RUNS)
@@ -30,10 +30,14 @@ link_restart_half:
 link_restart_wrap:
 	$(RUN) link.m $@ FAULTS=2 LANE_FAULTS=false TRAFFIC=false START_G=14
 
-# next() makes at most two numbers while a flit is on a link, so five
-# numbers are enough for serial order in the model
+# from a pair on 7, where a fresh die's 1 once fell inside the serial order
+link_restart_pair:
+	$(RUN) link.m $@ FAULTS=2 LANE_FAULTS=false TRAFFIC=false START_G=7
+
+# next() makes at most two numbers while a flit is on a link, so three
+# numbers made by next() are enough for serial order in the model
 link_restart_range:
-	$(RUN) link.m $@ FAULTS=2 LANE_FAULTS=false TRAFFIC=false GN=6
+	$(RUN) link.m $@ FAULTS=2 LANE_FAULTS=false TRAFFIC=false GN=5
 
 # from the first step of the skew trace of the Faults found table
 link_trace:
@@ -61,6 +65,7 @@ faults:
 	EXPECT="left OPEN on a flit of its own handshake" $(RUN) link.m fault_open_leave FAULTS=1 VECTORS=1 CORE_FAULTS=false FIX_OPEN_LEAVE=false
 	EXPECT="violated" $(RUN) link.m fault_take_heard FAULTS=2 LANE_FAULTS=false TRAFFIC=false FIX_TAKE_HEARD=false
 	EXPECT="violated" $(RUN) link.m fault_adopt FAULTS=2 LANE_FAULTS=false TRAFFIC=false FIX_ADOPT=false
+	EXPECT="more often than the dies were reset" $(RUN) link.m fault_pair_bottom FAULTS=2 LANE_FAULTS=false TRAFFIC=false START_G=7 PAIR_BOTTOM=false
 	EXPECT="violated" $(RUN) link.m fault_serial FAULTS=2 TRAFFIC=false START_TRACE=true FIX_SERIAL=false
 	EXPECT="more often than the dies were reset" $(RUN) link.m fault_serial_resets FAULTS=2 LANE_FAULTS=false TRAFFIC=false PROGRESS=false FIX_SERIAL=false
 	EXPECT="violated" $(RUN) link.m fault_candidate FAULTS=2 LANE_FAULTS=false TRAFFIC=false FIX_ADOPT_PROPOSE=false FIX_PASS=false FIX_ADOPT_HEARD=false
@@ -70,7 +75,7 @@ faults:
 	EXPECT="without a reset of the sibling" $(RUN) link.m fault_working_link FAULTS=2 VECTORS=1 LANE_FAULTS=false PROGRESS=false SKEW_BOUND=false FIX_ADOPT_HEARD=false COUNT_RESTARTS=false
 	EXPECT="more numbers made by next()" $(RUN) link.m fault_skew FAULTS=2 LANE_FAULTS=false TRAFFIC=false PROGRESS=false SKEW_BOUND=false NEXT_LIMIT=2
 	EXPECT="more numbers made by next()" $(RUN) link.m fault_next_limit FAULTS=2 LANE_FAULTS=false TRAFFIC=false PROGRESS=false NEXT_LIMIT=1
-	EXPECT="more often than the dies were reset" $(RUN) link.m fault_serial_range FAULTS=2 LANE_FAULTS=false TRAFFIC=false PROGRESS=false GN=4
+	EXPECT="violated" $(RUN) link.m fault_serial_range FAULTS=2 LANE_FAULTS=false TRAFFIC=false GN=4
 	EXPECT="before the sender accepted it" $(RUN) link.m fault_report_valid FAULTS=1 VECTORS=2 CORE_FAULTS=false PROGRESS=false FIX_REPORT_VALID=false
 	EXPECT="stale vector" $(RUN) link.m fault_leave_drain FAULTS=2 VECTORS=1 LANE_FAULTS=false FIX_LEAVE_DRAIN=false
 	EXPECT="flit slots add up" $(RUN) link.m fault_tx_slots FAULTS=1 VECTORS=2 CORE_FAULTS=false PROGRESS=false FIX_TX_SLOTS=false

@@ -58,6 +58,10 @@ const
   -- the check of working links can be seen failing alone
   COUNT_RESTARTS: true;
 
+  -- the fresh pair's number 1 is older than every other number, and next()
+  -- runs over 2 to GN - 1
+  PAIR_BOTTOM: true;
+
 type
   die_t: 0..1;
   link_t: 0..NLINK-1;
@@ -197,7 +201,9 @@ end;
 
 function nextg(v: g_t): g_t;
 begin
-  if v = GN - 1 then return 1; else return v + 1; endif;
+  if v = GN - 1 then
+    if PAIR_BOTTOM then return 2; else return 1; endif;
+  else return v + 1; endif;
 end;
 
 -- serial order over the non-zero numbers: h is newer than v when it lies
@@ -206,6 +212,12 @@ function newer(h: g_t; v: g_t): boolean;
 var n: 0..GN-2;
 begin
   if h = 0 | v = 0 then return false; endif;
+  if PAIR_BOTTOM then
+    if h = 1 then return false; endif;
+    if v = 1 then return true; endif;
+    n := (h + GN - 2 - v) % (GN - 2);
+    return 1 <= n & n <= (GN - 3) / 2;
+  endif;
   n := (h + GN - 1 - v) % (GN - 1);
   return 1 <= n & n <= (GN - 2) / 2;
 end;

@@ -13,11 +13,12 @@ module temari_restart (
 );
 
   // effects of one row
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     NUMBER_KEEP,
     NUMBER_FIRST,
     NUMBER_TAKE,
-    NUMBER_NEXT
+    NUMBER_NEXT,
+    NUMBER_PASS
   } number_t;
 
   typedef enum logic [1:0] {
@@ -29,7 +30,6 @@ module temari_restart (
   typedef enum logic [1:0] {
     HEARD_KEEP,
     HEARD_SET,
-    HEARD_ONLY,
     HEARD_CLEAR
   } heard_t;
 
@@ -115,23 +115,36 @@ module temari_restart (
   // die state
   logic [3:0] heard;
   logic [3:0] number_next;
+  logic [3:0] sibling_next;
+  logic [3:0] sibling_ahead;
+  logic [3:0] sibling_behind;
   logic       fresh;
   logic       sibling_zero;
   logic       sibling_same;
-  logic       sibling_above;
+  logic       sibling_newer;
   logic [6:0] case_key;
   action_t    action;
 
-  assign number_next = (rnum == 4'd15) ? 4'd1 : rnum + 4'd1;
+  assign number_next = (rnum == 4'd15) ? 4'd2 : rnum + 4'd1;
+  assign sibling_next = (report_rnum == 4'd15) ? 4'd2 : report_rnum + 4'd1;
   assign fresh = (rnum == 4'd0);
   assign sibling_zero = (report_rnum == 4'd0);
   assign sibling_same = (report_rnum == rnum);
-  assign sibling_above = (report_rnum > rnum);
-  assign case_key = {fresh, sibling_zero, sibling_same, sibling_above, report_prop, propose, heard[report_port]};
+
+  // 1 is the fresh pair's number and older than any other; next() runs over
+  // 2 to 15, in serial order: newer when (h - g) mod 14 is 1 to 6
+  assign sibling_ahead = report_rnum - rnum;
+  assign sibling_behind = rnum - report_rnum;
+  assign sibling_newer = !fresh && !sibling_zero && (report_rnum != 4'd1)
+    && ((rnum == 4'd1) || ((report_rnum > rnum) ? (sibling_ahead <= 4'd6) : (sibling_behind >= 4'd8)));
+
+  assign case_key = {fresh, sibling_zero, sibling_same, sibling_newer, report_prop, propose, heard[report_port]};
 
   // restart table, one row per case; rows do not overlap
-  // key: fresh, h = 0, h = g, h > g, hp, propose, heard[p]
+  // key: fresh, h = 0, h = g, h newer than g, hp, propose, heard[p]
   // action: number, propose, heard, window restart, link flush
+  // an adopted number leaves heard[p] clear, because the proposal can be a
+  // flit sent before the sibling's last reset
   always_comb begin
     casez (case_key)
       7'b1_1_?_?_?_?_?: action = '{NUMBER_FIRST, PROPOSE_SET, HEARD_KEEP, 1'b0, 1'b0};
@@ -141,8 +154,8 @@ module temari_restart (
       7'b0_1_0_?_?_1_?: action = NONE;
       7'b0_1_0_?_?_0_1: action = '{NUMBER_NEXT, PROPOSE_SET, HEARD_CLEAR, 1'b1, 1'b1};
       7'b0_1_0_?_?_0_0: action = NONE;
-      7'b0_0_0_?_1_0_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_ONLY, 1'b1, 1'b1};
-      7'b0_0_0_1_1_1_?: action = '{NUMBER_TAKE, PROPOSE_CLEAR, HEARD_ONLY, 1'b1, 1'b1};
+      7'b0_0_0_1_1_?_?: action = '{NUMBER_TAKE, PROPOSE_SET, HEARD_CLEAR, 1'b1, 1'b1};
+      7'b0_0_0_1_0_1_?: action = '{NUMBER_PASS, PROPOSE_SET, HEARD_CLEAR, 1'b1, 1'b1};
       default: action = NONE;
     endcase
     if (!report_valid) begin
@@ -162,6 +175,7 @@ module temari_restart (
         NUMBER_FIRST: rnum <= 4'd1;
         NUMBER_TAKE: rnum <= report_rnum;
         NUMBER_NEXT: rnum <= number_next;
+        NUMBER_PASS: rnum <= sibling_next;
         default: rnum <= rnum;
       endcase
       case (action.propose)
@@ -171,7 +185,6 @@ module temari_restart (
       endcase
       case (action.heard)
         HEARD_SET: heard[report_port] <= 1'b1;
-        HEARD_ONLY: heard <= 4'(1 << report_port);
         HEARD_CLEAR: heard <= '0;
         default: heard <= heard;
       endcase
