@@ -318,9 +318,9 @@ were built, after the third review.
        the next request's acknowledge, so a write is lost with status 1 or a
        read returns the wrong data.
      - moderate
-     - None yet. It needs a core-side copy of the request fields (about 80
-       flops a node) or a change in the top's register unit. Listed as
-       ``ring_access_outlasts_reset``.
+     - The top's register unit finishes an access whose request falls
+       before its end without a done pulse, and starts the next access
+       after it (one flop).
      - no testbench run; a unit-testbench probe shows the new request
        presented while the old one is held
    * - 33
@@ -356,9 +356,10 @@ were built, after the third review.
        newer proposal, proposes it until it hears it back and leaves
        ``heard[p]`` clear, and a proposing die that hears a newer number
        without a proposal proposes ``next(h)``. The links' delays must
-       differ by less than one link latency. The specification and the
-       link-protocol model hold the rule; the RTL's table and the
-       testbench's sibling do not yet (pending ``restart_link_order``).
+       differ by less than one link latency. The specification, the
+       link-protocol model, the RTL's table and the testbench's sibling
+       hold the rule, with row 46's change. The design's worst skew between
+       links is not derived (pending ``restart_link_order``).
      - link-protocol model ``link_trace``, ``link_restart_progress``,
        ``link_restart_half``, ``link_restart_wrap``, ``link_mixed``;
        ``fault_serial`` fails on the previous rows
@@ -368,7 +369,7 @@ Review of the changed plan
 
 The changed specification and interface manual were reviewed against the
 requirements alone, after rows 31 to 35. Rows 36 to 45 are its findings.
-None is fixed yet; each serious and moderate one stands in the pending list.
+Each one that is not fixed stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +388,12 @@ None is fixed yet; each serious and moderate one stands in the pending list.
        leaves with wrong containers and ``out_err`` low. The bitmap macro
        and a ring write to the default map do the same.
      - serious
-     - Hold the vectors between the read and the pins in flops, and read
-       only into a free one (about 4,400 flops).
+     - The macro models now give read data only in the cycle after a read,
+       as the kit's model does. The egress takes the words into flops in
+       that cycle, into the output register or a queue of three vector
+       registers, and reads only while fewer than four vectors are held
+       (4,146 more flops, 88,530 cells at the top). The default map word
+       and the even bitmap are kept in flops until the read.
      - none yet; a directed stall run with station writes to both banks
        and a default-map write, and the reassembly model with the real
        egress structure
@@ -415,14 +420,18 @@ None is fixed yet; each serious and moderate one stands in the pending list.
        ``out_valid`` falls without a handshake and vectors already read
        and released are neither output nor counted as lost.
      - moderate
-     - Let vectors already read leave, and empty only the entries not read.
+     - Vectors already read leave with the handshake ahead of the new
+       window and do not count as releases; only entries not read are
+       emptied.
      - none yet; a sibling reset under back-pressure
    * - 40
      - The receive tree misses its targets (195.4 ps, 130.3 ps spread)
        because the 32-flit buffer's storage is on ``rx_fclk``.
      - moderate
-     - Cross through a 4 to 8 flit dual-clock FIFO and keep the 32-flit
-       buffer on ``core_clk``.
+     - The receive domain ends at an 8-flit dual-clock FIFO into
+       ``core_clk``, and the other 24 flits are on ``core_clk`` (2,433
+       registers and 9 clock gates on ``rx_fclk`` in synthesis, from 7,467
+       and 33).
      - the receive clock-target script
    * - 41
      - At port 0 each transmit path is about 462 ps with no common clock
@@ -436,8 +445,10 @@ None is fixed yet; each serious and moderate one stands in the pending list.
        edge is both lost and status 3, a lost frame's fragment may reach
        later nodes, and a write in flight may or may not take effect.
      - moderate
-     - Give per-node, edge-exact outcomes, and have node 0 drive valid low
-       for the rest of a frame it did not take.
+     - The interface manual gives the outcome at each edge and node (Ring
+       reset). A node starts no access in its first seven edges out of
+       reset, so an early read for node 0 always returns status 3. Node 0
+       drives ``valid`` low for the rest of a frame that it drops.
      - none yet; ring-reset cases at each of the first four edges
    * - 43
      - The top starts at 58.1% against 62%; at about 5:1 that needs a 56 um
@@ -460,3 +471,29 @@ None is fixed yet; each serious and moderate one stands in the pending list.
      - minor
      - The Floorplan section now names that run's north band of 6 um.
      - reading of the specification
+
+Findings while the changed plan was built
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - A pair on 7. Die 1 is reset, so die 0 restarts to 8 and proposes,
+       and is reset with the proposal on the links. Fresh die 1 takes 8,
+       fresh die 0 sees an earlier 0 and proposes 1, die 1 restarts to 9
+       and then adopts 1, which serial order makes newer than 9, while die
+       0 lands on 9. Each clears its proposal on the other's earlier flit,
+       and the dies hold 1 and 9 without a proposal (13 of 10,000 trials
+       of a two-die unit testbench with 0 to 3 cycles of skew).
+     - serious
+     - 1 is kept for the fresh pair and is older than every other number,
+       and ``next()`` runs over 2 to 15, compared modulo 14.
+     - link-protocol model ``link_restart_pair``; ``fault_pair_bottom``
+       fails without the change

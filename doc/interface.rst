@@ -10,7 +10,11 @@ Top pins
 --------
 
 All ``core_clk`` pins are sampled and driven on the rising edge. Handshake
-outputs come from flops, and ``out_ready`` goes only into flops.
+outputs come from flops, and ``out_ready`` goes only into flops. Once
+``out_valid`` is high it stays high, with ``out_data``, ``out_bitmap``,
+``out_profile`` and ``out_err`` unchanged, until the rising edge at which
+``out_ready`` is high. A window restart does not end it, and only
+``core_rst_n`` does.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +622,11 @@ Shared resources
    * - one entry
      - a late beat of a timed-out vector
      - dropped by the epoch check and counted in ``BEATS_LATE``
+   * - skid buffer
+     - window restart against vectors already read
+     - vectors whose read was issued leave in order with the handshake,
+       ahead of the new window. They count in ``VECTORS_OUT`` but not as
+       releases. Entries not yet read are emptied.
    * - release and seen reports
      - several ports report for one sibling
      - the top takes the report furthest ahead within the window

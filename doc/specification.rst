@@ -50,7 +50,8 @@ Levels and parameters
      - dual-clock FIFO from ``core_clk`` to ``tx_clk``
    * - receive buffer
      - 32 flits
-     - dual-clock FIFO from ``rx_fclk`` to ``core_clk``
+     - an 8-flit dual-clock FIFO from ``rx_fclk`` to ``core_clk`` and a
+       24-flit buffer on ``core_clk``
    * - port input buffer
      - 8 beats
      - two whole vectors, held by beat credit
@@ -218,9 +219,9 @@ Down beats
 Ports 0 and 1 form the west half and ports 2 and 3 the east half. One 600-bit
 down trunk runs from the middle of the top to each half. A skewed staging line
 holds beats 1 to 3 of a vector while beat 0 leaves, and the trunk carries one
-beat per cycle to the down station of the chosen port. Every beat carries the
-vector's masked bitmap, sequence number and profile; the port takes them from
-beat 0. The four beats of a vector go out in order, on four consecutive cycles.
+beat per cycle to the down station of the chosen port. Beat 0 carries the
+vector's masked bitmap, sequence number and profile, and the port takes them
+from beat 0 alone. The same fields of beats 1 to 3 carry no meaning. The four beats of a vector go out in order, on four consecutive cycles.
 The top therefore delivers two beats per cycle, at most one vector every two
 cycles.
 
@@ -270,16 +271,29 @@ Port receive
 
 Capture flops on both edges of ``rx_fclk`` sample every lane. The receive clock
 domain holds the capture flops, framing, the CRC check, header decoding and
-the write side of the receive buffer. Framing tries each of the four bit-time
+the write side of the receive FIFO. Framing tries each of the four bit-time
 offsets in turn until four consecutive training flits pass their CRC, and
 then holds that offset. Four consecutive flits that fail their CRC lose the
 alignment. A flit that fails its CRC is discarded and counted.
 
-Good vector flits are written into the receive buffer while the link is OPEN.
-In the core domain the flit extractor reads them, and the expansion network
-rebuilds the vector's four beats with every container in its own position and
-absent containers zero. Beats leave on the up bus in order, with ``up_last`` on
-beat 3. The extractor follows one vector at a time.
+Good vector flits are written into the receive FIFO while the link is OPEN.
+The receive FIFO is a dual-clock FIFO of 8 flits into ``core_clk``. It keeps
+the header's kind, sequence and profile or index fields and slots 1 to 6,
+because the count fields and the CRC are used in the receive domain only. In
+the core domain each flit moves on into a buffer of 24 flits as soon as that
+buffer has room, and the flit extractor takes the flits from there in order.
+The FIFO and the buffer together are the receive buffer of 32 flits. The
+expansion network rebuilds the vector's four beats with every container in
+its own position and absent containers zero. Beats leave on the up bus in
+order, with ``up_last`` on beat 3. The extractor follows one vector at a time.
+
+The FIFO's writer sees an entry free again about 5.3 ns after writing it:
+the write pointer's synchronizer into ``core_clk`` and the move (2.1 ns), and
+the read pointer's synchronizer into ``rx_fclk`` and its register (3.2 ns).
+At one flit every 1.6 ns the FIFO then holds four flits at most while the
+buffer has room. While the buffer is full, every flit in the FIFO and the
+buffer is within the credit of 32 flits, which the two hold together, so the
+FIFO never refuses a flit that the credit admitted.
 
 * A start flit begins a vector. Its flit count comes from its bitmap.
 * A data flit whose sequence number and index follow the current vector
@@ -331,20 +345,48 @@ Egress
 ^^^^^^
 
 The head entry is read as soon as it is complete, whatever ``out_ready`` says,
-into a skid buffer, and vectors leave one per cycle while entries are complete
-and the skid buffer has room. The skid buffer is the output register, one skid
-register and the output registers of the two banks' macros, which hold a
-vector's words until the next read of that bank. At most four vectors are
-between the read and the pins. The containers come from the eight macros of
-the head's bank, and the profile's receive default map is read in the same
-cycle. The output bitmap is the stored bitmap OR the default map word. A
-container valid only by default is zero, and so is every container that the
-stored bitmap does not mark.
+and vectors leave one per cycle while entries are complete and ``out_ready``
+is high. The read reaches the eight macros of the head's bank one cycle after
+it is issued, and their words are taken into flops in the next cycle, the
+only one in which they are valid (see Memory reads). The skid buffer that
+takes them is the output register, whose flops drive the ``out_*`` pins, and
+a queue of three vector registers. A vector whose words arrive while the
+output register is free and the queue is empty goes straight into the output
+register, and any other vector enters the queue. The output register takes
+the head of the queue whenever it is free. A read is issued only while fewer
+than four vectors are between the read and the pins, counting one that
+leaves in the same cycle, so every vector finds a free register. Four
+vectors cover the loop from ``out_ready`` through the read to the output
+register, which is what one vector per cycle needs. ``out_ready`` reaches
+only flops and the enables of clock gates.
+
+The containers come from the eight macros of the head's bank. The profile's
+receive default map and, for an even entry, the stored bitmap are read one
+cycle before the data read is issued and kept in flops until it is. The
+output bitmap is the stored bitmap OR the default map word. A container
+valid only by default is zero, and so is every container that the stored
+bitmap does not mark.
 
 A vector whose entry carries the error flag, or whose head timer expired,
 leaves with ``out_err`` high, zero containers and a zero bitmap, with its
 profile if its start flit arrived and zero otherwise. Each vector that leaves
-frees its entry and counts one release.
+counts one release, except a vector read before a window restart (see
+Restart).
+
+Memory reads
+^^^^^^^^^^^^
+
+Every macro sits behind a wrapper with the ports ``enable``, ``write``,
+``address``, ``write_data`` and ``read_data``. An access in a cycle with
+``enable`` high puts the addressed word on ``read_data`` after the clock edge,
+and a write puts the old contents of the word there while it stores
+``write_data``. ``read_data`` is valid only in the cycle after a read access.
+A write changes it and a cycle without an access leaves it unknown, so every
+user takes it into flops in that cycle. The mask map's word is used in the
+cycle after acceptance, a ring read of either map is captured in the cycle
+after its access, and the egress keeps the default map word, the bitmap and
+the containers in flops as described above. The models of the three macros
+behave in this way, as the kit's own model of ``fakeram_256x64`` does.
 
 Head timer
 ^^^^^^^^^^
@@ -376,8 +418,11 @@ Flow control
 Each link direction keeps two counts, both modulo 64. The sender's sent count
 counts every idle and vector flit sent while the link is READY. The receiver's
 finished count counts every flit received while the link is OPEN: an idle or
-failed flit at once, a vector flit when it leaves the receive buffer. Training
-flits are not counted. The receiver stamps its finished count into every flit
+failed flit at once, a vector flit when it leaves the receive buffer. A
+vector flit leaves the receive buffer when the extractor takes it. The core
+side keeps a Gray-coded count of these flits, which a synchronizer brings
+into ``rx_fclk``, where the finished count is kept. Training flits are not
+counted. The receiver stamps its finished count into every flit
 that it sends the other way.
 
 The sender may send a vector flit only while ``(sent - heard) mod 64`` is below
@@ -385,13 +430,14 @@ The sender may send a vector flit only while ``(sent - heard) mod 64`` is below
 newest good flit from the receiver. Idle flits need no credit. Counts travel as
 cumulative values, so a discarded header loses nothing.
 
-The credit round trip is about 21 ns: a flit time and its flight, capture,
-CRC check and buffer write (5.6 ns), the pointer synchronizer into
-``core_clk`` and the read (2.8 ns), the finished count's synchronizer into
-``tx_clk`` (2.4 ns), a wait for the next flit slot (1.6 ns), the return flit
-and its flight (3.2 ns), and its capture, decode and synchronizer into
-``tx_clk`` (5.6 ns). That is 13 flit times, and a receive buffer of 32 flits
-keeps the link busy with a margin of 2.4.
+The credit round trip is about 25 ns: a flit time and its flight, capture,
+CRC check and FIFO write (5.6 ns), the FIFO's pointer synchronizer into
+``core_clk``, the move into the buffer and the extractor's take (3.5 ns), the
+count of taken flits into ``rx_fclk`` and the finished count (3.2 ns), the
+finished count's synchronizer into ``tx_clk`` (2.4 ns), a wait for the next
+flit slot (1.6 ns), the return flit and its flight (3.2 ns), and its capture,
+decode and synchronizer into ``tx_clk`` (5.6 ns). That is 16 flit times, and a
+receive buffer of 32 flits keeps the link busy with a margin of 2.0.
 
 Both counts restart from zero each time the link opens (see Link state).
 
@@ -471,19 +517,27 @@ and is exact again after the next retrain.
 Restart
 -------
 
-A window restart empties this die's sequence window, reassembly entries,
-skid buffer and counters (``next_seq``, ``peer_released``, ``head`` and every
-port's seen and release reports) and flushes every link of the die. The top
-ignores beats on the up buses for 16 cycles after a restart, while the ports
-drop what they hold. The two
-dies agree on restarts through the restart number in training flits.
+A window restart empties this die's sequence window, every reassembly entry
+that the egress has not read, and the counters (``next_seq``,
+``peer_released``, ``head`` and every port's seen and release reports), and
+flushes every link of the die. Vectors whose read the egress has issued, at
+most four, stay in the skid buffer and leave in order with the usual
+handshake, ahead of every vector of the new window, so ``out_valid`` never
+falls without a handshake. They count in ``VECTORS_OUT``, and in
+``VECTORS_LOST`` with ``out_err``, but not as releases: ``head`` restarts at 0
+and moves only when a vector of the new window leaves. The top ignores beats
+on the up buses for 16 cycles after a restart, while the ports drop what they
+hold. The two dies agree on restarts through the restart number in training
+flits.
 
 The die keeps a restart number ``g`` (4 bits) and a propose flag in its core
 domain. A ``core_clk`` reset sets ``g = 0``, which means fresh: the die's window is
-empty and it needs the sibling to restart too. ``next(g)`` is ``g + 1``,
-skipping 0 (1 to 15). Non-zero numbers are compared in serial order: ``h`` is
-newer than ``g`` when ``(h - g) mod 15`` is 1 to 7, so of two different non-zero
-numbers exactly one is newer than the other. For each link the top also keeps a flag ``heard[p]``, set
+empty and it needs the sibling to restart too. ``next(g)`` is ``g + 1``, and
+``next(15)`` is 2, so ``next()`` makes the numbers 2 to 15. The number 1 is
+made only by a fresh pair and is older than every other non-zero number.
+Numbers from 2 to 15 are compared in serial order: ``h`` is newer than ``g``
+when ``(h - g) mod 14`` is 1 to 6. Of two different non-zero numbers at most
+one is newer than the other. For each link the top also keeps a flag ``heard[p]``, set
 when the sibling has carried the die's current ``g`` on link ``p``, and cleared by
 a restart.
 
@@ -532,21 +586,19 @@ because the proposal may be an old flit from before the sibling's last reset.
 The die proposes the adopted number until it hears it back, so the sibling
 follows even then. A proposing die has no link past TRAIN, so a further
 restart while it proposes loses nothing. A fresh pair starts again at 1,
-which has no place in serial order, and the last row covers that case.
+below every number that ``next()`` makes, so a die that proposes 1 restarts
+past any other number that it hears, and no die that holds a number adopts 1.
 
 Links carry vectors only between dies with equal, non-zero restart numbers.
 A die with such a link restarts its window only for a ``core_clk`` reset of
 the sibling, once for each, as long as the links keep to the skew bound in
 Timing assumptions. When both dies are reset within a link round trip, a die
-without a working link can restart more than once, but never more often than
-the two dies were reset. A ``tx_clk`` or ``rx_fclk`` reset retrains links
+without a working link can restart more than once. With two links the model
+finds no more restarts than the dies were reset, but with four links a stale
+proposal that arrives on two links can add one restart, at which no link is
+working. A ``tx_clk`` or ``rx_fclk`` reset retrains links
 without a window restart, and the vectors it loses are released as lost by
 the sibling's head timer.
-
-The RTL's restart table and the testbench's sibling still hold the previous
-rows (a die without a proposal adopts any proposal other than 0 and ``g``, a
-proposing die adopts a larger one, and both set ``heard[p]``), which
-deadlock when the links deliver out of their sending order.
 
 Resets
 ------
@@ -584,9 +636,12 @@ out of reset.
      - flushes every port's transmit buffer and serializer and stops the lanes
        and forwarded clocks; every link retrains
    * - ``rxP_rst_n``
-     - flushes port P's capture, framing and receive buffer; link P retrains
+     - flushes port P's capture, framing and receive FIFO; link P retrains,
+       and the rest of the receive buffer drains as the link leaves OPEN
    * - ``ring_rst_n``
-     - loses the ring frames in flight; settings and counters are kept
+     - loses the ring frames in flight and keeps settings, counters and both
+       maps; an access already passed to the core domain completes. The
+       interface manual gives the outcome at each edge (section Ring reset)
 
 Floorplan
 ---------
@@ -1058,7 +1113,7 @@ measured.
      - one lane buffer from the feed point to port P's ``rx_fclk`` pin,
        placed in o15
      - a branch for the 128 capture flops and a tree over the rest of the
-       7,488 registers
+       2,433 registers
    * - ``ring_clk``
      - a plain tree, not built
      - a plain tree over 384 registers
@@ -1093,9 +1148,8 @@ which centres the lanes' setup and hold at the slow corner. The receive
 branch serves the 128 capture flops from the ``rx_fclk`` pin. The chains and
 branches are held as built through every later repair.
 
-The rest of the ``rx_fclk`` tree reaches the framer and the receive buffer's
-storage, which lies behind 78 clock gates, so that tree is as deep as the
-``core_clk`` tree.
+The rest of the ``rx_fclk`` tree reaches the framer and the receive FIFO's
+storage, 1,680 registers behind eight clock gates.
 
 Measured figures
 ^^^^^^^^^^^^^^^^
@@ -1263,8 +1317,11 @@ data, order and progress.
 * ``reassembly.m`` is the top's reassembly pipeline cycle by cycle: the entry
   flops (epoch, complete, error, profile valid), the bitmap macro for even
   entries and flops for odd ones, two data banks, two up stations that hold
-  ``up_ready`` from a one-beat register, the one-cycle egress read into the
-  two-entry skid buffer and the head timer. Its only stalls are the ones
+  ``up_ready`` from a one-beat register, the one-cycle egress read into a
+  two-entry skid buffer and the head timer. The design's skid buffer holds
+  four vectors in flops (see Egress), and the model keeps the earlier two;
+  the testbench's back-pressure run and the egress assertions cover the
+  four. Its only stalls are the ones
   given above: the egress read before writes, ``up_ready``, the epoch check,
   a ring access to the receive default map and the head timeout.
 
@@ -1320,12 +1377,12 @@ rules of the model:
   by such an answer. The design's worst skew against this bound is not yet
   derived.
 * Restart numbers are compared in serial order, which holds while fewer than
-  eight numbers are made by ``next()`` during the life of a flit on a link.
+  seven numbers are made by ``next()`` during the life of a flit on a link.
   Under the skew bound a die makes such a number only after a reset of the
   sibling or by passing a number already on its way. With two ``core_clk``
   resets the model makes at most two (``link_restart_progress``,
-  ``fault_next_limit``), passes with five restart numbers
-  (``link_restart_range``) and fails with three (``fault_serial_range``).
+  ``fault_next_limit``), passes with three numbers made by ``next()``
+  (``link_restart_range``) and fails with two (``fault_serial_range``).
 * A READY link brings a report every flit time, so a release or seen report is
   never more than a fraction of the window old. The model lets a report be at
   most one release old.
@@ -1338,7 +1395,7 @@ rules of the model:
 * The sender counts idle flits as well as vector flits, so ``(sent - heard)``
   also grows with idle flits. It stays below 64 because the returning flits
   carry a finished count every flit time: the receive buffer (32) and the
-  credit round trip (13) give at most 45. The model counts vector flits only,
+  credit round trip (16) give at most 48. The model counts vector flits only,
   which is the same on both sides.
 * Four failures in a row lose the alignment, so failures before the receiver
   starts counting cost at most three flits of credit. The model loses the
@@ -1412,6 +1469,16 @@ switch, and ``make -C model/murphi faults`` shows the model failing on it.
        while fresh die 1 has seen a 0 of die 0 and proposes 1. Die 0 ignores
        1 as older, and die 1 ignores 2 because it is not proposed
      - the proposing die restarts with ``next(h)`` and proposes it
+   * - a fresh pair starts at 1, inside the serial order of ``next()``
+     - a pair on 7. Die 1 is reset, so die 0 restarts to 8 and proposes, and
+       is reset with the proposal on the links. Fresh die 1 takes 8, and
+       fresh die 0 sees an earlier 0 and proposes 1. Die 1 restarts to 9 on
+       die 0's 0 and then adopts 1, which is newer than 9, while die 0 passes
+       8 and lands on 9. Each clears its proposal on the other's earlier
+       flit: die 0 holds 9, die 1 holds 1, neither proposes, and no row
+       applies (``link_restart_pair``, ``fault_pair_bottom``)
+     - 1 is kept for the fresh pair and is older than every other number,
+       and ``next()`` runs over 2 to 15
    * - adopting a proposal sets ``heard[p]``
      - die 0 adopts die 1's pre-reset 2 on link 1 and marks link 1 heard.
        Die 1's 0, sent after that reset and already answered on link 0, then
@@ -1449,7 +1516,7 @@ Model sizes and runs
    * - buffers
      - transmit buffer 2 flits, receive buffer 2 flits, counts modulo 4, 3
        flits on the links and 2 on any one link and direction, open count of
-       1 bit, restart numbers 0 to 15 (0 to 5 in ``link_restart_range``)
+       1 bit, restart numbers 0 to 15 (0 to 4 in ``link_restart_range``)
      - one beat per station, one queued vector per port, skid buffer 2
    * - start
      - both dies paired on restart number 1 (8 and 14 in two runs) and every
