@@ -68,6 +68,18 @@ proc lane_chain {port} {
       error "$port: open input $input on [$gate getName]"
     }
     set cell [$source getInst]
+    # a buffer that repair put between flop and gate comes out
+    while {[string match BUF* [[$cell getMaster] getName]]} {
+      set behind [driver_of [[pin_of $cell A] getNet]]
+      if {$behind eq "NULL"} {
+        error "$port: open input on [$cell getName]"
+      }
+      set bypassed [[pin_of $cell Y] getNet]
+      $iterm disconnect
+      $iterm connect [$behind getNet]
+      drop_unloaded $bypassed
+      set cell [$behind getInst]
+    }
     if {[string match INV* [[$cell getMaster] getName]]} {
       set behind [driver_of [[pin_of $cell A] getNet]]
       while {$behind ne "NULL" && [string match BUF* [[[$behind getInst] getMaster] getName]]} {
