@@ -126,7 +126,9 @@ endef
 REPAIR := TIMING_CORNERS="slow fast"
 CTS_VALUES := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_NDR CTS_MAX_SKEW LANE_GATE_SIZE LANE_FLOP_SIZE LANE_SPLIT_BUFFER \
   LANE_BRANCH_ROOT LANE_BRANCH_LEAF LANE_BRANCH_FANOUT LANE_BRANCH_DELAY FORWARD_BRANCH_DELAY SETUP_MARGIN_PS HOLD_MARGIN_PS \
-  HOLD_BUFFER_PERCENT HOLD_CELLS MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
+  HOLD_BUFFER_PERCENT HOLD_CELLS MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER CTS_LEVEL_SCRIPT RX_TREE_ROOTS RX_TREE_ROOT \
+  RX_TREE_GATE RX_TREE_DRIVER RX_TREE_LEAF RX_TREE_FANOUT RX_TREE_DELAY RX_TREE_DELAY_PS RX_TREE_SPREAD_PS \
+  RX_TREE_CAPTURE_LEAD_PS RX_TREE_ROUNDS RX_LANE_DELAY
 REPORT_FILES := flow/corner_report.tcl flow/cts_branches.tcl flow/load.tcl
 
 # clock trees, the lanes' own branches, repair and legal placement
@@ -234,9 +236,9 @@ BENCH_TOP = $(shell $(PYTHON) flow/design_files.py --bench-top $(DESIGN_JSON))
 sim:
 	$(call run_simulation,$(TEST))
 
-# sign-off's lock, design, bench and mutant checks of this level
+# sign-off's lock, design, bench, mutant and coverage checks of this level
 bench:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(OUT)/signoff_bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(OUT)/signoff_bench
 
 model:
 	$(MAKE) -C model/murphi

@@ -10,7 +10,7 @@ LEVELS = ["temari_port", "temari_d2d"]
 
 # step, text, share of the cores (a fraction of the budget, at least 1)
 STEPS = [
-    ("bench", "sign-off lock, design, bench and mutants", 0.15),
+    ("bench", "sign-off lock, design, bench, mutants and coverage", 0.15),
     ("flow", "flow at full size, as far as it goes", 0.6),
     ("early", "sign-off early checks on the placed DEF", 0.3),
     ("check", "floorplan and scan check", 0.1),

@@ -143,6 +143,14 @@ package temari_scoreboard_pkg;
 
   sibling_vector_t sib_queue [$];
   int sib_epoch = 0;
+
+  // the design's release count as the sibling last heard it when its window restarted, by the epoch that ended:
+  // the design had read every vector below it into its egress, and each must still leave
+  int sib_read_limit [int];
+  int read_left_after_restart = 0;
+  int read_missing = 0;
+  int read_counted_lost = 0;
+  int session_core_resets = 0;
   int out_total = 0;
   int out_in_epoch = 0;
   int out_errors = 0;
@@ -178,6 +186,10 @@ package temari_scoreboard_pkg;
 
   // core resets of this die
   int core_resets = 0;
+
+  // with four links a stale proposal that arrives on two links can add a restart when both dies are reset
+  // within a round trip
+  int extra_restarts_allowed = 0;
 
   // the bodies sit in a class, so that the simulator builds each once instead of inlining it at every call
   class temari_scoreboard;
@@ -302,7 +314,7 @@ package temari_scoreboard_pkg;
       end else begin
         default_value[profile] = value;
         // vectors already read into the egress skid buffer keep the old word
-        map_writes[id].grace = abandoned ? 0 : 3;
+        map_writes[id].grace = abandoned ? 0 : 4;
         if (abandoned && default_pending[profile] == id) default_pending[profile] = -1;
       end
     endfunction
@@ -537,21 +549,38 @@ package temari_scoreboard_pkg;
       bit [63:0] expected_bitmap;
       now_ns = t;
       out_total++;
-      out_in_epoch++;
       out_since_reset++;
-      history_push(1, t, out_in_epoch);
       for (int i = 0; i < 256; i++)
         if (default_pending[i] >= 0 && map_writes[default_pending[i]].resolved) begin
           if (map_writes[default_pending[i]].grace > 0) map_writes[default_pending[i]].grace--;
           else default_pending[i] = -1;
         end
-      while (sib_queue.size() > 0 && sib_queue[0].epoch < sib_epoch) void'(sib_queue.pop_front());
+      // vectors of an earlier session that the design had read before its window restart leave first; one
+      // beyond the release count heard may also have been read
+      while (sib_queue.size() > 0 && sib_queue[0].epoch < sib_epoch) begin
+        bit read = sib_read_limit.exists(sib_queue[0].epoch) && sib_queue[0].index < sib_read_limit[sib_queue[0].epoch];
+        if (sib_entry_fits(sib_queue[0], data, bitmap, profile, error_flag)) begin
+          read_left_after_restart++;
+          break;
+        end
+        if (read) begin
+          read_missing++;
+          $display("note %0.3f ns: sibling sequence %0d of epoch %0d, read before the window restart, did not leave",
+                   t, sib_queue[0].index & 255, sib_queue[0].epoch);
+        end
+        void'(sib_queue.pop_front());
+      end
       if (sib_queue.size() == 0) begin
         board_error($sformatf("a vector left that the sibling never sent (profile %0d, err %0d)", profile,
                               error_flag));
         return;
       end
       entry = sib_queue.pop_front();
+      // a vector of an earlier session does not move the new window's head
+      if (entry.epoch == sib_epoch) begin
+        out_in_epoch++;
+        history_push(1, t, out_in_epoch);
+      end
       if (trace)
         $display("trace %0.3f ns: out sibling sequence %0d (port %0d, sent at %0.3f, lossy %0d), err %0d", t,
                  entry.index & 255, entry.port, entry.t_sent, entry.lossy, error_flag);
@@ -602,6 +631,14 @@ package temari_scoreboard_pkg;
             break;
           end
       end
+    endfunction
+
+    // whether a vector at out_* is this sibling vector, intact or lost
+    static function bit sib_entry_fits(sibling_vector_t entry, bit [2047:0] data, bit [63:0] bitmap,
+                                       bit [7:0] profile, bit error_flag);
+      if (error_flag) return data == 0 && bitmap == 0;
+      return profile == entry.vector.profile && (bitmap & entry.vector.bitmap) == entry.vector.bitmap &&
+             data == keep_marked(entry.vector.data, entry.vector.bitmap);
     endfunction
 
     // a timer that expires releases its head and every incomplete entry below the report m captured at its
@@ -666,6 +703,7 @@ package temari_scoreboard_pkg;
 
     static function void board_core_reset_assert(real t);
       core_resets++;
+      sib_read_limit.delete();
       board_disturb(t, "core reset asserted");
     endfunction
 
@@ -695,6 +733,7 @@ package temari_scoreboard_pkg;
       ours_epoch_base[epoch] = ours.size();
       ours_epoch = epoch;
       sib_epoch = epoch;
+      session_core_resets = core_resets;
       accepted_in_epoch = 0;
       out_in_epoch = 0;
       out_errors_in_epoch = 0;
@@ -706,7 +745,7 @@ package temari_scoreboard_pkg;
     static function void board_sib_restart(int epoch, real t);
       now_ns = t;
       sib_restarts++;
-      if (sib_restarts > core_resets + sib_core_resets)
+      if (sib_restarts > core_resets + sib_core_resets + extra_restarts_allowed)
         board_error($sformatf("sibling restarted its window (epoch %0d) without a core reset of either die", epoch));
       board_disturb(t, "sibling restarted its window");
     endfunction

@@ -23,6 +23,13 @@ module temari_sibling (
   real half_period [4] = '{0.400, 0.399, 0.401, 0.398};
   real start_offset [4] = '{0.050, 0.170, 0.290, 0.330};
 
+  // each link adds a delay of its own in each direction, fixed for the run by the seed and the run's name, so
+  // that flits can arrive out of their sending order across links; one link of each direction has none and
+  // another three tx_clk cycles, well below one link latency
+  localparam real SKEW_CYCLE = 0.8;
+  real skew_out [4];
+  real skew_in [4];
+
   typedef struct {
     int what;
     flit_t flit;
@@ -42,6 +49,30 @@ module temari_sibling (
     int index;
     bit corrupt;
   } queued_t;
+
+  // one flit slot of a link, made at the serializer and put on the lanes after the link's delay
+  localparam int SLOT_FLIT = 0;
+  localparam int SLOT_SLIP = 1;
+  localparam int SLOT_QUIET = 2;
+  localparam int SENT_TRAINING = 0;
+  localparam int SENT_VECTOR = 1;
+  localparam int SENT_IDLE = 2;
+
+  typedef struct {
+    int what;
+    flit_t flit;
+    int sent;
+    int epoch;
+    int index;
+    bit intact;
+  } slot_t;
+
+  slot_t slot_made [4];
+
+  // restart numbers of the design taken after a later-sent one of another number
+  real newest_training_launch = 0.0;
+  bit [3:0] newest_training_number = 4'd0;
+  int numbers_reordered = 0;
 
   localparam int EVENT_GOOD = 0;
   localparam int EVENT_FAILED = 1;
@@ -284,6 +315,8 @@ module temari_sibling (
 
   // the sibling's core_clk reset: fresh, with every link back to four TRAIN flits; alignment is kept
   function automatic void core_reset_self();
+    if (core_resets == session_core_resets)
+      sib_read_limit[epoch] = next_sequence - mod256(next_sequence - int'(peer_released));
     window_clear("core reset");
     restart_number = 4'd0;
     for (int p = 0; p < 4; p++) begin
@@ -294,11 +327,20 @@ module temari_sibling (
     board_sib_core_reset(epoch, $realtime);
   endfunction
 
+  // next() makes 2 to 15; 1 belongs to a fresh pair and is older than every other number
   function automatic bit [3:0] next_number(bit [3:0] number);
-    return (number == 4'd15) ? 4'd1 : number + 4'd1;
+    return (number == 4'd15) ? 4'd2 : number + 4'd1;
   endfunction
 
-  // restart table
+  // restart table; numbers from 2 to 15 are compared in serial order
+  function automatic bit number_newer(bit [3:0] number, bit [3:0] than);
+    int distance = (int'(number) - int'(than) + 14) % 14;
+    if (number == 0 || than == 0 || number == than) return 1'b0;
+    if (number == 1) return 1'b0;
+    if (than == 1) return 1'b1;
+    return distance >= 1 && distance <= 6;
+  endfunction
+
   function automatic void restart_rules(int p, bit [3:0] peer, bit peer_propose);
     if (restart_number == 0) begin
       if (peer == 0) begin
@@ -317,9 +359,12 @@ module temari_sibling (
         restart_window(next_number(restart_number));
         propose = 1'b1;
       end
-    end else if (peer_propose && (!propose || peer > restart_number)) begin
+    end else if (number_newer(peer, restart_number) && peer_propose) begin
       restart_window(peer);
-      heard_number[p] = 1'b1;
+      propose = 1'b1;
+    end else if (number_newer(peer, restart_number) && propose) begin
+      restart_window(next_number(peer));
+      propose = 1'b1;
     end
   endfunction
 
@@ -385,6 +430,11 @@ module temari_sibling (
       if (finish_pending[p] && item.t_launch >= finish_from[p] && state != LINK_TRAIN) begin
         finish_pending[p] = 1'b0;
         model_error($sformatf("port %0d: no TRAIN flit of the design after the sibling's retrain", p));
+      end
+      if (item.t_launch < newest_training_launch && flit[35:32] != newest_training_number) numbers_reordered++;
+      else if (item.t_launch > newest_training_launch) begin
+        newest_training_launch = item.t_launch;
+        newest_training_number = flit[35:32];
       end
       peer_seen[p] = 1'b1;
       peer_state[p] = state;
@@ -657,7 +707,7 @@ module temari_sibling (
           peer_seen[p] = 1'b0;
         end else board_disturb_end(outage_record[p], $realtime, $sformatf("sibling port %0d starts again", p));
       end
-      while (receive_events[p].size() > 0 && receive_events[p][0].t + RECEIVE_PIPELINE <= $realtime)
+      while (receive_events[p].size() > 0 && receive_events[p][0].t + RECEIVE_PIPELINE + skew_in[p] <= $realtime)
         process_event(p, receive_events[p].pop_front());
       if (receive_buffer[p].size() > 0 && !sib_pause_drain[p] &&
           receive_buffer[p][0].t + DRAIN_DELAY <= $realtime) begin
@@ -687,6 +737,7 @@ module temari_sibling (
     flit_t flit;
     bit corrupt = 1'b0;
     bit damage_release = 1'b0;
+    slot_made[p].sent = SENT_TRAINING;
     while (finish_due[p].size() > 0 && finish_due[p][0] <= $realtime) begin
       void'(finish_due[p].pop_front());
       finished_visible[p]++;
@@ -697,12 +748,16 @@ module temari_sibling (
         flit = item.flit;
         corrupt = item.corrupt;
         sib_flits_sent[p]++;
-        sib_last_sent[p] = $realtime;
         vector_sent_at[p] = sent_total[p] + 1;
-        board_sib_flit_sent(item.epoch, item.index, !corrupt, $realtime);
+        slot_made[p].sent = SENT_VECTOR;
+        slot_made[p].epoch = item.epoch;
+        slot_made[p].index = item.index;
+        slot_made[p].intact = !corrupt;
       end else begin
         flit = idle_flit(8'(next_sequence));
-        board_sib_idle_sent(epoch, next_sequence, $realtime);
+        slot_made[p].sent = SENT_IDLE;
+        slot_made[p].epoch = epoch;
+        slot_made[p].index = next_sequence;
         // damaged flits three apart, so that the alignment holds
         if (sib_release_damage[p] > 0 && release_damage_gap[p] == 0) begin
           damage_release = 1'b1;
@@ -813,6 +868,37 @@ module temari_sibling (
   endfunction
 
   initial begin
+    string run_name;
+    int run_seed;
+    bit [63:0] state;
+    int order [4] = '{0, 1, 2, 3};
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    state = 64'h2545_F491_4F6C_DD1D ^ (64'(run_seed) * 64'h9E37_79B9_7F4A_7C15);
+    for (int i = 0; i < run_name.len(); i++) state = (state ^ 64'(run_name[i])) * 64'h0000_0100_0000_01B3;
+    for (int direction = 0; direction < 2; direction++) begin
+      real skew [4];
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        state = state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
+        j = int'(state[62:33] % 30'(i + 1));
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      skew[order[0]] = 0.0;
+      skew[order[1]] = 3.0 * SKEW_CYCLE;
+      for (int k = 2; k < 4; k++) begin
+        state = state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
+        skew[order[k]] = real'(state[62:33] % 30'd241) * 0.01;
+      end
+      for (int i = 0; i < 4; i++)
+        if (direction == 0) skew_out[i] = skew[i];
+        else skew_in[i] = skew[i];
+    end
+    $display("note: link delays of the sibling, out %0.2f %0.2f %0.2f %0.2f ns, in %0.2f %0.2f %0.2f %0.2f ns",
+             skew_out[0], skew_out[1], skew_out[2], skew_out[3], skew_in[0], skew_in[1], skew_in[2], skew_in[3]);
     restart_number = 0;
     propose = 1'b0;
     epoch = 0;
@@ -869,22 +955,58 @@ module temari_sibling (
     assign launch_lane[p] = lane_out;
     assign launch_clock[p] = clock_out;
 
-    // lanes change at the sibling's clock edge, the forwarded clock 200 ps later
+    slot_t slots [$];
+
+    // flit slots, made at the serializer's pace
     initial begin
-      flit_t flit;
+      slot_t slot;
       #(start_offset[p]);
       forever begin
-        if (outage_active[p]) #(4.0 * half_period[p]);
-        else if (sib_slip[p]) begin
+        slot.sent = SENT_TRAINING;
+        if (outage_active[p]) begin
+          slot.what = SLOT_QUIET;
+          slots.push_back(slot);
+          #(4.0 * half_period[p]);
+        end else if (sib_slip[p]) begin
           sib_slip[p] = 1'b0;
           board_disturb($realtime, $sformatf("sibling link %0d slips one bit time", p));
+          slot.what = SLOT_SLIP;
+          slots.push_back(slot);
+          #(half_period[p]);
+        end else begin
+          slot.flit = next_flit(p);
+          slot.what = SLOT_FLIT;
+          slot.sent = slot_made[p].sent;
+          slot.epoch = slot_made[p].epoch;
+          slot.index = slot_made[p].index;
+          slot.intact = slot_made[p].intact;
+          slots.push_back(slot);
+          #(4.0 * half_period[p]);
+        end
+      end
+    end
+
+    // the same slots on the lanes after the link's delay: lanes change at the sibling's clock edge, the
+    // forwarded clock 200 ps later
+    initial begin
+      slot_t slot;
+      #(start_offset[p]);
+      #(skew_out[p] + 0.001);
+      forever begin
+        while (slots.size() == 0) #(0.001);
+        slot = slots.pop_front();
+        if (slot.what == SLOT_QUIET) #(4.0 * half_period[p]);
+        else if (slot.what == SLOT_SLIP) begin
           #(0.200);
           clock_out = ~clock_out;
           #(half_period[p] - 0.200);
         end else begin
-          flit = next_flit(p);
+          if (slot.sent == SENT_VECTOR) begin
+            sib_last_sent[p] = $realtime;
+            board_sib_flit_sent(slot.epoch, slot.index, slot.intact, $realtime);
+          end else if (slot.sent == SENT_IDLE) board_sib_idle_sent(slot.epoch, slot.index, $realtime);
           for (int b = 0; b < 4; b++) begin
-            lane_out = flit[64*b +: 64];
+            lane_out = slot.flit[64*b +: 64];
             #(0.200);
             clock_out = ~clock_out;
             #(half_period[p] - 0.200);

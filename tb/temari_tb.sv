@@ -282,6 +282,28 @@ module temari_tb;
   bit ready_hold_low = 1'b0;
   int out_run = 0;
 
+  // a vector offered at out_* stays, unchanged, until it is taken
+  logic held_valid = 1'b0;
+  logic [2047:0] held_data;
+  logic [63:0] held_bitmap;
+  logic [7:0] held_profile;
+  logic held_err;
+
+  always @(posedge core_clk) begin
+    if (held_valid && core_rst_n === 1'b1 && core_reset_edges == 0) begin
+      if (out_valid !== 1'b1) board_error("out_valid fell without a handshake");
+      else if (out_data !== held_data || out_bitmap !== held_bitmap || out_profile !== held_profile ||
+               out_err !== held_err)
+        board_error($sformatf("the vector at out_* changed while out_ready was low (bitmap %h to %h, err %b to %b)",
+                              held_bitmap, out_bitmap, held_err, out_err));
+    end
+    held_valid = out_valid === 1'b1 && out_ready !== 1'b1 && core_rst_n === 1'b1;
+    held_data = out_data;
+    held_bitmap = out_bitmap;
+    held_profile = out_profile;
+    held_err = out_err;
+  end
+
   always @(posedge core_clk) begin
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       if (core_reset_edges > 3) board_error("a vector left while the core was in reset");
@@ -321,6 +343,7 @@ module temari_tb;
   int ring_quiet = 0;
   int ring_frames_checked = 0;
   bit ring_tolerant [int];
+  bit ring_expect_lost [int];
 
   function automatic int ring_post(int node, int operation, int address, bit [63:0] value, real not_before);
     frame_t frame;
@@ -361,6 +384,10 @@ module temari_tb;
     // monitor: every byte comes back exactly RING_LATENCY cycles after the design took it
     if (ring_sent.size() > RING_LATENCY) begin
       back = ring_sent.pop_front();
+      if (back.valid && back.id >= 0 && ring_expect_lost.exists(back.id)) begin
+        back.valid = 1'b0;
+        if (back.position == 11) ring_lost[back.id] = 1'b1;
+      end
       if (back.valid && back.id >= 0 && ring_tolerant[back.id] && back.position == 0) ring_tolerate_left = 14;
       if (ring_quiet > 0 || ring_tolerate_left > 0) begin
         if (back.valid && back.id >= 0 && back.position == 11) begin
@@ -618,9 +645,13 @@ module temari_tb;
   // dies the count lies between the two bounds
   task automatic final_checks();
     mask_switch_check();
+    if (read_missing > read_counted_lost)
+      board_error($sformatf("%0d sibling vectors that the design had read and released before a window restart neither left nor were counted as lost",
+                            read_missing - read_counted_lost));
     if (sib_core_resets == 0 && sib_restarts != core_resets)
       board_error($sformatf("the sibling restarted %0d times for %0d core resets", sib_restarts, core_resets));
-    if (sib_core_resets != 0 && (sib_restarts < core_resets || sib_restarts > core_resets + sib_core_resets))
+    if (sib_core_resets != 0 &&
+        (sib_restarts < core_resets || sib_restarts > core_resets + sib_core_resets + extra_restarts_allowed))
       board_error($sformatf("the sibling restarted %0d times for %0d core resets here and %0d of its own",
                             sib_restarts, core_resets, sib_core_resets));
   endtask
@@ -700,6 +731,10 @@ module temari_tb;
   endtask
 
   int head_timeout_value = 1024;
+  // training after both dies' resets: eight exchanges (fresh numbers, a proposal, its echo, the two further
+  // numbers that two resets may make, SYNC, OPEN, READY), each a credit round trip of 25 ns plus the sibling's
+  // longest link delay both ways, and the 64 core cycles that a link stays out of READY
+  real training_bound_ns = 8.0 * (25.0 + 2.0 * 3.0 * 0.8) + 64.0 * 0.709;
 
   task automatic set_head_timeout(int value);
     if (value < head_timeout_value) head_timeout_ns = real'(value) * core_period;
@@ -714,6 +749,8 @@ module temari_tb;
     #(phase);
     core_reset_pulse();
   endtask
+
+  int reordered_in_cases = 0;
 
   task automatic core_reset_pulse();
     real release_time;
@@ -944,6 +981,61 @@ module temari_tb;
     restarts_check(why);
   endtask
 
+  // both dies reset within a link round trip while the links differ in delay: the dies must agree on one
+  // restart number with neither proposing, and bring every link to READY within the training bound; with four
+  // links a stale proposal on two of them may add one restart to the two that the resets cause
+  task automatic resets_close_together(real gap, bit sibling_first);
+    real later;
+    real taken;
+    bit [63:0] value;
+    int sibling_restarts = sib_restarts;
+    int reordered = sibling.numbers_reordered;
+    string why = $sformatf("core resets of the %s %0.1f ns apart, links skewed", sibling_first ?
+                           "sibling and then the design" : "design and then the sibling", gap);
+    extra_restarts_allowed++;
+    do @(posedge core_clk); while (!(in_valid === 1'b1 && in_ready === 1'b1));
+    if (sibling_first) begin
+      sib_core_reset_when = 1;
+      #(gap);
+      core_reset_pulse();
+      later = $realtime;
+    end else begin
+      fork
+        core_reset_pulse();
+      join_none
+      #(gap);
+      sib_core_reset_when = 1;
+      while (core_rst_n !== 1'b1 || sib_core_reset_when != 0) #(0.1);
+      later = $realtime;
+    end
+    while (!links_ready() && $realtime - later < 1500.0) #(1.0);
+    taken = $realtime - later;
+    if (!links_ready()) board_error($sformatf("links not READY 1500 ns after %s", why));
+    else begin
+      $display("note %0.3f ns: every link READY %0.1f ns after %s", $realtime, taken, why);
+      if (taken > training_bound_ns)
+        board_error($sformatf("links took %0.1f ns to READY after %s, more than the %0.1f ns of the training bound",
+                              taken, why, training_bound_ns));
+    end
+    if (sibling.restart_number == 0 || sibling.propose)
+      board_error($sformatf("the sibling holds restart number %0d with propose %0d after %s", sibling.restart_number,
+                            sibling.propose, why));
+    if (sib_restarts - sibling_restarts > 3)
+      board_error($sformatf("the sibling restarted %0d times for %s", sib_restarts - sibling_restarts, why));
+    while (init_edges_left > 0) @(posedge core_clk);
+    #(150.0);
+    recovery_check($realtime - 140.0);
+    restart_state_check(why);
+    register_read(0, 16'h0206, value);
+    if (value[31:0] > 32'd3) board_error($sformatf("RESTARTS reads %0d after %s", value[31:0], why));
+    else $display("note %0.3f ns: %0d window restarts of the design, %0d of the sibling after %s", $realtime,
+                  value[31:0], sib_restarts - sibling_restarts, why);
+    $display("note %0.3f ns: %0d restart numbers of the design reached the sibling after a later-sent other number",
+             $realtime, sibling.numbers_reordered - reordered);
+    reordered_in_cases += sibling.numbers_reordered - reordered;
+    ring_settle();
+  endtask
+
   task automatic run_reset_core();
     real phases [3] = '{0.010, 0.350, 0.700};
     bit [63:0] value;
@@ -956,6 +1048,10 @@ module temari_tb;
     resets_design_then_sibling(4, 0, "core resets of the design and then the sibling, with link 0 running");
     resets_design_then_sibling(2, -1, "core resets of the design and then the sibling, with the design's answer on the wire");
     resets_sibling_then_design();
+    resets_close_together(6.0, 1'b0);
+    resets_close_together(14.0, 1'b1);
+    if (reordered_in_cases == 0)
+      board_error("the skewed links delivered no restart number out of its sending order in the close resets");
     foreach (phases[i]) begin
       // the egress holds vectors from the first one after the second reset
       if (i == 1) ready_hold_low = 1'b1;
@@ -1087,6 +1183,7 @@ module temari_tb;
     bit [7:0] status;
     int id;
     bring_up();
+    ring_access_across_reset();
     setup_maps();
     set_head_timeout(900);
     start_traffic();
@@ -1118,12 +1215,193 @@ module temari_tb;
     for (int p = 0; p < 4; p++)
       register_check(1 + p, 16'h0000, 64'h1, 64'h1, $sformatf("LINK_CONTROL of port %0d after the ring resets", p));
     ring_settle();
-    #(500.0);
-    for (int p = 0; p < 4; p++)
-      register_check(1 + p, 16'h0000, 64'h1, 64'h1, $sformatf("LINK_CONTROL of port %0d 500 ns later", p));
+    ring_reset_edges();
     drain(500.0);
     counter_checks();
     flit_counter_checks();
+  endtask
+
+  // Ring resets against one frame, with the edges of the interface manual's table counted from the edge at
+  // which node 0 samples byte 0 of the frame. The pin changes 0.3 ns after an edge, so the next edge is the
+  // first to sample the new level. Writes go to unused default map words at node 0 and to LINK_CONTROL at the
+  // ports, and are read back together at the end.
+  typedef struct {
+    int node;
+    int address;
+    bit [63:0] old_value;
+    bit [63:0] new_value;
+    bit effect;
+    bit either;
+    int write_id;
+    string what;
+  } ring_write_check_t;
+
+  ring_write_check_t ring_write_checks [$];
+
+  function automatic int ring_edge_write(int node, int profile, string what, bit effect, int not_before_edges,
+                                         real edge_zero);
+    ring_write_check_t check;
+    check.node = node;
+    check.address = (node == 0) ? (16'h0100 | profile) : 16'h0000;
+    check.old_value = (node == 0) ? default_value[profile] : 64'd1;
+    check.new_value = (node == 0) ? {random32(), random32()} : 64'd0;
+    check.effect = effect;
+    check.either = 1'b0;
+    check.write_id = (node == 0) ? map_write_issue(1, profile, check.new_value) : -1;
+    check.what = what;
+    ring_write_checks.push_back(check);
+    return ring_post(node, 1, check.address, check.new_value, edge_zero + 4.0 * real'(not_before_edges) - 0.1);
+  endfunction
+
+  task automatic ring_reset_pin(logic value);
+    @(posedge ring_clk);
+    #(0.3);
+    ring_rst_n = value;
+    if (!value) begin
+      ring_lose_all();
+      ring_quiet = 4;
+      ring_queue.delete();
+    end
+  endtask
+
+  // released at edge r (before byte 0): r from -1 up drops the frame at node 0, -5 to -2 puts byte 0 at one
+  // of node 0's first four edges out of reset, where a read of node 0 returns status 3 with zero data and is
+  // not made and every other frame is served, and -6 or earlier serves the frame
+  task automatic ring_release_case(int r, int node, bit write, int profile);
+    real edge_zero;
+    int id;
+    bit [7:0] status;
+    bit [63:0] value;
+    bit dropped = r >= -1;
+    bit refused = !dropped && r >= -5 && node == 0 && !write;
+    string what;
+    if (write) what = $sformatf("write of node %0d, ring reset released at edge %0d", node, r);
+    else what = $sformatf("read of node %0d, ring reset released at edge %0d", node, r);
+    ring_settle();
+    ring_reset_pin(1'b0);
+    repeat (4) @(posedge ring_clk);
+    #(0.3);
+    ring_rst_n = 1'b1;
+    // the edge after this one is the first to sample the release
+    edge_zero = $realtime - 0.3 + 4.0 * real'(1 - r);
+    if (write) id = ring_edge_write(node, profile, what, !dropped, -1, edge_zero);
+    else id = ring_post(node, 0, (node == 0) ? 16'h0200 : 16'h0000, 64'd0, edge_zero - 4.1);
+    if (dropped) ring_expect_lost[id] = 1'b1;
+    ring_wait(id, status, value);
+    if (status == 8'hFF) $display("note %0.3f ns: %s: lost", $realtime, what);
+    else $display("note %0.3f ns: %s: status %0d, data %h", $realtime, what, status, value);
+    if (dropped && status != 8'hFF) board_error($sformatf("%s came back with status %0d, expected to be dropped whole", what, status));
+    if (!dropped && refused && (status != 8'd3 || value != 64'd0))
+      board_error($sformatf("%s returned status %0d with data %h, expected status 3 with zero data", what, status, value));
+    if (!dropped && !refused && status != 8'd1) board_error($sformatf("%s returned status %0d, expected 1", what, status));
+    if (!dropped && !refused && !write && status == 8'd1 &&
+        value != ((node == 0) ? 64'(head_timeout_value) : 64'd1))
+      board_error($sformatf("%s returned %h", what, value));
+  endtask
+
+  // asserted at edge a, while the frame for node n is on the ring: no byte of it leaves on ring_out_*, a
+  // write takes effect when a is 16n + 11 or later and not when a is 16n + 9 or earlier, and at 16n + 10 either
+  // outcome is allowed
+  task automatic ring_assert_case(int node, int a, int profile);
+    real edge_zero;
+    int id;
+    string what = $sformatf("write of node %0d, ring reset asserted at edge %0d", node, a);
+    ring_settle();
+    @(posedge ring_clk);
+    edge_zero = $realtime + 8.0;
+    id = ring_edge_write(node, profile, what, a >= 16 * node + 11, -1, edge_zero);
+    ring_write_checks[$].either = (a == 16 * node + 10);
+    #(edge_zero + 4.0 * real'(a - 1) - 1.0 - $realtime);
+    ring_reset_pin(1'b0);
+    repeat (4) @(posedge ring_clk);
+    #(0.3);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_reset_edges();
+    bit [63:0] value;
+    int ids [$];
+    ring_release_case(-1, 0, 1'b0, 0);
+    ring_release_case(-2, 0, 1'b0, 0);
+    ring_release_case(-6, 0, 1'b0, 0);
+    ring_release_case(-2, 0, 1'b1, 250);
+    ring_release_case(-2, 3, 1'b0, 0);
+    // the first four edges of a frame at its node, for each port's node; every port node is read back, which
+    // is also the late answer check after the ring resets above
+    for (int j = 0; j < 4; j++) ring_assert_case(j + 1, 16 * (j + 1) + j, 0);
+    ring_assert_case(0, 9, 252);
+    ring_assert_case(0, 10, 253);
+    ring_assert_case(0, 11, 254);
+    ring_settle();
+    foreach (ring_write_checks[i]) ids.push_back(ring_post(ring_write_checks[i].node, 0, ring_write_checks[i].address,
+                                                          64'd0, 0.0));
+    foreach (ring_write_checks[i]) begin
+      bit [7:0] status;
+      ring_wait(ids[i], status, value);
+      if (status != 8'd1) board_error($sformatf("read-back after the %s returned status %0d", ring_write_checks[i].what,
+                                                status));
+      if (ring_write_checks[i].either && value != ring_write_checks[i].new_value && value != ring_write_checks[i].old_value)
+        board_error($sformatf("%s left neither the old nor the new word (reads %h)", ring_write_checks[i].what, value));
+      else if (ring_write_checks[i].either)
+        ;
+      else if (ring_write_checks[i].effect && value != ring_write_checks[i].new_value)
+        board_error($sformatf("%s did not take effect (reads %h)", ring_write_checks[i].what, value));
+      else if (!ring_write_checks[i].effect && value != ring_write_checks[i].old_value)
+        board_error($sformatf("%s took effect (reads %h)", ring_write_checks[i].what, value));
+      if (ring_write_checks[i].write_id >= 0) map_write_resolve(ring_write_checks[i].write_id, value);
+      if (ring_write_checks[i].node != 0 && value != 64'd1) register_write(ring_write_checks[i].node, 16'h0000, 64'd1);
+    end
+    ring_write_checks.delete();
+    ring_settle();
+  endtask
+
+  // a mask write waits for the end of map initialization at bring-up, and a ring reset falls while the core
+  // side still holds it; the held access completes without an answer and the next one starts after it, so a
+  // read returns its register's value and a write takes effect, whether its frame returns status 1 or 3
+  task automatic ring_access_across_reset();
+    bit [63:0] word = 64'h0F0F_00FF_F0F0_FF00;
+    bit [7:0] status;
+    bit [63:0] value;
+    int write_id;
+    int id;
+    int ids [3];
+    write_id = map_write_issue(0, 9, word);
+    id = ring_post(0, 1, 16'h0009, word, 0.0);
+    // the write has crossed into the core domain once its tenth byte has arrived
+    #(75.0);
+    @(posedge ring_clk);
+    #(0.3);
+    if (init_edges_left < 60) board_error("map initialization ended before the ring reset of the held-access case");
+    ring_rst_n = 1'b0;
+    ring_lose_all();
+    ring_quiet = 4;
+    ring_queue.delete();
+    #(9.0);
+    ring_rst_n = 1'b1;
+    ids[0] = ring_post(0, 1, 16'h0200, 64'd950, $realtime + 20.0);
+    ids[1] = ring_post(0, 0, 16'h01FE, 64'd0, 0.0);
+    ids[2] = ring_post(0, 0, 16'h0200, 64'd0, 0.0);
+    foreach (ids[i]) begin
+      ring_wait(ids[i], status, value);
+      $display("note %0.3f ns: frame %0d after the ring reset with a map access held returned status %0d, data %h",
+               $realtime, i, status, value);
+      if (status != 8'd1 && status != 8'd3)
+        board_error($sformatf("frame %0d after the ring reset with a map access held returned status %0d", i, status));
+      // the access behind the held one is made even when its frame returns status 3
+      if (i == 0) head_timeout_value = 950;
+      if (status == 8'd1 && i == 1 && value != 64'd0)
+        board_error($sformatf("DEFAULT_MAP of profile 254 reads %h after a ring reset with a map access held", value));
+      if (status == 8'd1 && i == 2 && value[15:0] != 16'(head_timeout_value) && value[15:0] != 16'd950)
+        board_error($sformatf("HEAD_TIMEOUT reads %h after a ring reset with a map access held", value));
+    end
+    ring_settle();
+    register_check(0, 16'h0200, 64'hFFFF, 64'(head_timeout_value), "HEAD_TIMEOUT after a ring reset with a map access held");
+    register_read(0, 16'h0009, value);
+    if (value != word && value != 64'hFFFF_FFFF_FFFF_FFFF)
+      board_error($sformatf("MASK_MAP of profile 9 reads %h after its write was held across a ring reset", value));
+    map_write_resolve(write_id, value);
+    ring_settle();
   endtask
 
   task automatic run_lane_errors();
@@ -1384,8 +1662,74 @@ module temari_tb;
     ready_hold_low = 1'b0;
     ready_percent = 100;
     #(100.0);
+    stall_case();
     full_transmit_buffer();
+    restart_under_backpressure();
     drain(700.0);
+  endtask
+
+  task automatic wait_out_valid(real limit_ns, string why);
+    real start = $realtime;
+    while (out_valid !== 1'b1 && $realtime - start < limit_ns) @(posedge core_clk);
+    if (out_valid !== 1'b1) board_error($sformatf("no vector waits at out_* in %s", why));
+  endtask
+
+  // vectors wait between the read and the pins while later entries complete, so that the stations write both
+  // banks and the bitmap macro, and the ring writes the default map of a profile that no vector carries; every
+  // waiting vector must still leave with its own containers and bitmap
+  task automatic stall_case();
+    int sent_before;
+    int unused_profile = 200;
+    real start;
+    map_write(1, unused_profile, 64'hA5A5_0F0F_3C3C_5A5A, 1'b0, 0.0);
+    ready_hold_low = 1'b1;
+    wait_out_valid(300.0, "the egress stall");
+    #(30.0);
+    sent_before = sibling.next_sequence;
+    start = $realtime;
+    while (sibling.next_sequence < sent_before + 8 && $realtime - start < 300.0) #(2.0);
+    if (sibling.next_sequence < sent_before + 8)
+      board_error($sformatf("the sibling sent %0d vectors during the egress stall, expected 8",
+                            sibling.next_sequence - sent_before));
+    // their flits reach the stations while the read vectors wait
+    #(100.0);
+    map_write(1, unused_profile, 64'h0123_4567_89AB_CDEF, 1'b0, 0.0);
+    #(30.0);
+    $display("note %0.3f ns: out_* held while %0d later vectors arrived and the default map was written", $realtime,
+             sibling.next_sequence - sent_before);
+    if (out_valid !== 1'b1) board_error("no vector waits at out_* in the egress stall");
+    ready_hold_low = 1'b0;
+    #(100.0);
+  endtask
+
+  // the sibling is reset while vectors that the design has read wait at its egress, and the design restarts
+  // its window; out_valid must not fall without a handshake, and every vector that the design had released
+  // by its count must leave or be counted as lost
+  task automatic restart_under_backpressure();
+    int out_before;
+    int missing_before = read_missing;
+    int left_before = read_left_after_restart;
+    int errors_before = out_errors_since_reset;
+    bit [63:0] value;
+    ready_hold_low = 1'b1;
+    wait_out_valid(300.0, "the back-pressure before the sibling's reset");
+    #(60.0);
+    $display("note %0.3f ns: the sibling is reset with a vector waiting at out_*", $realtime);
+    out_before = out_total;
+    sib_core_reset_when = 1;
+    #(400.0);
+    ready_hold_low = 1'b0;
+    wait_links(900.0, "the sibling's reset under back-pressure");
+    #(200.0);
+    $display("note %0.3f ns: %0d of them left after the window restart, %0d did not", $realtime,
+             read_left_after_restart - left_before, read_missing - missing_before);
+    if (out_total == out_before) board_error("no vector left after the sibling's reset under back-pressure");
+    if (read_missing > missing_before) begin
+      register_read(0, 16'h0204, value);
+      if (value[31:0] - 32'(errors_before) == 32'(read_missing - missing_before))
+        read_counted_lost += read_missing - missing_before;
+    end
+    ring_settle();
   endtask
 
   // one vector of the given flit count, offered alone; returns whether it was accepted within the limit
@@ -1534,10 +1878,10 @@ module temari_tb;
     #(0.001);
     case (test_name)
       "workload": watchdog_ns = 4500.0;
-      "reset_core": watchdog_ns = 10000.0;
-      "reset_ring": watchdog_ns = 8000.0;
+      "reset_core": watchdog_ns = 13000.0;
+      "reset_ring": watchdog_ns = 13000.0;
       "reset_tx": watchdog_ns = 9000.0;
-      "backpressure": watchdog_ns = 10000.0;
+      "backpressure": watchdog_ns = 13000.0;
       "outage": watchdog_ns = 8000.0;
       default: watchdog_ns = 5000.0;
     endcase
