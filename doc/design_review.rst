@@ -241,8 +241,8 @@ This review took the changed plan, which is the specification with rows 17 to
        link-protocol model passes with these rules and fails without each of
        them. The RTL's restart table and the testbench's sibling follow these
        rows, which row 35 supersedes.
-     - link-protocol model (``link_restart``); the testbench does not reset
-       the sibling's core
+     - link-protocol model (``link_restart``); ``test=reset_core`` runs the
+       rows of rows 35 and 46 that replace these
    * - 25
      - A ``tx_rst_n`` empties four full transmit buffers without reads, so no
        slot returns and the ports never become eligible again.
@@ -321,8 +321,9 @@ were built, after the third review.
      - The top's register unit finishes an access whose request falls
        before its end without a done pulse, and starts the next access
        after it (one flop).
-     - no testbench run; a unit-testbench probe shows the new request
-       presented while the old one is held
+     - ``test=reset_ring`` (a mask write held through map initialization at
+       bring-up, a ring reset under it, then a write and two reads of node
+       0)
    * - 33
      - The port's receive domain was fenced into the southern 15 um. Its
        receive buffer holds about 8,600 registers, and the port's global
@@ -362,7 +363,8 @@ were built, after the third review.
        links is not derived (pending ``restart_link_order``).
      - link-protocol model ``link_trace``, ``link_restart_progress``,
        ``link_restart_half``, ``link_restart_wrap``, ``link_mixed``;
-       ``fault_serial`` fails on the previous rows
+       ``fault_serial`` fails on the previous rows; ``test=reset_core``
+       (two close core resets with the sibling's links up to 2.4 ns apart)
 
 Review of the changed plan
 --------------------------
@@ -394,16 +396,18 @@ Each one that is not fixed stands in the pending list.
        registers, and reads only while fewer than four vectors are held
        (4,146 more flops, 88,530 cells at the top). The default map word
        and the even bitmap are kept in flops until the read.
-     - none yet; a directed stall run with station writes to both banks
-       and a default-map write, and the reassembly model with the real
-       egress structure
+     - ``test=backpressure`` (egress stall: eight vectors arrive and a
+       default map word is written while vectors wait); the hold check of
+       ``out_*`` in every run; the egress assertions. The reassembly model
+       keeps a skid buffer of two
    * - 37
      - The restart rows of row 24 deadlock when the ports carry a change of
        restart number a ``tx_clk`` cycle apart (the trace of row 35, found
        independently with 0.3 ns of skew between ports).
      - serious
      - As row 35.
-     - link-protocol model with per-link order
+     - link-protocol model with per-link order; ``test=reset_core`` (close
+       resets, skewed links)
    * - 38
      - For 120 ps of skew, the top's registers must arrive no earlier than
        about 322 ps if port 3's arrive at 442 ps; then ``in_ready`` misses
@@ -423,7 +427,8 @@ Each one that is not fixed stands in the pending list.
      - Vectors already read leave with the handshake ahead of the new
        window and do not count as releases; only entries not read are
        emptied.
-     - none yet; a sibling reset under back-pressure
+     - ``test=backpressure`` (sibling reset under back-pressure); the hold
+       check of ``out_*`` in every run
    * - 40
      - The receive tree misses its targets (195.4 ps, 130.3 ps spread)
        because the 32-flit buffer's storage is on ``rx_fclk``.
@@ -449,7 +454,8 @@ Each one that is not fixed stands in the pending list.
        reset). A node starts no access in its first seven edges out of
        reset, so an early read for node 0 always returns status 3. Node 0
        drives ``valid`` low for the rest of a frame that it drops.
-     - none yet; ring-reset cases at each of the first four edges
+     - ``test=reset_ring`` (releases at edges -1, -2 and -6, assertions at
+       16n to 16n + 3 for each port node and at 9, 10 and 11 for node 0)
    * - 43
      - The top starts at 58.1% against 62%; at about 5:1 that needs a 56 um
        station band, which overflowed.

@@ -465,9 +465,11 @@ reset is still waiting in the core domain.
      - the whole frame, at edges 80 to 91
      - takes effect
 
-For an assertion at any edge a, a write for node n takes effect exactly when a
-is 16n + 10 or later, and a read for node n is made in the core domain exactly
-when a is 16n + 2 or later. The frame leaves ``ring_out_*`` whole when a is 90
+For an assertion at any edge a, a write for node n takes effect when a is
+16n + 11 or later and not when a is 16n + 9 or earlier. At 16n + 10 the
+request and the reset meet in the crossing, and either outcome is allowed.
+A read for node n is made in the core domain exactly when a is 16n + 2 or
+later. The frame leaves ``ring_out_*`` whole when a is 90
 or later. When a is 79 to 89, bytes 0 to a - 79 leave and ``ring_out_valid`` is
 low from edge a + 2. Otherwise no byte of the frame leaves.
 

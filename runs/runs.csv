@@ -48,3 +48,16 @@ mut5,temari_d2d,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
 mut5,temari_port,mutants,4fbfd19,8,,,,,,,,,bench_mutant_survivors.rst
 ci6,both,CI (17 steps),4fbfd19,8,,,,,,,,,ci_side_by_side.rst
 ci7,both,CI (17 steps),988ef41,8,,,,,,,,,ci_side_by_side.rst
+portrtl3-1,temari_port,synthesis (rtl check),e2e2e70 with one register per FIFO entry,8,63844,12548.6,,-187 (estimate),,,,,port_fifo_storage.rst
+portrtl3-2,temari_port,synthesis,e2e2e70 with the receive FIFO,8,63966,12564.8,,-177 (estimate),,,,,port_receive_fifo.rst
+toprtl3,temari_d2d,synthesis,e2e2e70 with the egress of top_egress_read_data.rst,8,88530,42784,,-323 (estimate),,,,,top_egress_read_data.rst
+toprtl3,both,bench,e2e2e70 with the egress of top_egress_read_data.rst,8,,,,,,,,,top_egress_read_data.rst
+ring3,temari_d2d,bench (ring unit testbench and sign-off bench),e2e2e70 with the ring edits of ring_reset_outcomes.rst,8,,,,,,,,,ring_reset_outcomes.rst
+restart3,temari_d2d,unit testbench and link model,e2e2e70 with the serial-order table,8,,,,,,,,,restart_serial_order.rst
+r2,temari_port,final (detailed route),e2e2e70 with pin buffers (netlist and floorplan of the earlier build),8,85990 instances,16462,72.2,-32.1,-1891.1,-28.2,14,0,port_buffers.rst
+so2,temari_port,sign-off electrical slack parasitics,layout of run r2,8,,,,-32.5,,-27.9,,,port_buffers.rst
+t2,temari_port,targets interface,layout of run r2,8,,,,,,,,,lane_table_scripts.rst
+t3,temari_d2d,targets flat (estimated wires; not judged),placed top of CI 988ef41 with the port before r2,8,,,,,,,,,lane_table_scripts.rst
+verif3,both,bench mutants coverage,9b01f58 with the serial-order table and the bench of bench_link_skew_stall_ring.rst,8,,,,,,,,,bench_link_skew_stall_ring.rst
+r3,temari_port,final (detailed route),221d59e,8,63936,,72.3,-33.3,-2309.0,-26.9,,0,port_receive_fifo.rst
+so3,temari_port,whole sign-off (drc and gate-level still running at the time of writing),layout of run r3,8,,,,-33.2,,-26.8,,,port_receive_fifo.rst
