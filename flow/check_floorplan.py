@@ -11,6 +11,8 @@ env = os.environ
 level = env["LEVEL"]
 out = env["OUT"]
 placed = env.get("CHECK_DEF", f"{out}/3_place.def")
+# utilization is judged on the placed design, before trees and repair
+placed_only = f"{out}/3_place.def"
 
 # targets of the specification, by level
 TARGETS = {
@@ -98,16 +100,40 @@ if unplaced:
 keepout = target.get("keepout_um", 0.0)
 keep_box = (die.xMax() - round(keepout * dbu), die.yMin(), die.xMax(), die.yMin() + round(keepout * dbu))
 core_area = um(core.xMax() - core.xMin()) * um(core.yMax() - core.yMin()) - keepout * keepout
-used = 0.0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getType() in ("CORE_WELLTAP", "ENDCAP_PRE", "CORE_SPACER"):
-        continue
-    if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
-        continue
-    used += um(master.getWidth()) * um(master.getHeight())
+
+
+def cell_area(masters):
+    used = 0.0
+    for master in masters:
+        if master.getType() in ("CORE_WELLTAP", "ENDCAP_PRE", "CORE_SPACER"):
+            continue
+        if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        used += um(master.getWidth()) * um(master.getHeight())
+    return used
+
+
+if placed != placed_only:
+    notes.append(f"utilization of {placed}: "
+                 f"{100 * cell_area(inst.getMaster() for inst in block.getInsts()) / core_area:.1f} %")
+    with open(placed_only) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        fail("utilization", f"no COMPONENTS section in {placed_only}")
+        section_text = ""
+    else:
+        section_text = section.group(1)
+    names = re.findall(r"^\s*-\s+\S+\s+(\S+)", section_text, re.M)
+    masters = [tech.getDB().findMaster(name) for name in names]
+    if None in masters:
+        fail("utilization", f"a cell of {placed_only} has no LEF")
+        masters = [master for master in masters if master is not None]
+    used = cell_area(masters)
+else:
+    used = cell_area(inst.getMaster() for inst in block.getInsts())
 utilization = 100 * used / core_area
-notes.append(f"utilization {utilization:.1f} % (target {target['utilization']} % at the floorplan)")
+notes.append(f"utilization {utilization:.1f} % placed (target {target['utilization']} % at the floorplan)")
 if not target["utilization"] - 3 <= utilization <= target["utilization"] + 8:
     fail("utilization", f"{utilization:.1f} % lies outside {target['utilization'] - 3} to "
                         f"{target['utilization'] + 8} %")

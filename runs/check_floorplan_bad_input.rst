@@ -64,3 +64,21 @@ the same DEF:
 The port's check now reads its final DEF, and the top's its placed DEF until
 the top is routed. The link-band setting is optional since the band was
 removed (review row 33); where it is set it must stay within 15 um.
+
+Utilization of the placed design
+--------------------------------
+
+With a buffer on every switching pin, the port's final DEF reads 72.3%, and
+the check, which took its utilization from the DEF it reads, failed in CI
+(``FAIL utilization: 72.3 % lies outside 61.0 to 72.0 %``). The clock trees
+and hold repair add that area after placement, and the target is the
+starting utilization, so the check now takes the utilization from the
+placed DEF of the level's build and prints that of the final DEF as a note.
+On the port of run r3 it reads 66.1% placed and 72.3% final and passes. With
+the final DEF put in place of the placed one it fails as before:
+
+.. code-block:: text
+
+   note: utilization 72.3 % placed (target 64.0 % at the floorplan)
+   FAIL utilization: 72.3 % lies outside 61.0 to 72.0 %
+   check_floorplan temari_port: FAIL (1 failures)
