@@ -25,6 +25,12 @@ report_cts -out_file $out/reports/4_cts_trees.txt
 foreach {name clock flops} [lane_branch_sinks] {
   build_branch $name $clock $flops
 }
+
+# a level's own trees, after the stock trees and the lane branches
+if {[info exists ::env(CTS_LEVEL_SCRIPT)]} {
+  source $::env(CTS_LEVEL_SCRIPT)
+}
+
 remove_idle_clock_buffers
 detailed_placement
 connect_supplies

@@ -1,0 +1,321 @@
+# the port's receive tree, in place of the stock one: every rx_fclk register
+# within a root, a gate or driver and a leaf of the pin
+
+set rx_source [[$block findBTerm rx_fclk] getNet]
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# the stock tree, taken apart: its buffers, the clock gates and the clock
+# pins behind each gate, and those reached without a gate
+set rx_stock {}
+set rx_gates {}
+set rx_free {}
+proc rx_walk {net gate} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [[$inst getMaster] getName]
+    if {[string match rx_capture_clock_* [$inst getName]]} {
+      continue
+    }
+    if {[string match BUF* $kind]} {
+      lappend ::rx_stock $inst
+      rx_walk [[output_of $inst] getNet] $gate
+    } elseif {[string match ICG* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {$gate ne ""} {
+        error "rx_fclk: clock gate [$inst getName] behind [$gate getName]"
+      }
+      dict set ::rx_gates $inst {}
+      rx_walk [[output_of $inst] getNet] $inst
+    } elseif {[string match INV* $kind]} {
+      error "rx_fclk: inverter [$inst getName] in the tree"
+    } elseif {$gate eq ""} {
+      lappend ::rx_free $iterm
+    } else {
+      dict lappend ::rx_gates $gate $iterm
+    }
+  }
+}
+rx_walk $rx_source ""
+
+set stock_count [llength $rx_stock]
+set stock_nets {}
+foreach inst $rx_stock {
+  lappend stock_nets [[[output_of $inst] getNet] getName]
+  odb::dbInst_destroy $inst
+}
+
+proc rx_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [master $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc rx_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a cell between a net and a new one, which takes the given loads; the net
+# is named apart from the cell, as a Verilog netlist needs
+proc rx_stage {master name source loads x y} {
+  set inst [rx_cell $master $name $x $y]
+  set net [rx_net ${name}_net]
+  [pin_of $inst A] connect $source
+  [pin_of $inst Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+
+# clock pins split in halves across the longer side of their box until each
+# part fits on one leaf; the parts are compact and nearly equal, so that the
+# leaves see like loads
+proc rx_split {iterms} {
+  if {[llength $iterms] <= $::env(RX_TREE_FANOUT)} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [rx_split [lrange $sorted 0 [expr {$half - 1}]]] [rx_split [lrange $sorted $half end]]]
+}
+
+proc rx_middle {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# one leaf for each part, at the middle of its pins
+proc rx_leaves {name source iterms} {
+  set made {}
+  foreach group [rx_split $iterms] {
+    set index [llength $made]
+    lappend made [rx_stage $::env(RX_TREE_LEAF) ${name}_leaf_$index $source $group {*}[rx_middle $group]]
+  }
+  return $made
+}
+
+# the roots stand in the middle of the registers that they serve, not at the
+# pin: a trunk from the pin to the gates at the far end would carry the gates'
+# clock pins at the end of a long wire, which cost some 45 ps of slew-bound
+# delay there, while the pin's own net carries only the roots' inputs
+set served $rx_free
+dict for {gate iterms} $rx_gates {
+  lappend served {*}$iterms
+}
+set rx_trunks {}
+for {set index 0} {$index < $::env(RX_TREE_ROOTS)} {incr index} {
+  set root [rx_stage $::env(RX_TREE_ROOT) rx_tree_root_$index $rx_source {} {*}[rx_middle $served]]
+  lappend rx_trunks [[pin_of $root Y] getNet]
+}
+set rx_trunk [lindex $rx_trunks end]
+
+# the wide gates move to the middle of their registers and drive their
+# leaves directly; a gate of one leaf or less keeps its place and registers
+set wide_gates {}
+set narrow_gates {}
+dict for {gate iterms} $rx_gates {
+  if {[llength $iterms] > $::env(RX_TREE_FANOUT)} {
+    lappend wide_gates $gate
+  } else {
+    lappend narrow_gates $gate
+  }
+}
+set rx_groups {}
+foreach gate $wide_gates {
+  set iterms [dict get $rx_gates $gate]
+  if {$::env(RX_TREE_GATE) ne ""} {
+    $gate swapMaster [master $::env(RX_TREE_GATE)]
+  }
+  $gate setLocation {*}[rx_middle $iterms]
+  $gate setPlacementStatus PLACED
+  set clock_pin [pin_of $gate CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $rx_trunks [expr {[llength $rx_groups] % [llength $rx_trunks]}]]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set name rx_tree_[string map {\\ {} [ _ ] _ . _ $ _} [$gate getName]]
+  rx_leaves $name [[output_of $gate] getNet] $iterms
+  lappend rx_groups [list [$gate getName] $clock_pin $iterms]
+}
+
+# the narrow gates on a leaf of their own, so that each gated register sees
+# a buffer and a gate as the wide gates' registers do
+if {[llength $narrow_gates]} {
+  set clock_pins {}
+  set sinks {}
+  foreach gate $narrow_gates {
+    lappend clock_pins [pin_of $gate CLK]
+    set gated [[output_of $gate] getNet]
+    foreach iterm [dict get $rx_gates $gate] {
+      $iterm disconnect
+      $iterm connect $gated
+      lappend sinks $iterm
+    }
+  }
+  set leaf [rx_stage $::env(RX_TREE_LEAF) rx_tree_narrow_gates $rx_trunk $clock_pins {*}[rx_middle $clock_pins]]
+  lappend rx_groups [list narrow_gates [pin_of $leaf A] $sinks]
+}
+
+# registers without a gate behind a driver that stands in for one; each of
+# its leaves is balanced alone below
+set free_driver [rx_stage $::env(RX_TREE_DRIVER) rx_tree_free $rx_trunk {} {*}[rx_middle $rx_free]]
+foreach iterm $rx_free {
+  $iterm disconnect
+}
+foreach leaf [rx_leaves rx_tree_free [[pin_of $free_driver Y] getNet] $rx_free] {
+  set sinks {}
+  foreach iterm [[[output_of $leaf] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  lappend rx_groups [list [$leaf getName] [pin_of $leaf A] $sinks]
+}
+
+# the capture branch as built, from its trunk
+set capture_root [$block findInst rx_capture_clock_root]
+set capture_trunk [[pin_of $capture_root Y] getNet]
+set capture_sinks {}
+foreach iterm [$capture_trunk getITerms] {
+  if {[$iterm isInputSignal]} {
+    foreach load [[[output_of [$iterm getInst]] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend capture_sinks $load
+      }
+    }
+  }
+}
+# the stock tree's nets, empty now
+foreach name $stock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "rx tree: removed $stock_count stock buffers; [llength $wide_gates] wide gates, [llength $narrow_gates] narrow gates, [llength $rx_free] free clock pins, [llength $capture_sinks] capture flops"
+
+# the capture branch is delayed towards the rest of the tree below, so each
+# receive lane gets a cell between its pin buffer and its capture flops,
+# which gives back part of the hold margin that the later capture clock takes
+set lane_cells 0
+set lane_nets {}
+foreach iterm $capture_sinks {
+  dict set lane_nets [[[pin_of [$iterm getInst] D] getNet] getName] 1
+}
+dict for {name unused} $lane_nets {
+  set data [$block findNet $name]
+  set loads {}
+  foreach iterm [$data getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set source [[driver_of $data] getInst]
+  incr lane_cells
+  rx_stage $::env(RX_LANE_DELAY) rx_lane_delay_$lane_cells $data $loads {*}[$source getLocation]
+  [$block findNet rx_lane_delay_${lane_cells}_net] setSigType SIGNAL
+}
+puts "rx tree: $lane_cells lane delay cells"
+
+# late arrival of the rising edge at a clock pin, at the session's first corner
+proc rx_arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  sta::redirect_string_begin
+  report_arrival -scene [lindex $::env(TIMING_CORNERS) 0] -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(rx_fclk \^\) r \S+:(\S+)} $text -> late] || ![string is double -strict $late]} {
+    error "no rx_fclk arrival at [$iterm getName]: $text"
+  }
+  return $late
+}
+
+proc rx_span {iterms} {
+  set values [lmap iterm $iterms {rx_arrival $iterm}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# balance: a group whose earliest register is more than RX_TREE_SPREAD_PS
+# ahead of the latest register of the first round gets a delay cell in front
+# of its input pin, as long as its own latest register stays within that
+# mark. The capture branch gets its cells in front of its root, and stays at
+# least RX_TREE_CAPTURE_LEAD_PS ahead of the mark, because each ps of later
+# capture costs the receive lanes a ps of hold margin.
+lappend rx_groups [list capture [pin_of $capture_root A] $capture_sinks]
+set_propagated_clock [get_clocks rx_fclk]
+set limit $::env(RX_TREE_SPREAD_PS)
+set step $::env(RX_TREE_DELAY_PS)
+set delay_count 0
+set mark {}
+for {set round 0} {$round < $::env(RX_TREE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set spans {}
+  foreach group $rx_groups {
+    lassign $group name input sinks
+    dict set spans $name [rx_span $sinks]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap {name span} $spans {lindex $span 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 1}]]
+  if {$mark eq ""} {
+    set mark $latest
+  }
+  puts [format "rx tree round %d: %.1f to %.1f ps" $round $earliest $latest]
+  set added 0
+  set next {}
+  foreach group $rx_groups {
+    lassign $group name input sinks
+    lassign [dict get $spans $name] early late
+    if {$name eq "capture"} {
+      set wanted [expr {$early + $step <= $mark - $::env(RX_TREE_CAPTURE_LEAD_PS)}]
+    } else {
+      set wanted [expr {$mark - $early > $limit && $late + $step <= $mark}]
+    }
+    if {$wanted} {
+      incr delay_count
+      set prefix [expr {$name eq "capture" ? "rx_capture_clock_delay" : "rx_tree_delay"}]
+      set cell [rx_stage $::env(RX_TREE_DELAY) ${prefix}_$delay_count [$input getNet] [list $input] \
+        {*}[[$input getInst] getLocation]]
+      if {$name eq "capture"} {
+        lappend ::branch_insts $cell
+        lappend ::branch_nets [[pin_of $cell Y] getNet]
+      }
+      set input [pin_of $cell A]
+      incr added
+    }
+    lappend next [list $name $input $sinks]
+  }
+  set rx_groups $next
+  if {!$added} {
+    break
+  }
+}
+foreach {name span} $spans {
+  puts [format "rx tree group %-32s %6.1f to %6.1f ps" $name {*}$span]
+}
