@@ -646,8 +646,9 @@ out of reset.
 Floorplan
 ---------
 
-The die is a rectangle of 1,067.6 x 229.0 um, 4.66 to 1, whose long south
-edge faces the sibling die. It is built in horizontal bands that follow the
+The die is a rectangle of 1,072.818 x 229.230 um, 4.68 to 1, fixed at RTL
+freeze (see Sizes from measured areas), whose long south edge faces the
+sibling die. It is built in horizontal bands that follow the
 data flow from the lanes at the south edge to the vector pins at the north
 edge. The lane band holds one buffer for every lane pin, and the four ports
 stand on it in order from west to east, each above its own feed points. Over
@@ -658,7 +659,9 @@ and the entry and egress control, and a narrow north band holds the egress
 output registers under the vector pins. The 40 x 40 um keep-out takes the
 south-east corner, east of port 3.
 
-The outline and the figures of this section come from run o15 of the run
+The outline follows the port's footprint, which grew from 243.864 x
+96.660 um in run r1 to 244.674 x 96.930 um at RTL freeze. The other figures
+of this section come from run o15 of the run
 table (recorded as "Top: global route overflow, placement by query and the
 power mesh"), which placed and globally routed the top on the port of run r1
 (recorded as "First route of the port"). The port's own figures are those of
@@ -1017,68 +1020,67 @@ top's cells, the memories and the four port footprints over the core less the
 keep-out. The port starts at 64% and the top at 62%. The outline is fixed at
 RTL freeze by the same derivation from that netlist's areas.
 
-The port's cells take 14,580.2 um2 (r1, 28,832 flops). At 64% they need
-14,580.2 / 0.64 = 22,781.6 um2 of core. With the height at 0.39 of the width,
-the shape of the first estimate, the core is 241.69 x 94.26 um, which whole
-sites and rows make 241.704 x 94.500 um, 63.8% used. The 1.08 um margins
-give a footprint of 243.864 x 96.660 = 23,571.9 um2.
+The outline is fixed at RTL freeze (tag ``rtl-freeze``) from the netlists
+of that RTL as the flow builds them after the scan swap (run fz1 of the run
+table). The port's cells take 14,673.4 um2 (63,993 cells). At 64% they need
+14,673.4 / 0.64 = 22,927.3 um2 of core. With the height at 0.39 of the
+width, the shape of the first estimate, whole sites and rows make the core
+242.514 x 94.770 um, 63.8% used, and the 1.08 um margins give a footprint of
+244.674 x 96.930 = 23,716.3 um2.
 
-The top's cells take 18,420.8 um2 (o15, 36,149 flops) and the memories
+The top's cells take 19,613.1 um2 (88,068 cells) and the memories
 26,663.2 um2 (estimate): sixteen of 33.25 x 46.8 um, one of 16.72 x 21.6 um
-and two of 16.72 x 42.0 um. With the four footprints of 94,287.6 um2 the top
-counts 139,371.6 um2. At 62% that needs 224,792.9 um2, plus 1,600 um2 of
-keep-out, 226,392.9 um2 of core. At 5 to 1 this is 1,063.9 x 212.8 um, which
-is narrower than the row of ports (1,065.46 um), so the row sets the width and
-the utilization a height of 212.49 um (787 rows). The bands need 226.80 um,
-so they set the height, and the top starts at
-139,371.6 / (1,065.474 x 226.800 - 1,600) = 58.1% (estimate), below the
-specification's 62%. The top's cells would have to reach 27,880 um2,
-9,459 um2 more than in o15, before the utilization set the height again.
+and two of 16.72 x 42.0 um. With the four footprints of 94,865.0 um2 the top
+counts 141,141.4 um2. At 62% that needs 227,647.4 um2, plus 1,600 um2 of
+keep-out, 229,247.4 um2 of core. At 5 to 1 this is 1,070.6 x 214.1 um. The
+row of ports needs 4 x 244.674 + 3 x 10 + 2 x 10 + 40 = 1,068.70 um, which
+whole sites make 1,070.658 um, so the width is the same either way. The
+bands need 3.24 + 96.93 + 70 + 46.8 + 10 = 226.97 um, which 841 rows of
+0.27 um make 227.07 um, and they set the height. The top therefore starts at
+141,141.4 / (1,070.658 x 227.070 - 1,600) = 58.4% (estimate), below the
+specification's 62%. Its cells would have to grow by about 8,600 um2 before
+the utilization set the height again.
 
-.. list-table:: Outlines from measured areas
+.. list-table:: Outline at RTL freeze (run fz1)
    :header-rows: 1
 
    * - Figure
-     - Port (r1)
-     - Top (o15)
+     - Port
+     - Top
    * - cells, flops as scan flops
-     - 14,580.2 um2
-     - 18,420.8 um2
+     - 14,673.4 um2
+     - 19,613.1 um2
    * - memories
      -
      - 26,663.2 um2 (estimate)
    * - port footprints
      -
-     - 4 x 23,571.9 um2
+     - 4 x 23,716.3 um2
    * - starting utilization
      - 64%
      - 62%
    * - core at that utilization
-     - 241.704 x 94.500 um
-     - 1,065.474 x 212.490 um (estimate)
+     - 242.514 x 94.770 um
+     - 1,070.658 x 214.1 um (estimate)
    * - core of the bands
      -
-     - 1,065.474 x 226.800 um
+     - 1,070.658 x 227.070 um
    * - core used
-     - 241.704 x 94.500 um
-     - 1,065.474 x 226.800 um
+     - 242.514 x 94.770 um
+     - 1,070.658 x 227.070 um
    * - die
-     - 243.864 x 96.660 um
-     - 1,067.634 x 228.960 um, 4.66 to 1
+     - 244.674 x 96.930 um
+     - 1,072.818 x 229.230 um, 4.68 to 1
+   * - die area
+     - 23,716.3 um2
+     - 245,922.1 um2
    * - utilization at the start
      - 63.8%
-     - 58.1% (estimate)
-   * - utilization after placement
-     -
-     - 60.6% (estimate)
-   * - utilization after detailed routing
-     - 72.3%
-     - not routed
+     - 58.4% (estimate)
 
-The port's rise to 72.3% after routing comes from the clock trees, the
-12,258 delay cells of hold repair and the other repairs. At RTL freeze the
-width is the larger of the row of ports and the 5 to 1 core, and the height
-the larger of the 62% height and the sum of the bands.
+The widths and heights of this table are the outline from RTL freeze on.
+The port's rise after routing comes from the clock trees, the pin buffers,
+the delay cells of hold repair and the other repairs (72.3% in run r3).
 
 Clock trees
 -----------

@@ -61,3 +61,4 @@ t3,temari_d2d,targets flat (estimated wires; not judged),placed top of CI 988ef4
 verif3,both,bench mutants coverage,9b01f58 with the serial-order table and the bench of bench_link_skew_stall_ring.rst,8,,,,,,,,,bench_link_skew_stall_ring.rst
 r3,temari_port,final (detailed route),221d59e,8,63936,,72.3,-33.3,-2309.0,-26.9,,0,port_receive_fifo.rst
 so3,temari_port,whole sign-off (drc and gate-level still running at the time of writing),layout of run r3,8,,,,-33.2,,-26.8,,,port_receive_fifo.rst
+fz1,both,floorplan (outline at RTL freeze),1c7349b,8,88068 top / 63993 port,19613.1 top / 14673.4 port,58.4 (estimate) / 63.8,,,,,,rtl_freeze.rst
