@@ -5,6 +5,11 @@ source flow/cts_branches.tcl
 source flow/cts_modes.tcl
 define_modes
 
+# the level's own steps around the tree builder
+if {[file exists flow/cts_$::env(DESIGN_NAME).tcl]} {
+  source flow/cts_$::env(DESIGN_NAME).tcl
+}
+
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
 
@@ -17,9 +22,15 @@ if {[llength [get_ports -quiet tx_lane*]]} {
 estimate_parasitics -placement
 set cts_tool_args {}
 flow_hook before_cts
+if {[llength [info procs before_trees]]} {
+  before_trees
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -apply_ndr $::env(CLOCK_NDR) {*}$cts_tool_args
 report_cts -out_file $out/reports/4_cts_trees.txt
+if {[llength [info procs after_trees]]} {
+  after_trees
+}
 
 # short branches of their own for the lane flops, straight from the clock pins
 foreach {name clock flops} [lane_branch_sinks] {

@@ -12,7 +12,11 @@ proc define_modes {} {
   read_modes
   if {$::env(SHIFT_SDC_FILE) ne ""} {
     foreach corner $::env(TIMING_CORNERS) {
-      define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+      set libraries $::env([string toupper $corner]_LIB_FILES)
+      if {[info exists ::env(BLOCK_NAMES)]} {
+        lappend libraries {*}$::env(MACRO_LIBS) {*}[string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]
+      }
+      define_scene shift_$corner -mode shift -liberty $libraries
     }
   }
   set_mode func

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """The final DEF streamed with the cells' layouts into one GDS."""
+import fnmatch
 import os
 import sys
 
@@ -14,10 +15,11 @@ technology.load(f"{env['PLATFORM_DIR']}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 config = options.lefdef_config
 # the technology file names its LEF relative to the DEF's folder, which would
-# drop the vias with only a warning; the flow's own list is given instead
-config.lef_files = env["LEF_FILES"].split()
+# drop the vias with only a warning; the flow's own list is given instead,
+# with absolute paths, since the reader takes relative ones from there too
+config.lef_files = [os.path.abspath(path) for path in env["LEF_FILES"].split()]
 config.read_lef_with_def = False
-config.macro_layout_files = env["GDS_FILES"].split()
+config.macro_layout_files = [os.path.abspath(path) for path in env["GDS_FILES"].split()]
 
 layout = db.Layout()
 layout.read(f"{out}/final/final.def", options)
@@ -25,9 +27,12 @@ cell = layout.cell(top)
 if cell is None:
     sys.exit(f"no cell {top} in the DEF")
 
-# every placed cell needs a layout of its own
+# every placed cell needs a layout of its own, but for the abstracts that
+# GDS_ALLOW_EMPTY names
+allowed = env.get("GDS_ALLOW_EMPTY", "").split()
 empty = sorted({layout.cell(inst.cell_index).name for inst in cell.each_inst()
-                if layout.cell(inst.cell_index).is_empty()})
+                if layout.cell(inst.cell_index).is_empty()
+                and not any(fnmatch.fnmatch(layout.cell(inst.cell_index).name, name) for name in allowed)})
 if empty:
     sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
 

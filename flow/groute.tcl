@@ -9,8 +9,8 @@ if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
   }
 }
 flow_hook before_global_route
-# the overflow still falls after the default 50 rounds, so the router gets 100
-global_route -allow_congestion -verbose -congestion_iterations 100 \
+# the overflow still falls after the default 50 rounds, so the router gets more
+global_route -allow_congestion -verbose -congestion_iterations $::env(GLOBAL_ROUTE_ROUNDS) \
   -congestion_report_file $out/reports/5_1_congestion.rpt \
   -guide_file $out/5_1_groute.guide
 

@@ -83,6 +83,11 @@ if {[info exists ::env(LANE_BUFFER)]} {
   puts "lane buffers: $buffers"
 }
 
+# the level's own trunks and regions
+if {[file exists flow/place_$::env(DESIGN_NAME).tcl]} {
+  source flow/place_$::env(DESIGN_NAME).tcl
+}
+
 flow_hook before_place
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl

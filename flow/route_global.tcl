@@ -2,19 +2,34 @@ set flow_input $::env(OUT)/4_cts.odb
 source flow/load.tcl
 source flow/cts_branches.tcl
 source flow/cts_modes.tcl
+if {[file exists flow/cts_$::env(DESIGN_NAME).tcl]} {
+  source flow/cts_$::env(DESIGN_NAME).tcl
+}
 set clock_tree_built 1
 define_modes
 
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+  foreach {layers share} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+set route_args {}
+if {[info exists ::env(GLOBAL_ROUTE_ROUNDS)]} {
+  lappend route_args -congestion_iterations $::env(GLOBAL_ROUTE_ROUNDS)
+}
 flow_hook before_global_route
-global_route -congestion_report_file $out/reports/5_2_grt_congestion.rpt -verbose
+global_route -congestion_report_file $out/reports/5_2_grt_congestion.rpt -verbose {*}$route_args
 
 # repair on the routes' wires, the lanes held as built
 estimate_parasitics -global_routing
 read_modes
 find_lane_chains
 hold_lane_chains
+if {[llength [info procs hold_level_cells]]} {
+  hold_level_cells
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

@@ -5,6 +5,7 @@ DESIGN_JSON := design.json
 export VERILOG_TOP_PARAMS :=
 export SYNTH_BLACKBOXES := temari_port
 export SDC_FILE := constraints/temari_d2d.func.sdc
+export SHIFT_SDC_FILE := constraints/temari_d2d.shift.sdc
 
 # the port partition as a block
 PORT_OUT := $(BUILD)/temari_port
@@ -45,9 +46,13 @@ export BUMP_PITCH_UM := 50
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export MIN_CLOCK_ROUTING_LAYER := M4
-export ROUTING_LAYER_ADJUSTMENT := 0.25
+# the edges over the kept share after the tree and its repairs had free
+# tracks, one or two each on M2 and M4, so a fifth is kept there
+export ROUTING_LAYER_ADJUSTMENT := 0.2
 # M5 to M7 reach no cell or memory pin, so they keep less room for pin access
 export LAYER_ADJUSTMENTS := M5-M7 0.15
+# the overflow still falls after the router's default 50 rounds
+export GLOBAL_ROUTE_ROUNDS := 100
 
 # placement with setup repair for the long hops, and one lane buffer between
 # each lane's pin and its port's pin
@@ -55,9 +60,40 @@ export PLACE_DENSITY := 0.65
 export PLACE_REPAIR_TIMING := 1
 export LANE_BUFFER := BUFx4_ASAP7_75t_SL
 
+# the transmit trunks' buffers, and the width of the arrival queues' regions
+export TX_TRUNK_BUFFER := BUFx12f_ASAP7_75t_SL
+export ARRIVAL_REGION_UM := 25
+$(STAMPS)/place: flow/place_temari_d2d.tcl
+
+# clock trees: SLVT buffers with a non-default rule on the upper levels; the
+# ports' core_clk pins are balanced by the insertion that their views give
+export CLOCK_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export CLOCK_NDR := half
+export CTS_MAX_SKEW := 30
+$(STAMPS)/cts: flow/cts_temari_d2d.tcl
+$(STAMPS)/grt: flow/cts_temari_d2d.tcl
+
+# repair after the tree and the global route, at both corners; the memories'
+# inputs need about 50 ps of hold
+export SETUP_MARGIN_PS := 10
+export HOLD_MARGIN_PS := 5
+export HOLD_BUFFER_PERCENT := 20
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# fill and the GDS: the cells', the port's own, and pin shapes (x/251)
+# copied to the drawing datatype; the memories are abstracts with no layout
+export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(PORT_OUT)/final/final.gds
+export GDS_ALLOW_EMPTY := $(MACRO_NAMES)
+export GDS_PIN_LAYERS := 20/251:20/0 30/251:30/0 40/251:40/0 50/251:50/0 60/251:60/0
+$(STAMPS)/final: $(PORT_OUT)/final/final.gds
+
 # clocks for the equivalence check
 export EQUIV_CLOCKS := core_clk tx_clk tx_clk90 rx0_fclk rx1_fclk rx2_fclk rx3_fclk ring_clk
 
 # the furthest stage that the flow reaches so far
-LAST_STAGE := congestion
-LAST_FIGURES := 5_1_groute
+LAST_STAGE := route
+CHECK_DEF := $(OUT)/5_3_route.def
+EQUIV_STAGE := 5_3_route
+LAST_FIGURES := 5_3_route
