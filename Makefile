@@ -105,7 +105,8 @@ $(OUT)/2_4_pdn.def: $(STAMPS)/pdn
 # placement, timed at the slow corner
 $(STAMPS)/place: $(OUT)/2_4_pdn.def $(SDC_FILE) $(BLOCK_LIBS) flow/place.tcl flow/place_lanes.py flow/scan_stitch.tcl flow/timing_summary.py \
   flow/load.tcl FORCE $(DIRS)
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER TX_TRUNK_BUFFER \
+	  ARRIVAL_REGION_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
 $(OUT)/3_place.def: $(STAMPS)/place
 	$(if $(LANE_ROWS),$(DB_PYTHON) flow/place_lanes.py > $(OUT)/logs/3_lanes.log 2>&1 || { tail -20 $(OUT)/logs/3_lanes.log; exit 1; })
 	$(call run_layout,flow/place.tcl,3_place)
@@ -142,7 +143,7 @@ $(OUT)/4_cts.def: $(STAMPS)/cts
 # global route, repair on its wires, antenna count
 $(STAMPS)/grt: $(OUT)/4_cts.def flow/route_global.tcl flow/cts_modes.tcl $(REPORT_FILES) flow/route_figures.py FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS)
+	  ROUTING_LAYER_ADJUSTMENT LAYER_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS)
 $(OUT)/5_2_grt.def: $(STAMPS)/grt
 	@echo "$(LEVEL): $@" && $(REPAIR) $(call run_layout,flow/route_global.tcl,5_2_grt)
 	$(call corner_reports,5_2_grt,$(OUT)/5_2_grt.odb,global_routing)
@@ -163,7 +164,7 @@ $(OUT)/6_1_fill.def: $(STAMPS)/fill
 
 # final DEF, netlist, parasitics and the GDS with the cells' layouts
 $(STAMPS)/final: $(OUT)/6_1_fill.def flow/final.tcl flow/final_gds.py $(REPORT_FILES) flow/route_figures.py FORCE $(DIRS)
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,GDS_FILES GDS_PIN_LAYERS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,GDS_FILES GDS_PIN_LAYERS GDS_ALLOW_EMPTY)
 $(OUT)/final/final.gds: $(STAMPS)/final
 	mkdir -p $(OUT)/final
 	@echo "$(LEVEL): $(OUT)/final" && $(call run_layout,flow/final.tcl,6_final)
@@ -185,7 +186,8 @@ $(OUT)/views/$(DESIGN_NAME)_slow.lib: $(STAMPS)/views
 
 # first global route, with the congestion map
 $(STAMPS)/groute: $(OUT)/3_place.def flow/groute.tcl flow/timing_summary.py flow/load.tcl FORCE $(DIRS)
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+	  LAYER_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS)
 $(OUT)/5_1_groute.def: $(STAMPS)/groute
 	$(call run_layout,flow/groute.tcl,5_1_groute)
 	$(PYTHON) flow/timing_summary.py $(OUT)/reports/5_1_groute_setup_ends.txt > $(OUT)/reports/5_1_groute_summary.txt
