@@ -136,6 +136,15 @@ module temari_tb;
     head_timeout_ns = 1024.0 * core_period;
   end
 
+  // The design's assertions are disabled by reset, but the synchronizers
+  // take two edges to assert it, and a gate-level run starts its flops at
+  // random values; they are switched off until every reset has gone in.
+  initial begin
+    $assertoff;
+    #(10.0);
+    $asserton;
+  end
+
   // clocks: core from +period_ns, tx_clk90 200 ps after tx_clk
   initial begin
     #(0.013);
