@@ -62,3 +62,17 @@ verif3,both,bench mutants coverage,9b01f58 with the serial-order table and the b
 r3,temari_port,final (detailed route),221d59e,8,63936,,72.3,-33.3,-2309.0,-26.9,,0,port_receive_fifo.rst
 so3,temari_port,whole sign-off (drc and gate-level still running at the time of writing),layout of run r3,8,,,,-33.2,,-26.8,,,port_receive_fifo.rst
 fz1,both,floorplan (outline at RTL freeze),1c7349b,8,88068 top / 63993 port,19613.1 top / 14673.4 port,58.4 (estimate) / 63.8,,,,,,rtl_freeze.rst
+tp1,temari_d2d,placement,e2e2e70,8,160240 instances,145518.1,,-713.3,-168338,-661.6,,,top_place_trunks.rst
+tp1,temari_d2d,global route,e2e2e70,8,160240 instances,145518.1,,-309.6,-142887,-267.1,52,,top_place_trunks.rst
+tp2,temari_d2d,placement,e2e2e70,8,160317 instances,145984.5,,-89.3,-19487,-127.8,,,top_place_trunks.rst
+tp2,temari_d2d,global route,e2e2e70,8,160317 instances,145984.5,,-108.1,-58675,-68.4,48,,top_place_trunks.rst
+tp3,temari_d2d,placement,e2e2e70,8,164980 instances,145814.6,,-615.3,-529550,-127.8,,,top_place_trunks.rst
+tp3,temari_d2d,global route,e2e2e70,8,164980 instances,145814.6,,-653.6,-697487,-57.1,93,,top_place_trunks.rst
+tp4,temari_d2d,placement,e2e2e70,8,160326 instances,145699.5,,-89.3,-19244,-127.8,,,top_place_trunks.rst
+tp4,temari_d2d,global route,e2e2e70,8,160326 instances,145699.5,,-146.2,-68800,-59.0,35,,top_place_trunks.rst
+c1,temari_d2d,clock trees,e2e2e70,8,,,,-741.2 (shift; func -239.0),,-124.2,,,top_first_route.rst
+c1,temari_d2d,global route,e2e2e70,8,,,,-651.3 (shift; func -226.4),,-81.4,638,,top_first_route.rst
+c2,temari_d2d,clock trees,e2e2e70,8,,,,-771.4 (shift; func -345.0),,-124.2,,,top_first_route.rst
+c2,temari_d2d,global route,e2e2e70,8,,,,-668.6 (shift; func -301.9),,-83.1,273,,top_first_route.rst
+c2,temari_d2d,detailed route,e2e2e70,8,210933 instances,152488.5,63.2,-571.7 (shift; func -224.8),,-101.2,,0,top_first_route.rst
+r4,temari_port,final (detailed route),1c7349b with flow/rx_tree.tcl,8,,,71.6 (after the trees),-31.7,,-28.5,,0,port_receive_tree.rst
