@@ -414,9 +414,11 @@ Each one that is not fixed stands in the pending list.
        its 320 ps budget by about 30 ps and ``out_*`` leave 4.6 ps for the
        path to the pin.
      - serious
-     - Derive the trunk's share from the pin budgets (about 148 ps to port
-       3), drive ``in_ready`` and ``out_*`` from SLVT flops at the pins, or
-       cut the port's insertion.
+     - The trunk's share follows from the pin budgets, which count from the
+       mean arrival of the top's own registers: 573 - 215 = 358 ps in run
+       c2. ``out_valid`` has a flop at its pin. ``out_ready`` still reaches
+       the egress lanes' clock gates (-224.8 ps in c2), so the row stays
+       open (pending ``core_clk_pin_budget``).
      - the flat-timing script with planned latencies; sign-off setup and
        the clock-target script
    * - 39

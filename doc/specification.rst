@@ -1087,12 +1087,10 @@ Clock trees
 
 Every clock enters at a pin of the top, and no clock is divided. Each port
 has its own trees from its clock pins, built and measured on the routed port
-of r1. The top's trees, which carry each clock from its
-pin to the ports' clock pins and the top's own registers, are not built yet.
-The top's flow stops at global route with an ideal ``core_clk``, and there
-``tx_clk`` and ``tx_clk90`` run unbuffered from their pins to the ports (7 ns
-of slew at port 0's pin in o15). No clock figure of the die has been
-measured.
+(r1, and r4 for the receive tree). The top's trees carry each clock from its
+pin to the ports' clock pins and the top's own registers; they were first
+built and routed in run c2 on the RTL before the freeze. No clock figure of
+the die has been measured by the project's clock-target script yet.
 
 .. list-table:: Trees by clock
    :header-rows: 1
@@ -1101,23 +1099,26 @@ measured.
      - At the top
      - In the port (built in r1)
    * - ``core_clk``
-     - SLVT trunk on M6 and M7 with a non-default rule, from the west pin
-       along the station band to each port's ``core_clk`` pin and to the
-       top's clusters, balanced against each port's own insertion, not
-       built
+     - the tree builder's tree of SLVT ``BUFx8``, ``BUFx12f`` and
+       ``BUFx16f`` cells from the west pin over 34,662 registers, with the
+       ports' ``core_clk`` pins as sinks balanced by their views' insertion
+       and each memory clocked from a copy of its nearest register leaf's
+       buffer (c2)
      - one tree over 19,886 registers
    * - ``tx_clk``, ``tx_clk90``
-     - two matched SLVT trunks from the pins west of the keep-out, west
-       along the lane band to each port's pins, not built
+     - two chains of ``BUFx12f`` SLVT cells in the second and fourth rows
+       of the lane band, a repeater under each port's ``tx_clk`` pin and
+       one between, with a tap under each port pin (c2)
      - trees over the transmit domains, and short branches for the 128
        launch flops and the 2 forwarding flops
    * - ``rxP_fclk``
      - one lane buffer from the feed point to port P's ``rx_fclk`` pin,
        placed in o15
-     - a branch for the 128 capture flops and a tree over the rest of the
-       2,433 registers
+     - two roots in the middle of the receive domain over its 2,512
+       registers, the nine wide clock gates driving their leaves, and the
+       capture flops' branch from the pin, delayed towards the rest (r4)
    * - ``ring_clk``
-     - a plain tree, not built
+     - the tree builder's tree over 512 registers and the ports' pins (c2)
      - a plain tree over 384 registers
 
 In mode ``shift`` every root carries the test clock, so the same trees serve
@@ -1150,8 +1151,29 @@ which centres the lanes' setup and hold at the slow corner. The receive
 branch serves the 128 capture flops from the ``rx_fclk`` pin. The chains and
 branches are held as built through every later repair.
 
-The rest of the ``rx_fclk`` tree reaches the framer and the receive FIFO's
-storage, 1,680 registers behind eight clock gates.
+The receive tree is built again after the stock trees and the lane
+branches. Two ``BUFx16f`` roots stand in the middle of the receive domain and
+are fed from the ``rx_fclk`` pin. The nine clock gates that serve more than
+16 registers (the receive FIFO's eight entries and the framer's flit
+register) are placed beside them as ``ICGx8DC`` SLVT cells and drive
+``BUFx12f`` leaves of at most 16 registers directly. The twelve small gates
+share one leaf, and the 370 ungated registers sit on leaves behind a
+``BUFx16f`` driver. A gate, leaf or root whose registers arrive more than
+14 ps before the latest register gets ``BUFx2`` cells in front of it. The
+capture branch gets them in front of its root, but stays 30 ps ahead of the
+latest register, because each ps of later capture takes a ps of the receive
+lanes' hold margin. Each lane carries one ``BUFx2`` between its pin buffer
+and its capture flops. The registers behind each receive FIFO gate are
+placed over the whole receive domain, so they arrive no earlier than about
+140 ps at the slow corner, and the spread misses at the slow corner by 13 ps
+(r4).
+
+At the top, sign-off counts the ``in_*`` and ``out_*`` budgets from the mean
+arrival of the top's own registers, which the ports' views do not enter, so
+those budgets hold wherever the registers on the pin paths stand near that
+mean. The share of the ``core_clk`` tree ahead of each port's pin is then
+that mean less the port's own insertion: 573 - 215 = 358 ps at the slow
+corner after routing in c2.
 
 Measured figures
 ^^^^^^^^^^^^^^^^
