@@ -313,8 +313,10 @@ module temari_tb;
     held_err = out_err;
   end
 
+  // out_* carry the flops' power-up values until the first core reset has
+  // gone in through its synchronizer, three edges into the run
   always @(posedge core_clk) begin
-    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+    if (out_valid === 1'b1 && out_ready === 1'b1 && core_cycle > 3) begin
       if (core_reset_edges > 3) board_error("a vector left while the core was in reset");
       board_out(out_data, out_bitmap, out_profile, out_err, $realtime, core_cycle);
       out_run++;
