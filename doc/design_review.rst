@@ -505,3 +505,21 @@ Findings while the changed plan was built
        and ``next()`` runs over 2 to 15, compared modulo 14.
      - link-protocol model ``link_restart_pair``; ``fault_pair_bottom``
        fails without the change
+   * - 47
+     - The egress now holds four vectors in flops, and ``out_ready`` reaches
+       the enables of 36 clock gates across the storage row. The gates'
+       clock comes about 240 ps before that of their registers, so the
+       enables miss by 401.7 ps after the clock tree on the frozen RTL.
+     - serious
+     - None yet. The output register should take ``out_ready`` through
+       its data input instead of a clock gate, within the top's size bar
+       of 90,000 cells.
+     - the top's flow in CI (run ci8); pending ``temari_d2d:slack``
+   * - 48
+     - Each down trunk's beat select is decided 255 ps after the ingress
+       register and then crosses up to 600 um to the far station of its
+       half, which misses by 344.1 ps on the frozen RTL.
+     - moderate
+     - None yet. A register stage on the trunk before the far station, or
+       one-hot beat selects registered a cycle ahead for each slice.
+     - the top's flow in CI (run ci8); pending ``temari_d2d:slack``
