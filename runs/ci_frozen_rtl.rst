@@ -8,7 +8,14 @@ reference model tests, lock, design, bench, mutants and coverage at both
 levels, the four-state run, the flow of both levels, the floorplan and scan
 check, the scan shift, equivalence of the last netlist and the slack gate.
 The port's flow took 21.7 min and the top's 33.7 min after it; the bench
-steps about 30 min each beside them.
+steps about 30 min each beside them. The run took 82.1 min in all, against
+the 30 min that CI aims at, because the top's early checks come after its
+routed flow and the machine was shared; it is below the 180 min limit. The
+testbench change that followed (``bd07d33``, out_* ignored before the first
+core reset has gone in) was checked with the same bench step of both levels
+on a clean clone: lock, design, bench, mutants and coverage pass (port
+mutants 27 of 30 and 18 of 20 in control logic, lines 98.0% and branches
+98.4%).
 
 The top is now routed in CI, on the frozen RTL, and its figures are worse
 than those of run c2, which used the RTL before the freeze:
