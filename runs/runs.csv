@@ -77,3 +77,4 @@ c2,temari_d2d,global route,e2e2e70,8,,,,-668.6 (shift; func -301.9),,-83.1,273,,
 c2,temari_d2d,detailed route,e2e2e70,8,210933 instances,152488.5,63.2,-571.7 (shift; func -224.8),,-101.2,,0,top_first_route.rst
 r4,temari_port,final (detailed route),1c7349b with flow/rx_tree.tcl,8,,,71.6 (after the trees),-31.7,,-28.5,,0,port_receive_tree.rst
 ci8,temari_d2d,detailed route (CI),718e343 (rtl-freeze),8,166151 instances (placed),147954 (placed),,-475.8 (shift; func -291.4),,-112.3,31,0,ci_frozen_rtl.rst
+so4,temari_port,whole sign-off (mutants, gate-level and DRC unfinished at the time of writing),layout of run r4,8,63993,,,-32.2,,-28.0,,,port_signoff_r4.rst
