@@ -32,5 +32,20 @@ values. The testbench now switches assertions off for the first 10 ns and
 takes no vector before the first core reset has gone in; the gate-level
 check alone then passed all 24 runs on r3's netlists.
 
-Not finished when this record was written: mutants, gate-level simulation
-and DRC of this run. The DRC of the r3 run stopped when the disk filled.
+DRC passed later in the same run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6651 s
+         note: the deck ran on 50 of the die's 250 windows; --seed draws others
+         note: 31036 markers lie in 12 rules that stock blocks break too, and are not judged
+   OPEN  gatesim      12 of 24 items passed, 6789 s
+         fail synth/test=workload: fails from seed1, seed3, ones: BENCH FAIL, after: ERROR 0.722 ns:
+              a vector left that the sibling never sent (profile 100, err 1)
+
+The run started before the testbench's second fix, so its gate-level runs
+on the synthesized netlist still took the power-up ``out_*`` as a vector;
+those on the final netlist passed. The gate-level check alone, with both
+fixes, passed all 24 runs on the netlists of r3. DRC covers 50 of 250
+windows, as sign-off draws them. The mutant check of this run had not
+finished when this record was written.
