@@ -115,11 +115,11 @@ if {!$timing_view} {
   set_output_delay -clock tx_fclk -clock_fall -min -170 -add_delay $lane_outputs
 }
 
-# receive lanes, valid 135 ps either side of each rx_fclk edge at the pins
-set_input_delay -clock rx_fclk -max 265 $lane_inputs
-set_input_delay -clock rx_fclk -min 135 $lane_inputs
-set_input_delay -clock rx_fclk -clock_fall -max 265 -add_delay $lane_inputs
-set_input_delay -clock rx_fclk -clock_fall -min 135 -add_delay $lane_inputs
+# receive lanes, valid 125 ps either side of each rx_fclk edge at the pins
+set_input_delay -clock rx_fclk -max 275 $lane_inputs
+set_input_delay -clock rx_fclk -min 125 $lane_inputs
+set_input_delay -clock rx_fclk -clock_fall -max 275 -add_delay $lane_inputs
+set_input_delay -clock rx_fclk -clock_fall -min 125 -add_delay $lane_inputs
 
 # asynchronous resets
 # each reset input is taken only by the reset synchronizers of its domains;

@@ -304,7 +304,7 @@ clock, about 20 ps each at the slow corner. 5% on each stub is 2 ps for the
 pair, and 3 ps more covers unequal loads and placement, so the top keeps 5 ps
 from each side of the window. The port's lanes are timed to a window of 30 ps
 on either side of 200 ps at its pins, and its receive lanes to data valid from
-135 ps before to 135 ps after each ``rx_fclk`` edge.
+125 ps before to 125 ps after each ``rx_fclk`` edge (Receive window).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ on either side of 200 ps at its pins, and its receive lanes to data valid from
      - the pin
    * - ``rx_lane``
      - ``rx_fclk``, both edges
-     - 135 / 265 ps
+     - 125 / 275 ps
      -
      - the pin
 
@@ -424,3 +424,10 @@ from hold: with 40 ps from the bump to a capture flop and 10 ps of hold time,
 is about 143 ps. This estimate is tighter than the plan's 150 ps target for
 the receive trees, so a tree near that target needs delay on the lane paths,
 which the 106 ps of setup leaves room for.
+
+At the port pins the top's stubs take 5 ps from each side, so the data is
+valid from 125 ps before to 125 ps after each ``rx_fclk`` edge. Against half
+of the 800 ps period that is an input delay of 125 ps minimum and
+400 - 125 = 275 ps maximum on both edges, which leaves a capture flop
+400 - 275 - 24 = 101 ps of setup and 125 - 8 = 117 ps of hold before its
+clock insertion is counted.

@@ -46,7 +46,7 @@ against = "pin"
 [[timing.port]]
 name = ["rx_lane*"]
 modes = ["func"]
-input_ns = [0.135, 0.265]
+input_ns = [0.125, 0.275]
 both_edges = true
 against = "pin"
 
