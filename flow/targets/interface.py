@@ -12,7 +12,11 @@ from targets import (CORNERS, LEVELS, Unreadable, Verdict, kit_lefs, kit_libs, m
 SKEW_PS = 200.0
 SKEW_TOLERANCE_PS = 35.0
 SPREAD_PS = 40.0
-VALID_PS = 130.0
+
+# receive data valid either side of each forwarded clock edge, at the die's
+# bumps and at the port's pins, inside the 5 ps a side that the top's lane
+# stubs keep
+VALID_PS = {"temari_d2d": 130.0, "temari_port": 125.0}
 
 EDGES = ("rise", "fall")
 COLUMNS = ["corner", "port", "lane", "tx_rise_skew_min_ps", "tx_rise_skew_max_ps", "tx_fall_skew_min_ps",
@@ -91,9 +95,10 @@ def main():
 
     die = args.level == "temari_d2d"
     ports = [0, 1, 2, 3] if die else [0]
+    valid = VALID_PS[args.level]
     values = {"TARGET_LEVEL": args.level, "TARGET_LEFS": " ".join(kit_lefs()),
               "TARGET_NETLIST": need_file(args.netlist, "netlist"), "TARGET_SPEF": need_file(args.spef, "parasitics"),
-              "TARGET_SDC": need_file(args.sdc, "constraints"), "TARGET_VALID_PS": VALID_PS}
+              "TARGET_SDC": need_file(args.sdc, "constraints"), "TARGET_VALID_PS": valid}
     if die:
         values["TARGET_PORT_NETLIST"] = need_file(args.port_netlist, "port netlist")
         values["TARGET_PORT_SPEF"] = need_file(args.port_spef, "port parasitics")
@@ -171,7 +176,7 @@ def main():
         handle.write(f"lane timing of {args.level} at {place}, nominal delays on extracted parasitics\n"
                      f"from {', '.join(sources)}\n"
                      f"transmit skew {low:g} to {high:g} ps, lane-to-lane spread under {SPREAD_PS:g} ps, "
-                     f"receive data valid {VALID_PS:g} ps either side of each rx_fclk edge, margins at least 0\n\n"
+                     f"receive data valid {valid:g} ps either side of each rx_fclk edge, margins at least 0\n\n"
                      "port corner  transmit skew   spread    setup     hold  lanes missed\n")
         handle.write("\n".join(summary) + "\n\n")
         handle.write(f"{'PASS' if status == 0 else 'FAIL'}: {verdict.title}, table in {table_path}\n")
