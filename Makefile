@@ -215,10 +215,11 @@ equiv: $(OUT)/$(EQUIV_STAGE).def
 early: $(OUT)/3_place.def
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def -j $(NUM_CORES)
 
-# negative slack of the last stage that the pending list does not carry; it
-# reads the figures that the flow left, and fails where there are none
+# negative slack of the last stage, by group, mode and corner, against the
+# figures that the pending list carries; it reads the reports that the flow
+# left, and fails where there are none
 gate:
-	$(PYTHON) flow/slack_gate.py $(LEVEL) $(OUT)/reports/$(LAST_FIGURES).figures signoff/pending
+	$(PYTHON) flow/slack_gate.py $(LEVEL) $(OUT)/reports $(LAST_FIGURES) signoff/pending
 
 # congestion map and the cut beside the middle gap
 congestion: $(OUT)/5_1_groute.def
