@@ -180,7 +180,7 @@ Port partition pins
 
 Every bus that crosses the top to port boundary leaves a flop on one side and
 enters a flop on the other. All ``dn_*``, ``up_*`` and ``cr_*`` pins belong to
-``core_clk``.
+``core_clk``, except ``cr_port_id``, which is tied.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,10 @@ enters a flop on the other. All ``dn_*``, ``up_*`` and ``cr_*`` pins belong to
    * - ``cr_peer_valid``
      - out
      - 1
-     - one-cycle pulse: a good training flit was received; its fields follow
+     - one-cycle pulse with the fields of the newest good training flit. A
+       pulse follows as soon as the previous report has crossed from
+       ``rx_fclk``, so training flits that arrive meanwhile are not reported
+       on their own. At the nominal rate about two in five are reported
    * - ``cr_peer_rnum``
      - out
      - 4
@@ -312,7 +315,9 @@ enters a flop on the other. All ``dn_*``, ``up_*`` and ``cr_*`` pins belong to
    * - ``cr_port_id``
      - in
      - 2
-     - the port's number, tied at the top; sets its ring node
+     - the port's number, tied at the top. The port's ring node is node
+       1 + ``cr_port_id`` at all times, also while the core domain is in
+       reset
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
@@ -376,18 +381,36 @@ one byte with ``valid`` low.
    * - 11
      - status: 0 sent, 1 done, 2 no such register, 3 not done in time
 
-A node takes the address from bytes 1 and 2 and starts a read at once. A write
-starts once byte 10 has arrived. The node replaces the data bytes of a read
-and the status byte of every frame addressed to it as they leave. An access
-that is not finished when its bytes leave returns status 3 and is abandoned if
-it has not started; a write that has started completes. Frames for other nodes
-pass unchanged.
+A node takes the address from bytes 1 and 2 and starts a read at byte 3. A
+write starts at byte 11, once its data has arrived. The node replaces the data
+bytes of a read and the status byte of every frame addressed to it as they
+leave. Frames for other nodes pass unchanged. A write to a read-only register
+returns status 1 and changes nothing. A read that returns status 2 carries
+zero data, and the data of a read that returns status 3 has no meaning.
+
+A node runs one access at a time. It is busy from the start of an access until
+the core domain answers it, which can be after the access's frame has left. A
+frame whose access would start while the node is busy is not started, returns
+status 3 and is not made. An access that has started is made, and it returns
+status 3 if it is not finished when its frame's bytes leave.
 
 A result that reaches the ring side in the cycle in which its frame's status
 byte leaves is dropped, and the frame returns status 3.
 
 Core-domain registers and memories are reached by a request and acknowledge
 crossing, which takes at most 6 ring cycles when the core does not stall it.
+
+A node's ring side runs on while its core domain is in reset, and it always
+decodes its own node number. While the core domain is in reset, and at
+power-up until ``core_clk`` has run with ``core_rst_n`` asserted, the node
+takes every frame addressed to it and returns status 3 without making the
+access. Frames for other nodes pass unchanged. The crossing runs again at most
+8 ring cycles after ``core_rst_n`` is released, and an access that would start
+before then is refused in the same way. A register read whose byte 0 arrives 5
+ring cycles or more after the release is therefore served. An access that the
+core reset meets before it is done is lost, and one that is done just before
+the reset can be made and still return status 3. At node 0 a map access after
+a core reset also waits for the maps' initialization (see Top registers).
 
 Ring reset
 ^^^^^^^^^^
@@ -474,9 +497,12 @@ or later. When a is 79 to 89, bytes 0 to a - 79 leave and ``ring_out_valid`` is
 low from edge a + 2. Otherwise no byte of the frame leaves.
 
 A map access that waits for the map's initialization after a core reset can
-outlast a ring reset. It is completed without an answer, and node 0's next
-access starts after it. That access returns status 3 if it is not done before
-its frame's bytes leave, and is still made.
+outlast a ring reset. It is completed without an answer. The ring reset clears
+node 0's record of it, so node 0 starts the next access for a frame addressed
+to it although the core domain is still busy, and that access runs after the
+map access. It returns status 3 if it is not done before its frame's bytes
+leave, and is still made. This is the one case in which a node starts an
+access while an earlier one is still running.
 
 Top registers (node 0)
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -560,12 +586,15 @@ Port registers (node 1 + P)
      - RO
      -
      - 1:0 state (0 TRAIN, 1 SYNC, 2 OPEN, 3 READY), 3:2 bit-time offset,
-       4 aligned, 11:8 sibling's restart number, 15:12 open count
+       4 aligned, 11:8 sibling's restart number, 13:12 open count (modulo
+       4), other bits zero. Bit 4 reads 0 once 32 core cycles pass without a
+       sign of life from ``rx_fclk``
    * - ``0x0002``
      - ``FLITS_SENT``
      - RO
      - 0
-     - vector flits sent, 32 bits, wrapping
+     - vector flits sent, 32 bits, wrapping. A vector flit that a transmit
+       reset cuts short is counted
    * - ``0x0003``
      - ``FLITS_RECEIVED``
      - RO
@@ -592,7 +621,9 @@ Port registers (node 1 + P)
      - 0
      - data flits discarded by the extractor
 
-The port's settings and counters are reset by ``core_rst_n``.
+The port's settings and counters are reset by ``core_rst_n``, also while the
+other clock domains run on. Every counter reads 0 after ``core_rst_n`` and
+counts no event from before its release.
 
 Shared resources
 ----------------
