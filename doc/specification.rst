@@ -97,11 +97,11 @@ A flit is eight 32-bit slots, 256 bits. Slot ``s`` occupies flit bits
    * - 23:18
      - finished count
      - the sender's cumulative count of flits that it has finished on this
-       link, modulo 64
+       link, modulo 64; free in a training flit
    * - 31:24
      - release count
      - the sender die's cumulative count of released reassembly entries,
-       modulo 256
+       modulo 256; free in a training flit
 
 Bits 31:18 are the count fields. They are written by the serializer as the
 flit leaves, and every other field is written by the flit builder.
@@ -327,12 +327,12 @@ takes one access per cycle. The egress read has priority over writes; among
 writers the order is free. A station whose word cannot be written holds
 ``up_ready`` low.
 
-A beat with sequence number ``q`` is accepted only while ``(q - head) mod 256``
-is below 128, where ``head`` is the sequence number of the head entry. Any other
-beat belongs to an earlier lap, is dropped and is counted. This is the epoch
-check: bit 7 of the sequence number is the entry's epoch. The check is applied while a
-beat waits in its station, so a beat whose entry leaves before the beat is
-written is dropped and counted.
+A beat with sequence number ``q`` is accepted only while ``(q - r) mod 256`` is
+below 128, where ``r`` is the read pointer (see Egress) with a read issued in
+the same cycle counted. Any other beat belongs to an earlier lap, is dropped
+and is counted. This is the epoch check: bit 7 of the sequence number is the
+entry's epoch. The check is applied while a beat waits in its station, so a
+beat whose entry is read before the beat is written is dropped and counted.
 
 Beat 0 writes the entry's bitmap, its profile ID and its epoch. Entries with
 an even number keep their bitmap in the ``fakeram7_128x64`` macro, and entries
@@ -344,23 +344,28 @@ beat with ``up_last`` marks the entry complete, with its error flag.
 Egress
 ^^^^^^
 
-The head entry is read as soon as it is complete, whatever ``out_ready`` says,
-and vectors leave one per cycle while entries are complete and ``out_ready``
-is high. The read reaches the eight macros of the head's bank one cycle after
-it is issued, and their words are taken into flops in the next cycle, the
-only one in which they are valid (see Memory reads). The skid buffer that
-takes them is the output register, whose flops drive the ``out_*`` pins, and
-a queue of three vector registers. A vector whose words arrive while the
-output register is free and the queue is empty goes straight into the output
-register, and any other vector enters the queue. The output register takes
-the head of the queue whenever it is free. A read is issued only while fewer
-than four vectors are between the read and the pins, counting one that
-leaves in the same cycle, so every vector finds a free register. Four
+The head is the oldest entry whose vector has not yet been taken on
+``out_*``. A vector is released, and the head moves on, at the rising edge at
+which it leaves on ``out_*`` with ``out_valid`` and ``out_ready`` high. The
+read pointer is the entry that the egress reads next, and it runs up to four
+entries ahead of the head. The entry at the read pointer is read as soon as
+it is complete, whatever ``out_ready`` says, and vectors leave one per cycle
+while entries are complete and ``out_ready`` is high. The read reaches the
+eight macros of the entry's bank one cycle after it is issued, and their
+words are taken into flops in the next cycle, the only one in which they are
+valid (see Memory reads). The skid buffer that takes them is the output
+register, whose flops drive the ``out_*`` pins, and a queue of three vector
+registers. A vector whose words arrive while the output register is free and
+the queue is empty goes straight into the output register, and any other
+vector enters the queue. The output register takes the oldest vector of the
+queue whenever it is free. A read is issued only while fewer than four
+vectors are between the read and the pins, counting one that leaves in the
+same cycle, so every vector finds a free register. Four
 vectors cover the loop from ``out_ready`` through the read to the output
 register, which is what one vector per cycle needs. ``out_ready`` reaches
 only flops and the enables of clock gates.
 
-The containers come from the eight macros of the head's bank. The profile's
+The containers come from the eight macros of the entry's bank. The profile's
 receive default map and, for an even entry, the stored bitmap are read one
 cycle before the data read is issued and kept in flops until it is. The
 output bitmap is the stored bitmap OR the default map word. A container
@@ -396,12 +401,12 @@ sibling: the sequence number of a start or data flit plus one, or the sequence
 field of an idle flit. Only flits that arrive while the port's link is OPEN or
 READY count. Until such a flit has arrived after the link entered OPEN, the
 port's report is not valid and the top ignores it, together with the port's
-release count. The
-head timer runs while the head entry is not complete and some port's report
-``n`` satisfies ``1 <= (n - head) mod 256 <= 128``, which means the sibling has
-accepted the head vector. It counts ``core_clk`` cycles and is cleared when the
-head moves. When the timer starts, the furthest report ``m`` is captured. When
-the timer reaches the head timeout setting, the head and every following entry
+release count. The head timer runs while the read pointer equals the head,
+the head entry is not complete and some port's report ``n`` satisfies
+``1 <= (n - head) mod 256 <= 128``, which means the sibling has accepted the
+head vector. It counts ``core_clk`` cycles and is cleared when the read
+pointer moves. When the timer starts, the furthest report ``m`` is captured.
+When the timer reaches the head timeout setting, the head and every following entry
 below ``m`` that is not complete leave as lost vectors, one per cycle, because
 the sibling accepted all of them at least one timeout earlier. Any beats of
 them that arrive later fail the epoch check.
@@ -471,7 +476,8 @@ Each link has these states, kept in the port's core domain.
    * - SYNC
      - the receiver is aligned and the sibling's restart number equals the
        die's, and is not 0
-     - training flits with state SYNC
+     - training flits with state SYNC, none when the link moves on to OPEN
+       at once
    * - OPEN
      - in SYNC and the sibling sends SYNC or OPEN; the receive buffer is empty
        and the finished count restarts from 0
@@ -481,6 +487,10 @@ Each link has these states, kept in the port's core domain.
        OPEN training flit, or any good idle or vector flit); the sent count
        and the heard finished count restart from 0
      - idle and vector flits
+
+The link leaves OPEN when it returns to TRAIN from OPEN or READY. Entering
+READY is no leave, so the receive side, the reports and ``cr_report_valid``
+treat OPEN and READY alike.
 
 A link in OPEN leaves for TRAIN when a training flit arrives with state TRAIN
 or with a restart number other than the die's. A SYNC flit in OPEN is the
@@ -584,10 +594,13 @@ propose flag ``hp``:
 A restart clears every ``heard[p]``, and adopting a number does not set it,
 because the proposal may be an old flit from before the sibling's last reset.
 The die proposes the adopted number until it hears it back, so the sibling
-follows even then. A proposing die has no link past TRAIN, so a further
-restart while it proposes loses nothing. A fresh pair starts again at 1,
-below every number that ``next()`` makes, so a die that proposes 1 restarts
-past any other number that it hears, and no die that holds a number adopts 1.
+follows even then. No link of a proposing die carries vectors, so a further
+restart while it proposes loses nothing. The top clears the flag a few cycles
+after a port has heard the number back, and that port may already be in
+SYNC, so a link's first SYNC flit can still carry the propose flag. A fresh
+pair starts again at 1, below every number that ``next()`` makes, so a die
+that proposes 1 restarts past any other number that it hears, and no die
+that holds a number adopts 1.
 
 Links carry vectors only between dies with equal, non-zero restart numbers.
 A die with such a link restarts its window only for a ``core_clk`` reset of
@@ -615,7 +628,8 @@ reset input must stay asserted until its clock has run for at least four
 cycles. For ``rxP_rst_n`` that clock is the sibling's forwarded clock, which
 stops while the sibling's ``tx_clk`` logic is in reset: the receive reset must
 be held until the sibling's lanes run again. The receive side also treats 32
-core cycles without a sign of life from its clock as lost alignment.
+core cycles without a sign of life from its clock as lost alignment, and the
+framer searches for the flit boundary afresh when the clock returns.
 
 Each dual-clock FIFO and each request and acknowledge crossing takes both
 sides' synchronized resets. Either side's reset is carried into the other side
@@ -631,10 +645,15 @@ out of reset.
      - empties the top and the ports' core sides, initializes both maps
        (mask all ones, default zero) over 256 cycles, returns port settings
        and counters to their reset values, sets the restart number to 0 and
-       takes every link through training; the sibling restarts its window
+       takes every link through training; the sibling restarts its window. A
+       map write that the reset meets before it is done is lost, and the map
+       reads back as initialized
    * - ``tx_rst_n``
      - flushes every port's transmit buffer and serializer and stops the lanes
-       and forwarded clocks; every link retrains
+       and forwarded clocks; every link retrains. The flit in flight is cut
+       at any bit time, and ``FLITS_SENT`` counts a vector flit so cut.
+       ``tx_fclk``, whose reset is taken on ``tx_clk90``, can stop up to two
+       edges earlier or later than the lane data
    * - ``rxP_rst_n``
      - flushes port P's capture, framing and receive FIFO; link P retrains,
        and the rest of the receive buffer drains as the link leaves OPEN
@@ -1508,19 +1527,20 @@ switch, and ``make -C model/murphi faults`` shows the model failing on it.
        Die 1's 0, sent after that reset and already answered on link 0, then
        restarts die 0 again, and die 1 restarts a third time for two resets
      - adopting leaves every ``heard[p]`` clear
-   * - the epoch check compares a beat with the head of the current cycle
+   * - the epoch check compares a beat with the read pointer of the current
+       cycle
      - the head timer releases entry 0 in the cycle in which a station
        writes the last beat of vector 0; the beat passes the check and lands
        in the entry just freed
-     - the check uses the head after this cycle's release, so a beat whose
-       entry leaves in the same cycle is dropped
+     - the check uses the read pointer after this cycle's read, so a beat
+       whose entry is read in the same cycle is dropped
 
-The epoch check tells a late beat from a new one only while the head is less
-than a window (128) past it. A beat later than that passes the check and is
-written into an entry that a later vector owns. The head timer starts only
-when the sibling has accepted the vector, so with a ``HEAD_TIMEOUT`` above the
-longest link delay no beat can be that late. A smaller setting is not
-protected by the epoch check.
+The epoch check tells a late beat from a new one only while the read pointer
+is less than a window (128) past it. A beat later than that passes the check
+and is written into an entry that a later vector owns. The head timer starts
+only when the sibling has accepted the vector, so with a ``HEAD_TIMEOUT``
+above the longest link delay no beat can be that late. A smaller setting is
+not protected by the epoch check.
 
 Model sizes and runs
 ^^^^^^^^^^^^^^^^^^^^
