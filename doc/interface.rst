@@ -595,7 +595,7 @@ Port registers (node 1 + P)
      - RO
      - 0
      - vector flits sent, 32 bits, wrapping. A vector flit that a transmit
-       reset cuts short is counted
+       reset cuts short is not counted
    * - ``0x0003``
      - ``FLITS_RECEIVED``
      - RO

@@ -651,7 +651,7 @@ out of reset.
    * - ``tx_rst_n``
      - flushes every port's transmit buffer and serializer and stops the lanes
        and forwarded clocks; every link retrains. The flit in flight is cut
-       at any bit time, and ``FLITS_SENT`` counts a vector flit so cut.
+       at any bit time, and ``FLITS_SENT`` does not count a vector flit so cut.
        ``tx_fclk``, whose reset is taken on ``tx_clk90``, can stop up to two
        edges earlier or later than the lane data
    * - ``rxP_rst_n``
