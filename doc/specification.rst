@@ -406,10 +406,10 @@ the head entry is not complete and some port's report ``n`` satisfies
 ``1 <= (n - head) mod 256 <= 128``, which means the sibling has accepted the
 head vector. It counts ``core_clk`` cycles and is cleared when the read
 pointer moves. When the timer starts, the furthest report ``m`` is captured.
-When the timer reaches the head timeout setting, the head and every following entry
-below ``m`` that is not complete leave as lost vectors, one per cycle, because
-the sibling accepted all of them at least one timeout earlier. Any beats of
-them that arrive later fail the epoch check.
+When the timer reaches the head timeout setting, the head and every following
+entry below ``m`` that is not complete leave as lost vectors, one per cycle,
+because the sibling accepted all of them at least one timeout earlier. Any
+beats of them that arrive later fail the epoch check.
 
 The timeout must exceed the longest legal link delay: a full transmit buffer
 (32 flits, 51.2 ns), a full receive buffer on the sibling (32 flits, 51.2 ns),
@@ -651,9 +651,9 @@ out of reset.
    * - ``tx_rst_n``
      - flushes every port's transmit buffer and serializer and stops the lanes
        and forwarded clocks; every link retrains. The flit in flight is cut
-       at any bit time, and ``FLITS_SENT`` does not count a vector flit so cut.
-       ``tx_fclk``, whose reset is taken on ``tx_clk90``, can stop up to two
-       edges earlier or later than the lane data
+       at any bit time, and ``FLITS_SENT`` does not count a vector flit so
+       cut. ``tx_fclk``, whose reset is taken on ``tx_clk90``, can stop up to
+       two edges earlier or later than the lane data
    * - ``rxP_rst_n``
      - flushes port P's capture, framing and receive FIFO; link P retrains,
        and the rest of the receive buffer drains as the link leaves OPEN
