@@ -152,17 +152,16 @@ scheme = "synchroniser"
 from = ["u_extract.left_gray"]
 reason = "two-stage synchronizer of a Gray-coded count that steps at most once a core cycle: the flits that left the receive buffer, into rx_fclk for the finished count"
 
-# link counts and state
+# link counts
 [[crossing]]
 scheme = "synchroniser"
-stages = 3
-from = ["u_link.u_cross_sent.gray", "u_link.u_cross_received.gray", "u_link.u_cross_errors.gray"]
-reason = "three-stage synchronizer of a Gray-coded count that steps once a source cycle: the sent, received and error counts into core_clk"
+from = ["u_link.u_cross_sent.gray", "u_link.u_cross_received.gray", "u_link.u_cross_errors.gray", "u_link.u_cross_finished.gray", "u_link.u_cross_returned.gray"]
+reason = "two-stage synchronizer of a Gray-coded count that steps at most once a source cycle while both sides run: the sent, received and error counts into core_clk, and the finished and returned counts into tx_clk. A reset of either side stops both sides through a reset handshake, and the code is cleared only once the destination has stopped, so no reset shows the destination a jump"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_cross_finished.gray", "u_link.u_cross_returned.gray"]
-reason = "two-stage synchronizer of a Gray-coded count that steps once a source cycle: the finished and returned counts from rx_fclk into tx_clk"
+from = ["u_link.u_cross_sent.u_source_reset.state", "u_link.u_cross_sent.u_destination_reset.state", "u_link.u_cross_received.u_source_reset.state", "u_link.u_cross_received.u_destination_reset.state", "u_link.u_cross_errors.u_source_reset.state", "u_link.u_cross_errors.u_destination_reset.state", "u_link.u_cross_finished.u_source_reset.state", "u_link.u_cross_finished.u_destination_reset.state", "u_link.u_cross_returned.u_source_reset.state", "u_link.u_cross_returned.u_destination_reset.state"]
+reason = "two-stage synchronizer of the Gray-coded reset handshake state that each side of a link count crossing shows the other side"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -250,7 +250,7 @@ module temari_port_link (
     .q(open_echo_at_core)
   );
 
-  temari_port_link_count_cross #(.WIDTH(2), .STAGES(3)) u_cross_sent (
+  temari_port_link_count_cross #(.WIDTH(2)) u_cross_sent (
     .source_clk(tx_clk),
     .source_rst(tx_rst),
     .source_count(sent_count),
@@ -296,7 +296,7 @@ module temari_port_link (
     .destination_data(report_data_at_core)
   );
 
-  temari_port_link_count_cross #(.WIDTH(2), .STAGES(3)) u_cross_received (
+  temari_port_link_count_cross #(.WIDTH(2)) u_cross_received (
     .source_clk(rx_fclk),
     .source_rst(rx_rst),
     .source_count(received_count),
@@ -305,7 +305,7 @@ module temari_port_link (
     .destination_count(received_at_core)
   );
 
-  temari_port_link_count_cross #(.WIDTH(2), .STAGES(3)) u_cross_errors (
+  temari_port_link_count_cross #(.WIDTH(2)) u_cross_errors (
     .source_clk(rx_fclk),
     .source_rst(rx_rst),
     .source_count(error_count),

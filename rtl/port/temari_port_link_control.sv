@@ -136,7 +136,6 @@ module temari_port_link_control (
   logic [7:0]  next_sequence_down;
   logic [7:0]  next_sequence_gray_next;
 
-  logic [1:0]  settle_count;
   logic [1:0]  sent_seen;
   logic [1:0]  received_seen;
   logic [1:0]  error_seen;
@@ -444,28 +443,23 @@ module temari_port_link_control (
     end
   end
 
-  // events from the other domains; the counts cross with one stage more than
-  // the up flags, so a count cleared by its domain's reset is masked
+  // events from the other domains; each count crossing holds its count
+  // through a reset of either side, so every step is an event
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle_count <= '0;
-    end else if (settle_count != 2'd3) begin
-      settle_count <= settle_count + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sent_seen <= sent_count;
-    received_seen <= received_count;
-    error_seen <= error_count;
-    if (rst || (settle_count != 2'd3)) begin
+      sent_seen <= '0;
+      received_seen <= '0;
+      error_seen <= '0;
       event_flit_sent <= 1'b0;
       event_flit_received <= 1'b0;
       event_crc_error <= 1'b0;
     end else begin
-      event_flit_sent <= transmit_up && (sent_count != sent_seen);
-      event_flit_received <= receive_up && (received_count != received_seen);
-      event_crc_error <= receive_up && (error_count != error_seen);
+      sent_seen <= sent_count;
+      received_seen <= received_count;
+      error_seen <= error_count;
+      event_flit_sent <= (sent_count != sent_seen);
+      event_flit_received <= (received_count != received_seen);
+      event_crc_error <= (error_count != error_seen);
     end
   end
 
