@@ -82,6 +82,7 @@ module temari_port_serializer (
   logic [63:0]  fall_bits;
   logic [31:0]  count_fields;
 
+  logic [1:0]   sending;
   logic         payload_known;
   logic [2:0]   train_sent;
   logic [1:0]   open_sent;
@@ -338,14 +339,19 @@ module temari_port_serializer (
     end
   end
 
-  // vector flits sent, and out of reset, for the core side
+  // vector flits sent, and out of reset, for the core side. a flit is
+  // counted two cycles after it is chosen, so that the count steps in the
+  // cycle after its last bit time has left the lanes, and a reset that cuts
+  // the flit short does not count it
   always_ff @(posedge clk) begin
     if (rst) begin
+      sending <= '0;
       sent_count <= '0;
       up_count <= '0;
       transmit_up <= 1'b0;
     end else begin
-      sent_count <= sent_count + 2'(send_vector);
+      sending <= {sending[0], send_vector};
+      sent_count <= sent_count + 2'(sending[1]);
       if (up_count != 3'd7) begin
         up_count <= up_count + 3'd1;
       end
