@@ -146,21 +146,15 @@ scheme = "qualified"
 from = ["u_link.u_payload.request_data", "u_link.u_report.request_data"]
 reason = "request and acknowledge handshake: the request data register is held while the toggles differ, and the destination loads it only on a change of the synchronized request toggle"
 
-# credit of the receive buffer
+# credit of the receive buffer and link counts
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_extract.left_gray"]
-reason = "two-stage synchronizer of a Gray-coded count that steps at most once a core cycle: the flits that left the receive buffer, into rx_fclk for the finished count"
-
-# link counts
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.u_cross_sent.gray", "u_link.u_cross_received.gray", "u_link.u_cross_errors.gray", "u_link.u_cross_finished.gray", "u_link.u_cross_returned.gray"]
-reason = "two-stage synchronizer of a Gray-coded count that steps at most once a source cycle while both sides run: the sent, received and error counts into core_clk, and the finished and returned counts into tx_clk. A reset of either side stops both sides through a reset handshake, and the code is cleared only once the destination has stopped, so no reset shows the destination a jump"
+from = ["u_link.u_cross_left.gray", "u_link.u_cross_sent.gray", "u_link.u_cross_received.gray", "u_link.u_cross_errors.gray", "u_link.u_cross_finished.gray", "u_link.u_cross_returned.gray"]
+reason = "two-stage synchronizer of a Gray-coded count that steps at most once a source cycle while both sides run: the flits that left the receive buffer into rx_fclk, the sent, received and error counts into core_clk, and the finished and returned counts into tx_clk. A reset of either side stops both sides through a reset handshake, and the code is cleared only once the destination has stopped, so no reset shows the destination a jump"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_cross_sent.u_source_reset.state", "u_link.u_cross_sent.u_destination_reset.state", "u_link.u_cross_received.u_source_reset.state", "u_link.u_cross_received.u_destination_reset.state", "u_link.u_cross_errors.u_source_reset.state", "u_link.u_cross_errors.u_destination_reset.state", "u_link.u_cross_finished.u_source_reset.state", "u_link.u_cross_finished.u_destination_reset.state", "u_link.u_cross_returned.u_source_reset.state", "u_link.u_cross_returned.u_destination_reset.state"]
+from = ["u_link.u_cross_left.u_source_reset.state", "u_link.u_cross_left.u_destination_reset.state", "u_link.u_cross_sent.u_source_reset.state", "u_link.u_cross_sent.u_destination_reset.state", "u_link.u_cross_received.u_source_reset.state", "u_link.u_cross_received.u_destination_reset.state", "u_link.u_cross_errors.u_source_reset.state", "u_link.u_cross_errors.u_destination_reset.state", "u_link.u_cross_finished.u_source_reset.state", "u_link.u_cross_finished.u_destination_reset.state", "u_link.u_cross_returned.u_source_reset.state", "u_link.u_cross_returned.u_destination_reset.state"]
 reason = "two-stage synchronizer of the Gray-coded reset handshake state that each side of a link count crossing shows the other side"
 
 [[crossing]]

@@ -69,6 +69,7 @@ module temari_port_link (
   logic [4:0]  payload_data;
   logic        payload_ready;
   logic        payload_hold;
+  logic [5:0]  left_count;
   logic [1:0]  link_code;
   logic        train_toggle;
   logic        open_toggle;
@@ -108,6 +109,7 @@ module temari_port_link (
   logic         aligned;
   logic [1:0]   offset;
   logic         link_open_at_rx;
+  logic [5:0]   left_at_rx;
   logic [5:0]   left_gray_at_rx;
   logic [5:0]   finished_total;
   logic [5:0]   returned_total;
@@ -322,16 +324,25 @@ module temari_port_link (
     .q(link_open_at_rx)
   );
 
-  // a core reset clears the count at once, which can show the receive side
-  // a false step in its last cycles of counting; the stamps that carry it
-  // go out while the link leaves open, and every flit that they admit
-  // arrives after the receive side has stopped taking vector flits
-  temari_sync #(.WIDTH(6)) u_sync_left (
-    .clk(rx_fclk),
-    .rst(rx_rst),
-    .d(left_gray),
-    .q(left_gray_at_rx)
+  // the extractor's gray count is taken back to binary, so that a core
+  // reset reaches the receive side through the crossing's handshake
+  always_comb begin
+    left_count[5] = left_gray[5];
+    for (int i = 4; i >= 0; i--) begin
+      left_count[i] = left_count[i+1] ^ left_gray[i];
+    end
+  end
+
+  temari_port_link_count_cross #(.WIDTH(6)) u_cross_left (
+    .source_clk(core_clk),
+    .source_rst(core_rst),
+    .source_count(left_count),
+    .destination_clk(rx_fclk),
+    .destination_rst(rx_rst),
+    .destination_count(left_at_rx)
   );
+
+  assign left_gray_at_rx = left_at_rx ^ (left_at_rx >> 1);
 
   // receive to transmit
   temari_port_link_count_cross #(.WIDTH(6)) u_cross_finished (
