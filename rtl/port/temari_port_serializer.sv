@@ -111,7 +111,10 @@ module temari_port_serializer (
   // link state as seen here; ready is taken only after open, so that a
   // ready code left over from before a reset of this domain is not used.
   // the code steps from open to train through sync, and that sync, seen
-  // after open, is a leave and is sent as train
+  // after open, is a leave and is sent as train. the open count is held
+  // from the second cycle of ready on, because a core reset clears it in
+  // the same edge as the code, and a synchronizer can show either one a
+  // cycle before the other
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_view <= 1'b0;
@@ -132,7 +135,9 @@ module temari_port_serializer (
         CODE_OPEN: training_state <= temari_pkg::LINK_OPEN;
         default: training_state <= temari_pkg::LINK_TRAIN;
       endcase
-      open_count <= {open_count_gray[1], open_count_gray[1] ^ open_count_gray[0]};
+      if (!ready_last) begin
+        open_count <= {open_count_gray[1], open_count_gray[1] ^ open_count_gray[0]};
+      end
       release_count <= gray_to_binary8(release_gray);
       next_sequence <= gray_to_binary8(next_sequence_gray);
     end
