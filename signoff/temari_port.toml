@@ -162,6 +162,7 @@ scheme = "synchroniser"
 from = ["u_link.u_control.open_count_gray", "u_link.u_control.release_gray", "u_link.u_control.next_sequence_gray"]
 reason = "two-stage synchronizer of a Gray-coded count into tx_clk: the open count, and the release count and next sequence number, which step by one a core cycle while the core side runs. A core reset clears them in the same edge as the link code. The serializer holds its open count from the second cycle of ready on, and a release count or next sequence number sampled during the jump reaches only flits chosen after the code has taken the link out of ready, which are training flits whose counts the receiver does not take"
 
+# link state
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_control.link_code", "u_link.u_control.train_toggle", "u_link.u_control.open_toggle", "u_link.u_control.link_open", "u_link.u_serializer.train_epoch", "u_link.u_serializer.train_done", "u_link.u_serializer.open_epoch", "u_link.u_serializer.open_done", "u_link.u_serializer.transmit_up"]

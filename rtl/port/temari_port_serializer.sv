@@ -345,9 +345,9 @@ module temari_port_serializer (
   end
 
   // vector flits sent, and out of reset, for the core side. a flit is
-  // counted two cycles after it is chosen, so that the count steps in the
-  // cycle after its last bit time has left the lanes, and a reset that cuts
-  // the flit short does not count it
+  // counted two cycles after it is chosen and crosses a cycle later, after
+  // its last bit time has been launched, so a reset that cuts the flit
+  // short clears it before it is counted
   always_ff @(posedge clk) begin
     if (rst) begin
       sending <= '0;
