@@ -61,6 +61,23 @@ module temari_port_extract (
   logic         follows;
   logic         command_free;
 
+  // new command and skid register
+  logic         issue;
+  logic         command_load;
+  logic [1:0]   issue_kind;
+  logic [191:0] issue_slots;
+  logic [383:0] issue_hits;
+  logic [3:0]   issue_covers;
+  logic [3:0]   issue_beyond;
+  logic         skid_valid;
+  logic [1:0]   skid_kind;
+  logic [191:0] skid_slots;
+  logic [7:0]   skid_seq;
+  logic [7:0]   skid_profile;
+  logic [383:0] skid_hits;
+  logic [3:0]   skid_covers;
+  logic [3:0]   skid_beyond;
+
   // current vector
   logic         active;
   logic [7:0]   current_seq;
@@ -153,10 +170,10 @@ module temari_port_extract (
     end
   end
 
-  // the command register takes a command only when empty, which keeps the
-  // expansion's take out of this stage; a flit every two cycles is above
-  // the link's one every 2.26
-  assign command_free = !command_valid;
+  // a skid register behind the command register lets a command issue in
+  // every cycle; the issue waits only on the skid register's own flag, so the
+  // expansion's take reaches the command register's enable and no further
+  assign command_free = !skid_valid;
   assign flit_load = !flit_valid || flit_consume;
   assign rxbuf_take = rxbuf_valid && flit_load;
 
@@ -187,9 +204,7 @@ module temari_port_extract (
   end
 
   // counts of each half beat of the flit register, a cycle behind it; a
-  // start flit waits while they are stale, which only happens to a flit that
-  // found the register empty, because a consumed flit's successor waits for
-  // the command register anyway
+  // start flit waits a cycle after it loads, while they are stale
   always_comb begin
     for (int h = 0; h < 8; h++) begin
       half_count[h] = '0;
@@ -234,11 +249,11 @@ module temari_port_extract (
         flit_consume = issue_start;
       end else if (is_data) begin
         if (follows) begin
-          issue_data = command_free;
-          flit_consume = command_free;
+          issue_data = command_free && !figures_pending;
+          flit_consume = issue_data;
         end else begin
-          issue_abort = active && command_free;
-          flit_consume = !active || command_free;
+          issue_abort = active && command_free && !figures_pending;
+          flit_consume = !active || (command_free && !figures_pending);
           flit_discarded = flit_consume;
         end
       end else begin
@@ -362,7 +377,8 @@ module temari_port_extract (
   end
 
   // current vector; the figures of a new vector settle in the cycle after
-  // its start flit, in which the command register is still full
+  // its start flit, in which a data flit waits whether it follows or not, to
+  // keep the sequence compare off the buffer's take
   always_ff @(posedge clk) begin
     if (rst || !link_open) begin
       active <= 1'b0;
@@ -405,44 +421,83 @@ module temari_port_extract (
     end
   end
 
-  // command register; a command not yet taken is dropped with the vector
+  // fields of a new command
+  assign issue = issue_start || issue_data || issue_abort;
+  assign issue_slots = {flit[223:96], count_bitmap};
+
+  always_comb begin
+    if (issue_abort) begin
+      issue_kind = COMMAND_ABORT;
+    end else if (is_start) begin
+      issue_kind = COMMAND_START;
+    end else begin
+      issue_kind = COMMAND_DATA;
+    end
+    if (hits_start) begin
+      issue_hits = start_hits;
+      issue_covers = start_covers;
+      issue_beyond = '0;
+    end else begin
+      issue_hits = data_hits;
+      issue_covers = data_covers;
+      issue_beyond = data_beyond;
+    end
+  end
+
+  // the command register loads as it empties or is taken, from the skid
+  // register first; commands not yet taken are dropped with the vector
+  assign command_load = !command_valid || command_take;
+
   always_ff @(posedge clk) begin
     if (rst || !link_open) begin
       command_valid <= 1'b0;
-    end else if (issue_start || issue_data || issue_abort) begin
-      command_valid <= 1'b1;
-    end else if (command_take) begin
-      command_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (command_load) begin
+      command_valid <= skid_valid || issue;
+      skid_valid <= 1'b0;
+    end else if (issue) begin
+      skid_valid <= 1'b1;
     end
   end
 
-  // the fields load whenever the register is empty, so the late issue
-  // decision sets only the valid flag and the kind
   always_ff @(posedge clk) begin
-    if (command_free) begin
-      command_slots <= {flit[223:96], count_bitmap};
-      command_seq <= flit_seq;
-      command_profile <= flit_info;
-      if (issue_abort) begin
-        command_kind <= COMMAND_ABORT;
-      end else if (is_start) begin
-        command_kind <= COMMAND_START;
+    if (command_load) begin
+      if (skid_valid) begin
+        command_kind <= skid_kind;
+        command_slots <= skid_slots;
+        command_seq <= skid_seq;
+        command_profile <= skid_profile;
+        command_hits <= skid_hits;
+        command_covers <= skid_covers;
+        command_beyond <= skid_beyond;
       end else begin
-        command_kind <= COMMAND_DATA;
-      end
-      if (hits_start) begin
-        command_hits <= start_hits;
-        command_covers <= start_covers;
-        command_beyond <= '0;
-      end else begin
-        command_hits <= data_hits;
-        command_covers <= data_covers;
-        command_beyond <= data_beyond;
+        command_kind <= issue_kind;
+        command_slots <= issue_slots;
+        command_seq <= flit_seq;
+        command_profile <= flit_info;
+        command_hits <= issue_hits;
+        command_covers <= issue_covers;
+        command_beyond <= issue_beyond;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (issue_start || issue_data || issue_abort) |-> !command_valid);
+  // the skid fields load whenever it is empty, so the late issue decision
+  // sets only the valid flag and the kind
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_kind <= issue_kind;
+      skid_slots <= issue_slots;
+      skid_seq <= flit_seq;
+      skid_profile <= flit_info;
+      skid_hits <= issue_hits;
+      skid_covers <= issue_covers;
+      skid_beyond <= issue_beyond;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) issue |-> command_free);
+  assert property (@(posedge clk) disable iff (rst) command_take |-> command_valid);
   assert property (@(posedge clk) disable iff (rst) figures_pending |-> !issue_data);
 
 endmodule
