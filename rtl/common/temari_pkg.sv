@@ -6,6 +6,19 @@ package temari_pkg;
   localparam int FLIT_BITS = 256;
   localparam int MAX_FLITS = 11;
 
+  // beat credit loop of the die, in core cycles from the packer's take of a
+  // beat to the buffer write of the beat that its credit pays for
+  localparam int CREDIT_LOOP = 9;
+
+  // a port's input buffer in whole vectors: the beats that the packer takes
+  // in one loop at B containers a cycle, and three more, because steering
+  // waits for credit for a whole vector
+  function automatic int input_vectors(input int containers_per_cycle);
+    int beats;
+    beats = BEATS - 1 + (CREDIT_LOOP * containers_per_cycle + BEAT_CONTAINERS - 1) / BEAT_CONTAINERS;
+    return (beats + BEATS - 1) / BEATS;
+  endfunction
+
   // flit kinds
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_TRAINING = 2'd1;

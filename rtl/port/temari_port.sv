@@ -99,9 +99,10 @@ module temari_port #(
 
   // transmit path
   localparam int CHUNKS = (B >= 16) ? 1 : 2;
+  localparam int INPUT_ENTRY_BITS = $clog2(4 * temari_pkg::input_vectors(B));
   logic                  head_valid;
   logic [1:0]            head_beat;
-  logic [2:0]            head_entry;
+  logic [INPUT_ENTRY_BITS-1:0] head_entry;
   logic [223:0]          head_start_slots;
   logic [63:0]           head_bitmap;
   logic [31:0]           head_start_crc;
@@ -111,7 +112,7 @@ module temari_port #(
   logic [2:0]            head_second_low;
   logic [$clog2(B)*B-1:0] head_first_gaps;
   logic                  head_take;
-  logic [2:0]            read_entry;
+  logic [INPUT_ENTRY_BITS-1:0] read_entry;
   logic [511:0]          read_data;
   logic                  beat_dropped;
   logic                  vector_dropped;

@@ -1,7 +1,9 @@
 module temari_port_input #(
   parameter int B = 16,
   parameter int CHUNKS = (B >= 16) ? 1 : 2,
-  parameter int STAGES = $clog2(B)
+  parameter int STAGES = $clog2(B),
+  parameter int VECTORS = temari_pkg::input_vectors(B),
+  parameter int ENTRY_BITS = $clog2(4 * VECTORS)
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -19,7 +21,7 @@ module temari_port_input #(
 
   output logic                  head_valid,
   output logic [1:0]            head_beat,
-  output logic [2:0]            head_entry,
+  output logic [ENTRY_BITS-1:0] head_entry,
   output logic [223:0]          head_start_slots,
   output logic [63:0]           head_bitmap,
   output logic [31:0]           head_start_crc,
@@ -30,7 +32,7 @@ module temari_port_input #(
   output logic [STAGES*B-1:0]   head_first_gaps,
   input  logic                  head_take,
 
-  input  logic [2:0]            read_entry,
+  input  logic [ENTRY_BITS-1:0] read_entry,
   output logic [511:0]          read_data,
 
   output logic                  beat_dropped,
@@ -58,21 +60,27 @@ module temari_port_input #(
   logic [2:0]            second_low;
   logic [STAGES*B-1:0]   first_gaps;
 
-  logic [511:0]          beat_data [8];
-  logic [223:0]          info_start_slots [2];
-  logic [31:0]           info_start_crc [2];
-  logic [1:0]            info_open_count [2];
-  logic [4*CHUNKS*5-1:0] info_plan [2];
-  logic [2:0]            info_first_low [2];
-  logic [2:0]            info_second_low [2];
-  logic [STAGES*B-1:0]   info_first_gaps [2];
-  logic [3:0]            write_pointer;
-  logic [3:0]            read_pointer;
-  logic [3:0]            count;
-  logic                  read_vector;
-  logic                  start_side;
-  logic [7:0]            beat_clk;
-  logic [1:0]            info_clk;
+  localparam int ENTRIES = 4 * VECTORS;
+  localparam int VECTOR_BITS = ENTRY_BITS - 2;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
+  logic [511:0]          beat_data [ENTRIES];
+  logic [223:0]          info_start_slots [VECTORS];
+  logic [31:0]           info_start_crc [VECTORS];
+  logic [1:0]            info_open_count [VECTORS];
+  logic [4*CHUNKS*5-1:0] info_plan [VECTORS];
+  logic [2:0]            info_first_low [VECTORS];
+  logic [2:0]            info_second_low [VECTORS];
+  logic [STAGES*B-1:0]   info_first_gaps [VECTORS];
+  logic [ENTRY_BITS-1:0] write_pointer;
+  logic [ENTRY_BITS-1:0] read_pointer;
+  logic [ENTRY_BITS-1:0] write_next;
+  logic [ENTRY_BITS-1:0] read_next;
+  logic [COUNT_BITS-1:0] count;
+  logic [VECTOR_BITS-1:0] read_vector;
+  logic [VECTOR_BITS-1:0] start_side;
+  logic [ENTRIES-1:0]    beat_clk;
+  logic [VECTORS-1:0]    info_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -139,12 +147,12 @@ module temari_port_input #(
 
   // beat buffer: vector v holds entries 4v to 4v+3 and info v, each on a
   // clock gate of its own instead of a load multiplexer
-  for (genvar entry = 0; entry < 8; entry++) begin : g_beat
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_beat
     logic [511:0] stored;
 
     temari_clock_gate u_gate (
       .clk(clk),
-      .enable(accept && (write_pointer[2:0] == 3'(entry))),
+      .enable(accept && (write_pointer == ENTRY_BITS'(entry))),
       .test_enable(test_enable),
       .gated_clk(beat_clk[entry])
     );
@@ -156,7 +164,7 @@ module temari_port_input #(
     assign beat_data[entry] = stored;
   end
 
-  for (genvar vector = 0; vector < 2; vector++) begin : g_info
+  for (genvar vector = 0; vector < VECTORS; vector++) begin : g_info
     logic [223:0]          stored_start_slots;
     logic [31:0]           stored_start_crc;
     logic [1:0]            stored_open_count;
@@ -167,7 +175,7 @@ module temari_port_input #(
 
     temari_clock_gate u_gate (
       .clk(clk),
-      .enable(accept_vector && (write_pointer[2] == 1'(vector))),
+      .enable(accept_vector && (write_pointer[ENTRY_BITS-1:2] == VECTOR_BITS'(vector))),
       .test_enable(test_enable),
       .gated_clk(info_clk[vector])
     );
@@ -191,30 +199,33 @@ module temari_port_input #(
     assign info_first_gaps[vector] = stored_first_gaps;
   end
 
+  assign write_next = (write_pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+  assign read_next = (read_pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      read_vector <= 1'b0;
-      start_side <= 1'b0;
+      read_vector <= '0;
+      start_side <= '0;
       count <= '0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_next;
       end
       if (head_take) begin
-        read_pointer <= read_pointer + 4'd1;
-        read_vector <= (read_pointer[2:0] == 3'd7) ? 1'b0 : (read_pointer[2] || (read_pointer[1:0] == 2'd3));
-        start_side <= read_pointer[2] ^ (read_pointer[1:0] == 2'd3);
+        read_pointer <= read_next;
+        read_vector <= read_next[ENTRY_BITS-1:2];
+        start_side <= read_next[ENTRY_BITS-1:2];
       end
-      count <= count + 4'(accept) - 4'(head_take);
+      count <= count + COUNT_BITS'(accept) - COUNT_BITS'(head_take);
     end
   end
 
   // head beat
-  assign head_valid = (count != 4'd0);
+  assign head_valid = (count != '0);
   assign head_beat = read_pointer[1:0];
-  assign head_entry = read_pointer[2:0];
+  assign head_entry = read_pointer;
 
   // the start flit's fields have a copy of the head's vector slot of their
   // own, because they feed the builder's crc
@@ -225,10 +236,10 @@ module temari_port_input #(
   // a copy of the head's vector slot selects the bitmap alone, which the
   // packer counts in the cycle it reads it
   assign head_bitmap = info_start_slots[read_vector][95:32];
-  assign head_plan = info_plan[read_pointer[2]];
-  assign head_first_low = info_first_low[read_pointer[2]];
-  assign head_second_low = info_second_low[read_pointer[2]];
-  assign head_first_gaps = info_first_gaps[read_pointer[2]];
+  assign head_plan = info_plan[read_pointer[ENTRY_BITS-1:2]];
+  assign head_first_low = info_first_low[read_pointer[ENTRY_BITS-1:2]];
+  assign head_second_low = info_second_low[read_pointer[ENTRY_BITS-1:2]];
+  assign head_first_gaps = info_first_gaps[read_pointer[ENTRY_BITS-1:2]];
 
   // the packer reads a taken beat a cycle later; its entry is written again
   // only after the credit has gone round the top, several cycles on
@@ -236,8 +247,8 @@ module temari_port_input #(
 
   // the top sends a vector's beats in order and only with beat credit
   assert property (@(posedge clk) disable iff (rst) accept |-> (pin_beat == write_pointer[1:0]));
-  assert property (@(posedge clk) disable iff (rst) accept |-> (count != 4'd8) || head_take);
+  assert property (@(posedge clk) disable iff (rst) accept |-> (count != COUNT_BITS'(ENTRIES)) || head_take);
   assert property (@(posedge clk) disable iff (rst) head_take |-> head_valid);
-  assert property (@(posedge clk) disable iff (rst) start_side == read_pointer[2]);
+  assert property (@(posedge clk) disable iff (rst) start_side == read_pointer[ENTRY_BITS-1:2]);
 
 endmodule

@@ -1,7 +1,8 @@
 module temari_port_packer #(
   parameter int B = 16,
   parameter int CHUNKS = (B >= 16) ? 1 : 2,
-  parameter int STAGES = $clog2(B)
+  parameter int STAGES = $clog2(B),
+  parameter int INPUT_ENTRY_BITS = $clog2(4 * temari_pkg::input_vectors(B))
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -9,7 +10,7 @@ module temari_port_packer #(
 
   input  logic                  head_valid,
   input  logic [1:0]            head_beat,
-  input  logic [2:0]            head_entry,
+  input  logic [INPUT_ENTRY_BITS-1:0] head_entry,
   input  logic [63:0]           head_bitmap,
   input  logic [7:0]            head_seq,
   input  logic [1:0]            head_open_count,
@@ -19,7 +20,7 @@ module temari_port_packer #(
   input  logic [STAGES*B-1:0]   head_first_gaps,
   output logic                  head_take,
 
-  output logic [2:0]            read_entry,
+  output logic [INPUT_ENTRY_BITS-1:0] read_entry,
   input  logic [511:0]          read_data,
 
   input  logic                  builder_idle,
@@ -140,7 +141,7 @@ module temari_port_packer #(
   // chunk pipeline: take, buffer read and selects, compaction, rotation
   logic                     take_valid;
   logic                     take_tag;
-  logic [2:0]               take_entry;
+  logic [INPUT_ENTRY_BITS-1:0] take_entry;
   logic [B-1:0]             take_bits;
   logic [STAGES*B-1:0]      take_gaps;
   logic [POSITION_BITS-1:0] take_amount;
