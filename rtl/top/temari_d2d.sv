@@ -1,4 +1,7 @@
-module temari_d2d (
+module temari_d2d #(
+  // the ports are built apart at their own B, which this must match
+  parameter int B = 8
+) (
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          tx_clk,
@@ -542,7 +545,9 @@ module temari_d2d (
   logic [7:0] peer_released;
   logic [7:0] outstanding;
 
-  temari_steering u_steering (
+  temari_steering #(
+    .B(B)
+  ) u_steering (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .in_valid(in_valid),

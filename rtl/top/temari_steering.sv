@@ -1,4 +1,6 @@
-module temari_steering (
+module temari_steering #(
+  parameter int B = 8
+) (
   input  logic       core_clk,
   input  logic       core_rst,
 
@@ -22,12 +24,13 @@ module temari_steering (
 );
 
   localparam int SLOTS = 32;
-  localparam int CREDITS = 8;
+  localparam int CREDITS = 4 * temari_pkg::input_vectors(B);
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int MAX_FLITS = temari_pkg::MAX_FLITS;
 
   logic       ready_flop;
   logic [5:0] free [4];
-  logic [3:0] credit [4];
+  logic [CREDIT_BITS-1:0] credit [4];
   logic [1:0] trunk_wait [2];
   logic [1:0] last;
   logic [3:0] stale;
@@ -72,11 +75,11 @@ module temari_steering (
     logic [5:0] refill;
     logic [5:0] charged;
     logic       charge_here;
-    logic [3:0] credit_refill;
+    logic [CREDIT_BITS-1:0] credit_refill;
 
     assign charge_here = charge_valid && (charge_port == 2'(p));
     assign refill = free[p] + 6'(slot_return[p]) + 6'(held);
-    assign credit_refill = credit[p] + 4'(beat_return[p]);
+    assign credit_refill = credit[p] + CREDIT_BITS'(beat_return[p]);
 
     always_comb begin
       charged = '0;
@@ -89,17 +92,17 @@ module temari_steering (
       if (core_rst) begin
         free[p] <= 6'(SLOTS);
         held <= '0;
-        credit[p] <= 4'(CREDITS);
+        credit[p] <= CREDIT_BITS'(CREDITS);
       end else begin
         free[p] <= charge_here ? charged : refill;
         held <= charge_here ? slot_return[p] : 4'd0;
-        credit[p] <= (accept && (choice == 2'(p))) ? credit_refill - 4'd4 : credit_refill;
+        credit[p] <= (accept && (choice == 2'(p))) ? credit_refill - CREDIT_BITS'(4) : credit_refill;
       end
     end
 
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (7'(free[p]) + 7'(held)) <= 7'(SLOTS));
-    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) credit[p] <= 4'(CREDITS));
-    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (accept && (choice == 2'(p))) |-> (credit_refill >= 4'd4));
+    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) credit[p] <= CREDIT_BITS'(CREDITS));
+    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (accept && (choice == 2'(p))) |-> (credit_refill >= CREDIT_BITS'(4)));
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) charge_here |-> (charged < free[p]));
     assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) charge_here |-> (held == 4'd0));
   end
@@ -129,7 +132,7 @@ module temari_steering (
   // acceptance at the edge after it can use it
   for (genvar p = 0; p < 4; p++) begin : g_able
     logic credit_ahead;
-    assign credit_ahead = (credit[p] >= 4'd4) || ((credit[p] == 4'd3) && beat_return[p]);
+    assign credit_ahead = (credit[p] >= CREDIT_BITS'(4)) || ((credit[p] == CREDIT_BITS'(3)) && beat_return[p]);
     assign able[p] = port_ready[p] && !stale[p] && credit_ahead && (free[p] >= 6'(MAX_FLITS));
     assign eligible_idle[p] = able[p] && (trunk_wait[p/2] <= 2'd1);
     assign eligible_taken[p] = eligible_idle[p] && (choice[1] != 1'(p/2));
