@@ -2,7 +2,8 @@
 
 export DESIGN_NAME := temari_d2d
 DESIGN_JSON := design.json
-export VERILOG_TOP_PARAMS :=
+# the RTL's own B unless a trial gives one (make B=16), which the port's build takes too
+export VERILOG_TOP_PARAMS := $(if $(B),B=$(B))
 export SYNTH_BLACKBOXES := temari_port
 export SDC_FILE := constraints/temari_d2d.func.sdc
 export SHIFT_SDC_FILE := constraints/temari_d2d.shift.sdc
