@@ -380,9 +380,15 @@ module temari_sibling (
     if (flit[35:32] == 0 && flit[36]) model_error($sformatf("port %0d: a fresh design proposes", p));
   endfunction
 
+  // finished counts checked against the sent count exactly, not only for a gross jump
+  bit strict_counts = 1'b0;
+
   function automatic void take_counts(int p, flit_t flit, real t_launch);
     bit [5:0] finished = flit_finished(flit);
     int step = int'(6'(finished - heard[p]));
+    if (link_state[p] == LINK_READY && strict_counts && step > int'(6'(6'(sent_count[p]) - heard[p])))
+      model_error($sformatf("port %0d: finished count %0d in a flit while READY, after %0d, with %0d flits sent: it went back",
+                            p, finished, heard[p], sent_count[p] & 63));
     if (link_state[p] == LINK_READY) begin
       if (step != 0) begin
         int outstanding = int'(6'(6'(sent_count[p]) - finished));
@@ -817,6 +823,9 @@ module temari_sibling (
     end
   endfunction
 
+  // a vector flit cut short by a transmit reset is the first of a run of flits that fail their crc
+  int cut_vector_flits [4] = '{default: 0};
+
   // framing of the design's lanes
   function automatic void framed(int p, flit_t flit, real t, real t_launch);
     bit good = crc_good(flit);
@@ -856,6 +865,7 @@ module temari_sibling (
     end
     if (!disturbed_between(t - 300.0, t))
       model_error($sformatf("port %0d: flit failed its crc while aligned: %h", p, flit));
+    if (fail_run[p] == 0 && flit_kind(flit) >= KIND_START) cut_vector_flits[p]++;
     fail_run[p]++;
     item.what = EVENT_FAILED;
     receive_events[p].push_back(item);
@@ -963,7 +973,7 @@ module temari_sibling (
       #(start_offset[p]);
       forever begin
         slot.sent = SENT_TRAINING;
-        if (outage_active[p]) begin
+        if (outage_active[p] || sib_outage[p]) begin
           slot.what = SLOT_QUIET;
           slots.push_back(slot);
           #(4.0 * half_period[p]);

@@ -156,14 +156,17 @@ module temari_tb;
     end
   end
 
+  // both transmit clocks stand still while tx_clock_held is set
+  bit tx_clock_held = 1'b0;
+
   initial begin
     #(0.100);
-    forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk;
+    forever #(TX_PERIOD / 2.0) if (!tx_clock_held) tx_clk = ~tx_clk;
   end
 
   initial begin
     #(0.300);
-    forever #(TX_PERIOD / 2.0) tx_clk90 = ~tx_clk90;
+    forever #(TX_PERIOD / 2.0) if (!tx_clock_held) tx_clk90 = ~tx_clk90;
   end
 
   initial begin
@@ -1885,6 +1888,8 @@ module temari_tb;
     end
   endtask
 
+  `include "temari_tb_reset_cases.svh"
+
   initial begin
     #(0.001);
     case (test_name)
@@ -1894,6 +1899,12 @@ module temari_tb;
       "reset_tx": watchdog_ns = 9000.0;
       "backpressure": watchdog_ns = 13000.0;
       "outage": watchdog_ns = 8000.0;
+      "ring_core_reset": watchdog_ns = 16000.0;
+      "credit_rx_reset": watchdog_ns = 9000.0;
+      "counters_core_reset": watchdog_ns = 14000.0;
+      "counters_idle_clocks": watchdog_ns = 5000.0;
+      "counters_tx_reset": watchdog_ns = 6000.0;
+      "alignment_stop": watchdog_ns = 6000.0;
       default: watchdog_ns = 5000.0;
     endcase
     sib_fill_min = 32;
@@ -1911,6 +1922,12 @@ module temari_tb;
       "idle_gap": run_idle_gap();
       "backpressure": run_backpressure();
       "ring_collide": run_ring_collide();
+      "ring_core_reset": run_ring_core_reset();
+      "credit_rx_reset": run_credit_rx_reset();
+      "counters_core_reset": run_counters_core_reset();
+      "counters_idle_clocks": run_counters_idle_clocks();
+      "counters_tx_reset": run_counters_tx_reset();
+      "alignment_stop": run_alignment_stop();
       default: board_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
