@@ -137,13 +137,7 @@
    "+test=outage",
    "+test=idle_gap",
    "+test=backpressure",
-   "+test=ring_collide",
-   "+test=ring_core_reset",
-   "+test=credit_rx_reset",
-   "+test=counters_core_reset",
-   "+test=counters_idle_clocks",
-   "+test=counters_tx_reset",
-   "+test=alignment_stop"
+   "+test=ring_collide"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1087,12 +1087,13 @@ module temari_tb;
     register_check(0, 16'h0200, 64'hFFFF, 64'(head_timeout_value), "HEAD_TIMEOUT");
     drain(600.0);
     counter_checks();
+    counter_core_cases();
   endtask
 
   task automatic run_reset_tx();
     real phases [3] = '{0.010, 0.210, 0.390};
     real since;
-    bring_up();
+    idle_clock_bring_up();
     set_head_timeout(250);
     sib_timeout_ticks = 250;
     start_traffic();
@@ -1116,6 +1117,7 @@ module temari_tb;
     flush_charge_sweep();
     drain(900.0);
     steering_check();
+    flits_sent_check();
   endtask
 
   task automatic wait_link(int p, real limit_ns, string why);
@@ -1187,6 +1189,7 @@ module temari_tb;
       wait_links(900.0, "rx reset");
       #(300.0);
     end
+    credit_rx_cases();
     recovery_check($realtime - 250.0);
     drain(900.0);
   endtask
@@ -1233,6 +1236,7 @@ module temari_tb;
     drain(500.0);
     counter_checks();
     flit_counter_checks();
+    ring_core_cases();
   endtask
 
   // Ring resets against one frame, with the edges of the interface manual's table counted from the edge at
@@ -1516,6 +1520,8 @@ module temari_tb;
       board_error("the design's link 3 never showed OPEN after the sibling's retrain");
       sib_retrain_at_open[3] = 1'b0;
     end
+    alignment_stop_case(0);
+    alignment_stop_case(2);
     since = $realtime;
     #(200.0);
     recovery_check(since);
@@ -1894,11 +1900,12 @@ module temari_tb;
     #(0.001);
     case (test_name)
       "workload": watchdog_ns = 4500.0;
-      "reset_core": watchdog_ns = 13000.0;
-      "reset_ring": watchdog_ns = 13000.0;
-      "reset_tx": watchdog_ns = 9000.0;
+      "reset_core": watchdog_ns = 25000.0;
+      "reset_ring": watchdog_ns = 30000.0;
+      "reset_tx": watchdog_ns = 12000.0;
+      "reset_rx": watchdog_ns = 11000.0;
       "backpressure": watchdog_ns = 13000.0;
-      "outage": watchdog_ns = 8000.0;
+      "outage": watchdog_ns = 12000.0;
       "ring_core_reset": watchdog_ns = 16000.0;
       "credit_rx_reset": watchdog_ns = 9000.0;
       "counters_core_reset": watchdog_ns = 14000.0;

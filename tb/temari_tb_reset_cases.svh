@@ -49,13 +49,17 @@
   // existed. A write for node 1 whose byte 0 reaches node 2 at edge 32, in the reset, with the release 1 to 8
   // ring cycles later and before byte 11 reaches node 2, may be made by node 1 alone. After each case every
   // node answers.
-  task automatic run_ring_core_reset();
+  task automatic ring_core_cases();
     int asserts [5] = '{40, 46, 52, 56, 60};
-    bring_up();
-    wait_links(700.0, "reset");
+    wait_links(700.0, "the last disturbance");
     while (init_edges_left > 0) @(posedge core_clk);
     foreach (asserts[i]) ring_core_read_case(asserts[i]);
     for (int k = 1; k <= 8; k++) ring_core_write_case(k);
+  endtask
+
+  task automatic run_ring_core_reset();
+    bring_up();
+    ring_core_cases();
   endtask
 
   // a read of HEAD_TIMEOUT and of every port's LINK_CONTROL; port 0's may read 0 after a write meant for it
@@ -125,16 +129,10 @@
   // The sibling stops taking flits from its receive buffer on link P, so that 32 vector flits of this die stand
   // unfinished and the credit is used up; then rxP_rst_n is pulsed with every clock running. The sibling must
   // never hold more than 32 unfinished vector flits, and no finished count stamped while READY may go back.
-  task automatic run_credit_rx_reset();
+  task automatic credit_rx_cases();
     real lengths [6] = '{3.4, 4.1, 5.0, 5.9, 6.8, 8.0};
     real phases [6] = '{0.050, 0.330, 0.610, 0.170, 0.450, 0.730};
-    bring_up();
-    set_head_timeout(250);
-    sib_timeout_ticks = 250;
-    ingress_mode = 1;
-    wait_links(700.0, "reset");
     sibling.strict_counts = 1'b1;
-    #(100.0);
     foreach (lengths[i]) begin
       int p = i % 4;
       int held = 0;
@@ -174,6 +172,16 @@
       #(400.0);
     end
     sibling.strict_counts = 1'b0;
+  endtask
+
+  task automatic run_credit_rx_reset();
+    bring_up();
+    set_head_timeout(250);
+    sib_timeout_ticks = 250;
+    ingress_mode = 1;
+    wait_links(700.0, "reset");
+    #(100.0);
+    credit_rx_cases();
     drain(900.0);
   endtask
 
@@ -185,11 +193,8 @@
 
   // Traffic both ways, 1 us with no vector flit, core_rst_n low alone, then 1 us with no vector flit again: the
   // port counters read 0.
-  task automatic run_counters_core_reset();
+  task automatic counter_core_cases();
     real lengths [3] = '{10.0, 47.0, 100.0};
-    bring_up();
-    start_traffic();
-    wait_links(700.0, "reset");
     foreach (lengths[i]) begin
       start_traffic();
       #(300.0);
@@ -204,10 +209,17 @@
     end
   endtask
 
+  task automatic run_counters_core_reset();
+    bring_up();
+    start_traffic();
+    wait_links(700.0, "reset");
+    counter_core_cases();
+  endtask
+
   // Power-up with tx_clk and tx_clk90 standing still and tx_rst_n held, and with the sibling's forwarded clock
   // of ports 0 and 1 standing still and their receive resets held: no vector flit has been sent and no flit
   // checked, so FLITS_SENT and CRC_ERRORS read 0. Then every clock runs and the counts follow the traffic.
-  task automatic run_counters_idle_clocks();
+  task automatic idle_clock_bring_up();
     tx_clock_held = 1'b1;
     sib_outage[0] = 1'b1;
     sib_outage[1] = 1'b1;
@@ -234,8 +246,12 @@
     tx_rst_n = 1'b1;
     rx0_rst_n = 1'b1;
     rx1_rst_n = 1'b1;
-    start_traffic();
     wait_links(900.0, "the clocks started");
+  endtask
+
+  task automatic run_counters_idle_clocks();
+    idle_clock_bring_up();
+    start_traffic();
     #(400.0);
     drain(700.0);
     flit_counter_checks();
@@ -268,6 +284,10 @@
       #(150.0);
     end
     drain(900.0);
+    flits_sent_check();
+  endtask
+
+  task automatic flits_sent_check();
     for (int p = 0; p < 4; p++)
       register_check(1 + p, 16'h0002, 64'hFFFF_FFFF, 64'(sib_flits_framed[p]),
                      $sformatf("FLITS_SENT of port %0d after tx resets in traffic, against the vector flits that left its lanes whole (%0d more were cut short)",
@@ -300,6 +320,8 @@
     bit [7:0] status;
     bit [63:0] value;
     int node = 1 + p;
+    bit [63:0] errors_before;
+    register_read(node, 16'h0004, errors_before);
     register_expect(node, 16'h0001, 64'h13, 64'h13, $sformatf("LINK_STATUS aligned and state of port %0d before the stop", p));
 
     // two reads of LINK_STATUS, the first made some 47 core cycles after the clock stops
@@ -339,7 +361,7 @@
     end
     wait_link(p, 900.0, $sformatf("the stop of port %0d's forwarded clock", p));
     #(100.0);
-    register_check(node, 16'h0004, 64'hFFFF_FFFF, 64'(sib_crc_injected[p]),
+    register_check(node, 16'h0004, 64'hFFFF_FFFF, errors_before,
                    $sformatf("CRC_ERRORS of port %0d after its forwarded clock returned at a new flit phase", p));
     register_check(node, 16'h0001, 64'h13, 64'h13, $sformatf("LINK_STATUS aligned and state of port %0d after the return", p));
     ring_settle();
