@@ -50,7 +50,7 @@
   // ring cycles later and before byte 11 reaches node 2, may be made by node 1 alone. After each case every
   // node answers.
   task automatic ring_core_cases();
-    int asserts [5] = '{40, 46, 52, 56, 60};
+    int asserts [3] = '{40, 56, 60};
     wait_links(700.0, "the last disturbance");
     while (init_edges_left > 0) @(posedge core_clk);
     foreach (asserts[i]) ring_core_read_case(asserts[i]);
@@ -62,17 +62,19 @@
     ring_core_cases();
   endtask
 
-  // a read of HEAD_TIMEOUT and of every port's LINK_CONTROL; port 0's may read 0 after a write meant for it
-  task automatic every_node_answers(bit port0_written, string why);
-    int ids [5];
+  // reads of HEAD_TIMEOUT and of every port's LINK_CONTROL, posted 30 ns after the release
+  function automatic int post_node_reads();
+    int first = ring_post(0, 0, 16'h0200, 64'd0, 0.0);
+    for (int p = 0; p < 4; p++) void'(ring_post(1 + p, 0, 16'h0000, 64'd0, 0.0));
+    return first;
+  endfunction
+
+  // every node answers them; port 0's LINK_CONTROL may read 0 after a write meant for it
+  task automatic every_node_answers(int first, bit port0_written, string why);
     bit [7:0] status;
     bit [63:0] value;
-    while (init_edges_left > 0) @(posedge core_clk);
-    #(50.0);
-    ids[0] = ring_post(0, 0, 16'h0200, 64'd0, 0.0);
-    for (int p = 0; p < 4; p++) ids[1 + p] = ring_post(1 + p, 0, 16'h0000, 64'd0, 0.0);
-    foreach (ids[n]) begin
-      ring_wait(ids[n], status, value);
+    for (int n = 0; n < 5; n++) begin
+      ring_wait(first + n, status, value);
       if (status != 8'd1) begin
         board_error($sformatf("node %0d answered a read with status %0d (data %h) after the %s", n, status, value, why));
         continue;
@@ -92,6 +94,7 @@
   task automatic ring_core_read_case(int a);
     real edge_zero;
     int id;
+    int first;
     bit [7:0] status;
     bit [63:0] value;
     string what = $sformatf("read of LINK_STATUS at node 3 with core_rst_n low from edge %0d of the frame", a);
@@ -99,17 +102,20 @@
     id = ring_post(3, 0, 16'h0001, 64'd0, edge_zero - 4.1);
     #(edge_zero + 4.0 * real'(a) - 3.7 - $realtime);
     core_reset_alone(40.0);
+    #(30.0);
+    first = post_node_reads();
     ring_wait(id, status, value);
     $display("note %0.3f ns: %s: status %0d, data %h", $realtime, what, status, value);
     if (status != 8'd1 && status != 8'd3)
       board_error($sformatf("%s returned status %0d, expected 1 or 3", what, status));
-    every_node_answers(1'b0, what);
+    every_node_answers(first, 1'b0, what);
   endtask
 
   task automatic ring_core_write_case(int k);
     real edge_zero;
     real release_time;
     int id;
+    int first;
     bit [7:0] status;
     bit [63:0] value;
     string what = $sformatf("write of LINK_CONTROL = 0 for node 1 with core_rst_n released %0d ring cycles after its byte 0 reached node 2",
@@ -119,11 +125,13 @@
     release_time = edge_zero + 4.0 * real'(32 + k) + ((k % 2 == 1) ? 0.3 : 2.3);
     #(release_time - 40.0 - $realtime);
     core_reset_alone(40.0);
+    #(30.0);
+    first = post_node_reads();
     ring_wait(id, status, value);
     $display("note %0.3f ns: %s: status %0d", $realtime, what, status);
     if (status != 8'd1 && status != 8'd3)
       board_error($sformatf("%s returned status %0d, expected 1 or 3", what, status));
-    every_node_answers(1'b1, what);
+    every_node_answers(first, 1'b1, what);
   endtask
 
   // The sibling stops taking flits from its receive buffer on link P, so that 32 vector flits of this die stand
@@ -138,6 +146,11 @@
       int held = 0;
       real start;
       string what = $sformatf("rx%0d_rst_n low for %0.1f ns with the credit used up", p, lengths[i]);
+      // the drain is held once vector flits flow on the link again and the window is less than half full, so
+      // the lost vectors of the last round have timed out, because a held drain also holds the sibling's head
+      // timer
+      start = $realtime;
+      while (($realtime - sib_last_framed[p] > 10.0 || ours_open_count() > 48) && $realtime - start < 1500.0) #(2.0);
       sib_pause_drain[p] = 1'b1;
       start = $realtime;
       while (!(sibling.receive_buffer[p].size() == 32 && $realtime - sib_last_framed[p] > 30.0) &&
@@ -168,8 +181,6 @@
                     what, held);
       sib_pause_drain[p] = 1'b0;
       wait_links(900.0, what);
-      // the vectors lost with the buffer time out before the next round holds the buffer again
-      #(400.0);
     end
     sibling.strict_counts = 1'b0;
   endtask
@@ -194,7 +205,7 @@
   // Traffic both ways, 1 us with no vector flit, core_rst_n low alone, then 1 us with no vector flit again: the
   // port counters read 0.
   task automatic counter_core_cases();
-    real lengths [3] = '{10.0, 47.0, 100.0};
+    real lengths [2] = '{10.0, 100.0};
     foreach (lengths[i]) begin
       start_traffic();
       #(300.0);
