@@ -175,6 +175,6 @@ reason = "two-stage synchronizers of single receive-side levels: the alignment f
 
 # settings
 [[crossing]]
-scheme = "synchroniser"
-from = ["node_id_core"]
-reason = "quasi-static setting: the ring node number follows cr_port_id, which is tied for each port instance, so it changes only as a core reset ends; it reaches ring_clk through a two-stage synchronizer"
+scheme = "static"
+from = ["cr_port_id"]
+reason = "constant input: cr_port_id is tied to a constant for each port instance at the top and sets the ring node number, which is decoded on ring_clk with no register between; it never changes while any clock runs"

@@ -72,8 +72,6 @@ module temari_port #(
   logic [3:0]   restart_number;
   logic         propose;
   logic         flush;
-  logic [1:0]   port_id;
-  logic [3:0]   node_id_core;
   logic [3:0]   node_id;
 
   // link layer
@@ -217,14 +215,12 @@ module temari_port #(
       restart_number <= '0;
       propose <= 1'b0;
       flush <= 1'b0;
-      port_id <= '0;
     end else begin
       release_count <= cr_release;
       next_seq <= cr_next_seq;
       restart_number <= cr_rnum;
       propose <= cr_prop;
       flush <= cr_flush;
-      port_id <= cr_port_id;
     end
   end
 
@@ -500,20 +496,9 @@ module temari_port #(
   );
 
   // ring node and registers
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      node_id_core <= 4'd1;
-    end else begin
-      node_id_core <= 4'd1 + {2'd0, port_id};
-    end
-  end
-
-  temari_sync #(.WIDTH(4), .RESET_VALUE(4'd1)) u_sync_node_id (
-    .clk(ring_clk),
-    .rst(ring_rst),
-    .d(node_id_core),
-    .q(node_id)
-  );
+  // the node number comes straight from the tied cr_port_id, with no core
+  // register or synchronizer, so a core reset never changes it under a frame
+  assign node_id = 4'd1 + {2'd0, cr_port_id};
 
   temari_ring_node u_ring_node (
     .ring_clk(ring_clk),
