@@ -173,6 +173,11 @@ scheme = "synchroniser"
 from = ["u_link.u_framer.aligned", "u_link.u_receive.beat[2]", "u_link.u_receive.receive_up"]
 reason = "two-stage synchronizers of single receive-side levels: the alignment flag, the heartbeat (bit 2 of a free-running count) and receive_up into core_clk, and receive_up into tx_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_control.receive_lost"]
+reason = "two-stage synchronizer of a single level into rx_fclk: the core side's verdict that the receive clock stopped, which holds until the framer's cleared alignment flag has come back, so the framer sees it for at least two of its own edges"
+
 # settings
 [[crossing]]
 scheme = "static"

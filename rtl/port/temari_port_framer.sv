@@ -2,6 +2,7 @@ module temari_port_framer (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
+  input  logic         clock_lost,
   input  logic [63:0]  rise_sample,
   input  logic [63:0]  fall_sample,
   output logic [255:0] flit,
@@ -112,9 +113,10 @@ module temari_port_framer (
 
   // alignment: four good training flits in a row at one offset, lost after
   // four bad flits in a row; a flit assembled before the last offset step is
-  // not counted
+  // not counted. A receive clock that the core side saw stop drops the offset
+  // too, so the search starts afresh when it returns
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || clock_lost) begin
       aligned <= 1'b0;
       offset <= '0;
       good_run <= '0;

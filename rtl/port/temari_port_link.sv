@@ -56,6 +56,7 @@ module temari_port_link (
   // core side
   logic        aligned_at_core;
   logic        heartbeat_at_core;
+  logic        receive_lost;
   logic        transmit_up_at_core;
   logic        receive_up_at_core;
   logic [1:0]  train_echo_at_core;
@@ -110,6 +111,7 @@ module temari_port_link (
   logic [1:0]   offset;
   logic         link_open_at_rx;
   logic [5:0]   left_at_rx;
+  logic         receive_lost_at_rx;
   logic [5:0]   left_gray_at_rx;
   logic [5:0]   finished_total;
   logic [5:0]   returned_total;
@@ -127,6 +129,7 @@ module temari_port_link (
     .rst(core_rst),
     .aligned(aligned_at_core),
     .heartbeat(heartbeat_at_core),
+    .receive_lost(receive_lost),
     .transmit_up(transmit_up_at_core),
     .receive_up(receive_up_at_core),
     .train_epoch(train_echo_at_core[1]),
@@ -324,6 +327,13 @@ module temari_port_link (
     .q(link_open_at_rx)
   );
 
+  temari_sync u_sync_receive_lost (
+    .clk(rx_fclk),
+    .rst(rx_rst),
+    .d(receive_lost),
+    .q(receive_lost_at_rx)
+  );
+
   // the extractor's gray count is taken back to binary, so that a core
   // reset reaches the receive side through the crossing's handshake
   always_comb begin
@@ -432,6 +442,7 @@ module temari_port_link (
     .clk(rx_fclk),
     .rst(rx_rst),
     .test_enable(scan_en),
+    .clock_lost(receive_lost_at_rx),
     .rise_sample(rise_sample),
     .fall_sample(fall_sample),
     .flit(flit),
@@ -449,6 +460,7 @@ module temari_port_link (
     .check_valid(check_valid),
     .check_good(check_good),
     .aligned(aligned),
+    .clock_lost(receive_lost_at_rx),
     .offset(offset),
     .link_open(link_open_at_rx),
     .write_valid(rxfifo_write_valid),

@@ -5,6 +5,7 @@ module temari_port_link_control (
   // from the transmit and receive domains, synchronized
   input  logic        aligned,
   input  logic        heartbeat,
+  output logic        receive_lost,
   input  logic        transmit_up,
   input  logic        receive_up,
   input  logic        train_epoch,
@@ -98,6 +99,7 @@ module temari_port_link_control (
 
   // link conditions
   logic        receive_alive;
+  logic        receive_aligned;
   logic        usable;
   logic        restart_match;
   logic        payload_current;
@@ -170,6 +172,7 @@ module temari_port_link_control (
     if (rst) begin
       heartbeat_last <= 1'b0;
       silent_count <= '0;
+      receive_lost <= 1'b0;
     end else begin
       heartbeat_last <= heartbeat;
       if (heartbeat != heartbeat_last) begin
@@ -177,10 +180,16 @@ module temari_port_link_control (
       end else if (silent_count != 6'(SILENT_CYCLES)) begin
         silent_count <= silent_count + 6'd1;
       end
+      receive_lost <= !receive_alive || (receive_lost && aligned);
     end
   end
 
   assign receive_alive = (silent_count != 6'(SILENT_CYCLES));
+
+  // a stopped clock counts as lost alignment. The framer has no clock to
+  // drop its flag, so receive_lost holds until the clock is back and the
+  // framer's cleared flag has come through
+  assign receive_aligned = aligned && receive_alive && !receive_lost;
 
   // hold in train after each leave; this also keeps the link out of ready
   // for at least 64 cycles
@@ -231,7 +240,7 @@ module temari_port_link_control (
   assign open_confirmed = transmit_up && open_seen && open_done && (open_epoch == open_toggle);
 
   // link conditions
-  assign usable = link_enable && aligned && receive_alive && receive_up && transmit_up;
+  assign usable = link_enable && receive_aligned && receive_up && transmit_up;
   assign restart_match = peer_heard && (peer_restart == cr_rnum) && (cr_rnum != 4'd0);
   assign sibling_back = report_valid && report_training
     && (report_state == temari_pkg::LINK_TRAIN);
@@ -420,7 +429,7 @@ module temari_port_link_control (
       link_ready <= (state_next == STATE_READY);
       link_open <= (state_next == STATE_OPEN) || (state_next == STATE_READY);
       status_state <= state_next;
-      status_aligned <= aligned;
+      status_aligned <= receive_aligned;
       if (report_valid) begin
         status_offset <= report_offset;
         status_peer_rnum <= report_restart;

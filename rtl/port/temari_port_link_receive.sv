@@ -8,6 +8,7 @@ module temari_port_link_receive (
   input  logic         check_valid,
   input  logic         check_good,
   input  logic         aligned,
+  input  logic         clock_lost,
   input  logic [1:0]   offset,
   input  logic         link_open,
 
@@ -77,7 +78,10 @@ module temari_port_link_receive (
   assign finished_field = header[temari_pkg::HDR_FINISHED_LSB +: 6];
   assign release_field = header[temari_pkg::HDR_RELEASE_LSB +: 8];
 
-  assign considered = check_valid && aligned;
+  // when a stopped clock returns, the lost flag arrives on its second edge
+  // while the framer still shows the old alignment, and the flit checked
+  // then was put together across the stop, so it is not considered
+  assign considered = check_valid && aligned && !clock_lost;
   assign good = considered && check_good;
   assign failed = considered && !check_good;
   assign good_training = good && (kind == KIND_TRAINING);
