@@ -43,12 +43,14 @@ define run_equivalence
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
 
-# one run of the level's bench in the simulator, four-state
+# one run of the level's bench in the simulator, four-state; $(2) holds
+# defines (NAME=VALUE), $(3) the log's name where it is not the run's
 define run_simulation
 	mkdir -p $(BUILD)/sim
-	$(SIM_EXE) sim $(foreach dir,$(BENCH_INCLUDE_DIRS),-I $(dir)) --top $(BENCH_TOP) \
-	  $(BENCH_FILES) +test=$(1) > $(BUILD)/sim/$(1).log 2>&1 || { tail -30 $(BUILD)/sim/$(1).log; exit 1; }
-	tail -3 $(BUILD)/sim/$(1).log
+	$(SIM_EXE) sim --threads $(NUM_CORES) $(foreach dir,$(BENCH_INCLUDE_DIRS),-I $(dir)) $(foreach define,$(2),-D $(define)) \
+	  $(foreach model,$(SIM_CELL_MODELS),-v $(model)) --top $(BENCH_TOP) \
+	  $(BENCH_FILES) +test=$(1) > $(BUILD)/sim/$(or $(3),$(1)).log 2>&1 || { tail -30 $(BUILD)/sim/$(or $(3),$(1)).log; exit 1; }
+	tail -3 $(BUILD)/sim/$(or $(3),$(1)).log
 endef
 
 # scan shift through every chain of a placed netlist, from X with the kit's
