@@ -236,6 +236,8 @@ TEST ?= workload
 BENCH_FILES = $(shell $(PYTHON) flow/design_files.py --bench $(DESIGN_JSON))
 BENCH_INCLUDE_DIRS = $(shell $(PYTHON) flow/design_files.py --bench-inc $(DESIGN_JSON))
 BENCH_TOP = $(shell $(PYTHON) flow/design_files.py --bench-top $(DESIGN_JSON))
+# the clock gate wrapper instantiates a kit cell, which the simulator takes from the kit's model
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim:
 	$(call run_simulation,$(TEST))
 
