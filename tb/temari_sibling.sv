@@ -14,8 +14,12 @@ module temari_sibling (
   // the sibling's own clocks and pipeline delays
   localparam real TICK = 0.733;
   localparam real RECEIVE_PIPELINE = 3.5;
-  localparam real DRAIN_DELAY = 2.8;
   localparam real FINISH_SYNC = 2.4;
+  // A vector flit is taken 3.5 ns after its FIFO write (the pointer into
+  // core_clk, the move and the take), one flit a tick, and its taken count
+  // needs 3.2 ns more into rx_fclk before the finished count moves.
+  localparam real DRAIN_DELAY = 3.5;
+  localparam real TAKEN_SYNC = 3.2;
   localparam int BUFFER_DEPTH = 32;
   localparam int QUEUE_DEPTH = 32;
   localparam int HOLD_TICKS = 64;
@@ -368,8 +372,8 @@ module temari_sibling (
     end
   endfunction
 
-  function automatic void finish_one(int p);
-    finish_due[p].push_back($realtime + FINISH_SYNC);
+  function automatic void finish_one(int p, real delay = FINISH_SYNC);
+    finish_due[p].push_back($realtime + delay);
   endfunction
 
   function automatic void check_training(int p, flit_t flit);
@@ -729,7 +733,7 @@ module temari_sibling (
           seen_report[p] = 8'(flit_sequence(entry.flit) + 1);
           seen_valid[p] = 1'b1;
         end
-        finish_one(p);
+        finish_one(p, TAKEN_SYNC + FINISH_SYNC);
       end
       link_step(p);
     end
