@@ -38,6 +38,11 @@ package temari_scoreboard_pkg;
   real util_to = 0.0;
   longint util_vector_flits = 0;
   longint util_all_flits = 0;
+  // per link: this die's lanes as framed by the sibling, and the sibling's lanes as launched
+  longint util_tx_vector [4] = '{default: 0};
+  longint util_tx_all [4] = '{default: 0};
+  longint util_rx_vector [4] = '{default: 0};
+  longint util_rx_all [4] = '{default: 0};
   bit latency_recording = 1'b0;
   real latency_max = 0.0;
   real latency_min = 1.0e9;

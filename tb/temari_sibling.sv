@@ -854,7 +854,11 @@ module temari_sibling (
     end
     if (t >= util_from && t < util_to) begin
       util_all_flits++;
-      if (good && flit_kind(flit) >= KIND_START) util_vector_flits++;
+      util_tx_all[p]++;
+      if (good && flit_kind(flit) >= KIND_START) begin
+        util_vector_flits++;
+        util_tx_vector[p]++;
+      end
     end
     if (good) begin
       fail_run[p] = 0;
@@ -1009,6 +1013,10 @@ module temari_sibling (
       forever begin
         while (slots.size() == 0) #(0.001);
         slot = slots.pop_front();
+        if (slot.what != SLOT_SLIP && $realtime >= util_from && $realtime < util_to) begin
+          util_rx_all[p]++;
+          if (slot.what == SLOT_FLIT && slot.sent == SENT_VECTOR) util_rx_vector[p]++;
+        end
         if (slot.what == SLOT_QUIET) #(4.0 * half_period[p]);
         else if (slot.what == SLOT_SLIP) begin
           #(0.200);

@@ -818,8 +818,7 @@ module temari_tb;
     drain(500.0);
     counter_checks();
     flit_counter_checks();
-    if (util_all_flits == 0) board_error("no flit slots were counted for the link use");
-    else $display("FIGURE link_util_pct %0.2f", 100.0 * real'(util_vector_flits) / real'(util_all_flits));
+    link_use_check();
   endtask
 
   task automatic run_latency();
@@ -1895,6 +1894,7 @@ module temari_tb;
   endtask
 
   `include "temari_tb_reset_cases.svh"
+  `include "temari_tb_rate_cases.svh"
 
   initial begin
     #(0.001);
