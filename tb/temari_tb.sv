@@ -898,6 +898,7 @@ module temari_tb;
     drain(1200.0);
     register_check(0, 16'h0205, 64'hFFFF_FFFF, 64'd0, "BEATS_LATE after the next lap's vector");
     ring_settle();
+    one_port_rate();
   endtask
 
   // restart number and propose flag of the design against the sibling's, once paired
@@ -1912,6 +1913,7 @@ module temari_tb;
       "counters_idle_clocks": watchdog_ns = 5000.0;
       "counters_tx_reset": watchdog_ns = 6000.0;
       "alignment_stop": watchdog_ns = 6000.0;
+      "lowfill": watchdog_ns = 6500.0;
       default: watchdog_ns = 5000.0;
     endcase
     sib_fill_min = 32;
