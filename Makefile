@@ -38,7 +38,7 @@ upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 views: $(OUT)/views/$(DESIGN_NAME)_slow.lib
 
-.PHONY: all flow synth floorplan scan io pdn place views groute cts grt route fill final check equiv early gate congestion picture sim bench model ci clean FORCE
+.PHONY: all flow synth floorplan scan io pdn place views groute cts grt route fill final check equiv early gate congestion picture sim sim-b16 bench model ci clean FORCE
 all: place
 
 # the furthest stage that this level reaches so far
@@ -241,9 +241,16 @@ SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101
 sim:
 	$(call run_simulation,$(TEST))
 
-# sign-off's lock, design, bench, mutant and coverage checks of this level
+# the same run with every port built at B = 16, which sign-off's bench does
+# not build; the log is build/sim/TEST_b16.log
+sim-b16:
+	$(call run_simulation,$(TEST),TEMARI_BENCH_B=16,$(TEST)_b16)
+
+# sign-off's lock, design, bench, mutant and coverage checks of this level,
+# and at the top the low-fill run with the ports built at B = 16
 bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(OUT)/signoff_bench
+	$(if $(filter temari_d2d,$(LEVEL)),$(MAKE) sim-b16 TEST=lowfill)
 
 model:
 	$(MAKE) -C model/murphi
