@@ -1,10 +1,7 @@
   // port build, B = 8 unless the compile defines another
 `ifdef TEMARI_BENCH_B
   localparam int PORT_B = `TEMARI_BENCH_B;
-  defparam dut.u_port0.B = PORT_B;
-  defparam dut.u_port1.B = PORT_B;
-  defparam dut.u_port2.B = PORT_B;
-  defparam dut.u_port3.B = PORT_B;
+  defparam dut.B = PORT_B;
 `else
   localparam int PORT_B = 8;
 `endif
