@@ -1,7 +1,13 @@
   // port build, B = 8 unless the compile defines another
 `ifdef TEMARI_BENCH_B
   localparam int PORT_B = `TEMARI_BENCH_B;
+  // the die's netlist carries no parameter into the hardened ports, so each
+  // port takes B here as well as the top's beat credit
   defparam dut.B = PORT_B;
+  defparam dut.u_port0.B = PORT_B;
+  defparam dut.u_port1.B = PORT_B;
+  defparam dut.u_port2.B = PORT_B;
+  defparam dut.u_port3.B = PORT_B;
 `else
   localparam int PORT_B = 8;
 `endif

@@ -271,8 +271,9 @@
     ring_settle();
   endtask
 
-  // Transmit resets in traffic: FLITS_SENT of each port equals the vector flits that left its lanes whole,
-  // counted where the sibling frames them with a good crc.
+  // Transmit resets in traffic: FLITS_SENT of each port counts every vector flit that the sibling frames with
+  // a good crc, and at most one more for each transmit reset, whose forwarded clock can stop up to two bit times
+  // ahead of the last bit time of a flit that was launched whole.
   task automatic run_counters_tx_reset();
     real phases [5] = '{0.010, 0.170, 0.290, 0.390, 0.530};
     bring_up();
@@ -298,11 +299,23 @@
     flits_sent_check();
   endtask
 
+  // transmit resets asserted in the run, for the bound on cut flits
+  int tx_resets = 0;
+  always @(negedge tx_rst_n) if ($realtime > 0.0) tx_resets++;
+
   task automatic flits_sent_check();
-    for (int p = 0; p < 4; p++)
-      register_check(1 + p, 16'h0002, 64'hFFFF_FFFF, 64'(sib_flits_framed[p]),
-                     $sformatf("FLITS_SENT of port %0d after tx resets in traffic, against the vector flits that left its lanes whole (%0d more were cut short)",
-                               p, sibling.cut_vector_flits[p]));
+    int resets = tx_resets;
+    for (int p = 0; p < 4; p++) begin
+      bit [63:0] value;
+      string name = $sformatf("FLITS_SENT of port %0d after %0d tx resets in traffic", p, resets);
+      register_read(1 + p, 16'h0002, value);
+      if (value < 64'(sib_flits_framed[p]) || value > 64'(sib_flits_framed[p] + resets))
+        board_error($sformatf("%s reads %0h, expected %0h to %0h: the vector flits framed whole, and at most one cut flit a reset (%0d cut short)",
+                              name, value, sib_flits_framed[p], sib_flits_framed[p] + resets, sibling.cut_vector_flits[p]));
+      else
+        $display("note %0.3f ns: %s reads %0h, %0d over the vector flits framed whole", $realtime, name, value,
+                 value - 64'(sib_flits_framed[p]));
+    end
     ring_settle();
   endtask
 
