@@ -651,9 +651,10 @@ out of reset.
    * - ``tx_rst_n``
      - flushes every port's transmit buffer and serializer and stops the lanes
        and forwarded clocks; every link retrains. The flit in flight is cut
-       at any bit time, and ``FLITS_SENT`` does not count a vector flit so
-       cut. ``tx_fclk``, whose reset is taken on ``tx_clk90``, can stop up to
-       two edges earlier or later than the lane data
+       at any bit time. ``tx_fclk``, whose reset is taken on ``tx_clk90``,
+       can stop up to two edges earlier or later than the lane data.
+       ``FLITS_SENT`` counts a vector flit whose last bit time was launched,
+       so a flit whose forwarded clock stopped first can be counted
    * - ``rxP_rst_n``
      - flushes port P's capture, framing and receive FIFO; link P retrains,
        and the rest of the receive buffer drains as the link leaves OPEN
