@@ -8,9 +8,11 @@ import re
 from targets import (CORNERS, LEVELS, Unreadable, Verdict, kit_lefs, kit_libs, main_guard, need_file, number,
                      read_table, run_session)
 
-# the specification's lane timing at the pins
+# the specification's lane timing: transitions 200 ps from a forwarded clock
+# edge within 35 ps at the bumps, and within the 30 ps a side that the
+# integration manual leaves the port at its pins
 SKEW_PS = 200.0
-SKEW_TOLERANCE_PS = 35.0
+SKEW_TOLERANCE_PS = {"temari_d2d": 35.0, "temari_port": 30.0}
 SPREAD_PS = 40.0
 
 # receive data valid either side of each forwarded clock edge, at the die's
@@ -104,7 +106,7 @@ def main():
         values["TARGET_PORT_SPEF"] = need_file(args.port_spef, "port parasitics")
     sources = [args.netlist, args.spef] + ([args.port_netlist, args.port_spef] if die else [])
     place = "the die's pins (bump feed points)" if die else "the port's own pins"
-    low, high = SKEW_PS - SKEW_TOLERANCE_PS, SKEW_PS + SKEW_TOLERANCE_PS
+    low, high = SKEW_PS - SKEW_TOLERANCE_PS[args.level], SKEW_PS + SKEW_TOLERANCE_PS[args.level]
 
     # a table or summary of an earlier run must not outlive a run that stops
     table_path = os.path.join(args.out, "interface_lanes.csv")
