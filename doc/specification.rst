@@ -53,8 +53,8 @@ Levels and parameters
      - an 8-flit dual-clock FIFO from ``rx_fclk`` to ``core_clk`` and a
        24-flit buffer on ``core_clk``
    * - port input buffer
-     - 8 beats
-     - two whole vectors, held by beat credit
+     - 8 beats at ``B = 8``, 12 beats at ``B`` = 9 to 16
+     - whole vectors, held by beat credit (see Throughput)
    * - sequence window
      - 128 vectors
      - outstanding vectors from this die to the sibling
@@ -208,8 +208,9 @@ known, and the chosen port's free slot count is charged with
 ``flits(masked bitmap)``.
 
 The top keeps, per port, a free flit slot count (0 to 32, reset to 32) and a
-beat credit count (0 to 8, reset to 8). Slots come back through ``cr_slot_ret``
-and beat credits through ``cr_beat_ret``. A window restart or a port whose
+beat credit count (0 to the port input buffer's depth, reset to that depth).
+Slots come back through ``cr_slot_ret`` and beat credits through
+``cr_beat_ret``. A window restart or a port whose
 ``dn_ready`` falls does not touch these counts: the port returns every slot and
 credit that it was charged, whether it sends or drops the vector.
 
@@ -435,14 +436,15 @@ The sender may send a vector flit only while ``(sent - heard) mod 64`` is below
 newest good flit from the receiver. Idle flits need no credit. Counts travel as
 cumulative values, so a discarded header loses nothing.
 
-The credit round trip is about 25 ns: a flit time and its flight, capture,
+The credit round trip is about 26 ns: a flit time and its flight, capture,
 CRC check and FIFO write (5.6 ns), the FIFO's pointer synchronizer into
 ``core_clk``, the move into the buffer and the extractor's take (3.5 ns), the
-count of taken flits into ``rx_fclk`` and the finished count (3.2 ns), the
-finished count's synchronizer into ``tx_clk`` (2.4 ns), a wait for the next
-flit slot (1.6 ns), the return flit and its flight (3.2 ns), and its capture,
-decode and synchronizer into ``tx_clk`` (5.6 ns). That is 16 flit times, and a
-receive buffer of 32 flits keeps the link busy with a margin of 2.0.
+count of taken flits through its handshaked crossing into ``rx_fclk`` and
+the finished count (3.9 ns), the finished count's crossing into ``tx_clk``
+(2.4 ns), a wait for the next flit slot (1.6 ns), the return flit and its
+flight (3.2 ns), and its capture, decode and synchronizer into ``tx_clk``
+(5.6 ns). That is 16 flit times, and a receive buffer of 32 flits keeps the
+link busy with a margin of 2.0.
 
 Both counts restart from zero each time the link opens (see Link state).
 
@@ -1317,12 +1319,16 @@ at that rate:
 * The chunks of a vector follow those of the vector before it without a
   gap. The vector's start flit waits until the last data flit of the vector
   before it has been built, and its last chunk waits for its start flit.
-* The eight beats of the input buffer cover the beat credit loop. Nine cycles
-  pass from the packer's take of a beat to the arrival of a beat that its
-  credit pays for: two registers in the port and two at the top on the way
-  back, then the steering register, the ingress register, the down station,
-  the port's pin register and the buffer write. Steering counts a credit in
-  the cycle in which it arrives.
+* The input buffer covers the beat credit loop. Nine cycles pass from the
+  packer's take of a beat to the arrival of a beat that its credit pays for:
+  two registers in the port and two at the top on the way back, then the
+  steering register, the ingress register, the down station, the port's pin
+  register and the buffer write. Steering counts a credit in the cycle in
+  which it arrives and needs credit for a whole vector, so the buffer holds
+  the three beats after the one whose credit is pending and the
+  ``ceil(9 B / 16)`` beats that the packer takes meanwhile, rounded up to
+  whole vectors: 8 beats at ``B = 8`` and 12 at ``B`` = 9 to 16, where a port
+  takes a vector every four cycles.
 
 A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top and the ports
 set the throughput, at 0.5 vectors per cycle, when the four links together
