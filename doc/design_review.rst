@@ -523,3 +523,101 @@ Findings while the changed plan was built
      - None yet. A register stage on the trunk before the far station, or
        one-hot beat selects registered a cycle ahead for each slice.
      - the top's flow in CI (run ci8); pending ``temari_d2d:slack``
+
+Findings by simulation after the freeze
+---------------------------------------
+
+Simulation of the die at ``B = 8`` and of the port at ``B = 16`` against the
+requirements and the documents found these faults after the RTL freeze. Each
+fix came with a check in the testbench that fails on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - ``core_rst_n`` alone for 40 ns with the ring running. Every port's
+       node number was reset to 1 with the core domain and crossed into
+       ``ring_clk`` in binary, so a read for node 3 returned status 0 and a
+       write for node 1 was also made by port 1, whose node then answered
+       every frame with status 3.
+     - serious
+     - The node number is 1 + ``cr_port_id``, from the tied pins with no
+       register or reset on the way. A node whose core domain is in reset
+       answers its own frames with status 3.
+     - ``reset_ring`` (release swept over 1 to 8 ring cycles after byte 0
+       reaches node 2, then every node read)
+   * - 50
+     - Thirty-two vector flits unfinished at the sibling, then ``rxP_rst_n``
+       for 3.4 to 8 ns. The count crossings into ``tx_clk`` were cleared in
+       one edge, so the serializer sent a 33rd vector flit and stamped
+       finished counts that went back while the link showed READY.
+     - serious
+     - Every count crossing whose source can be reset alone runs under the
+       FIFOs' reset handshake: the source freezes its count until the
+       destination has stopped, and the destination holds its count.
+     - ``reset_rx`` (six resets of 3.4 to 8 ns over the four ports)
+   * - 51
+     - Typical fill in both directions. The extractor issued a command every
+       second cycle, so the receive side drained a six-flit vector in about
+       14.5 cycles against 13.5 between arrivals and the links carried
+       vector flits in 93.0 to 93.9% of flit times.
+     - serious
+     - A skid register behind the extractor's command register, so a
+       command issues in every cycle (9.7 cycles a vector).
+     - ``workload`` (link use per link in both directions, the sibling's
+       receive side timed as Flow control gives it)
+   * - 52
+     - ``core_rst_n`` alone after traffic, and power-up with ``tx_clk`` or
+       ``rx_fclk`` idle. The event counts crossed into ``core_clk`` through
+       synchronizers that the core reset cleared while the sources kept
+       their values, so ``FLITS_SENT`` and ``FLITS_RECEIVED`` read 1 and
+       ``CRC_ERRORS`` read 1 or 2, and transmit resets counted flits that
+       were cut short.
+     - moderate
+     - The counts cross under the reset handshake of row 50, and a flit is
+       counted once its last bit time has been launched. A forwarded clock
+       that stops two bit times ahead of the lanes can still leave one
+       counted flit unreceived for each transmit reset, which the
+       specification states.
+     - ``reset_core``, ``reset_tx`` (idle clocks from power-up, and twelve
+       transmit resets in traffic)
+   * - 53
+     - The sibling's forwarded clock stops for 300 ns and returns at a new
+       flit phase. The aligned bit stayed 1 for the whole stop, and the
+       framer kept its old offset, so four flits failed their CRC.
+     - moderate
+     - After 32 core cycles without a sign of life the link control clears
+       the aligned status and tells the framer through a synchronizer, which
+       makes it search afresh when the clock returns.
+     - ``outage`` (the clock stops on ports 0 and 2)
+   * - 54
+     - The port at ``B = 16`` with the quickest top took 0.172 vectors a
+       cycle, against one every four cycles, because its input buffer held
+       8 beats at every ``B`` and the beat credit loop is 9 cycles.
+     - moderate
+     - The buffer holds 3 + ``ceil(9 B / 16)`` beats rounded up to whole
+       vectors (8 at ``B = 8``, 12 at 9 to 16), and the top's beat credit
+       starts at that depth.
+     - ``lowfill`` built at ``B = 16`` (``make sim-b16``), one port's rate
+   * - 55
+     - The port's receive lanes were timed to 135 / 265 ps of input delay,
+       which adds the top's stub share to the bump window instead of taking
+       it off, so every receive margin of the port was 10 ps optimistic.
+     - moderate
+     - 125 / 275 ps in the constraints, the port's sign-off budget and the
+       integration manual, and 30 ps a side of transmit skew at the port's
+       pins in the interface table.
+     - sign-off's port budgets; the interface table
+   * - 56
+     - A pending row ``LEVEL:slack`` let the CI gate pass any setup or hold
+       miss of the level, whatever its figure, group, mode or corner.
+     - moderate
+     - Each listed miss is a row of its own with its figure, and the gate
+       fails on a miss that is new or worse than its row.
+     - ``tests/test_slack_gate.py``
