@@ -53,11 +53,13 @@ set_timing_derate -late 1.05
 set clock_inputs [get_ports {core_clk tx_clk tx_clk90 rx_fclk ring_clk}]
 set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n ring_rst_n}]
 set core_inputs [get_ports {dn_valid dn_beat[*] dn_seq[*] dn_profile[*] dn_bitmap[*] dn_data[*]
-  up_ready cr_release[*] cr_next_seq[*] cr_rnum[*] cr_prop cr_flush cr_port_id[*]}]
+  up_ready cr_release[*] cr_next_seq[*] cr_rnum[*] cr_prop cr_flush}]
 set core_outputs [get_ports {dn_ready up_valid up_beat[*] up_seq[*] up_profile[*] up_bitmap[*]
   up_data[*] up_last up_err cr_beat_ret cr_slot_ret[*] cr_peer_valid cr_peer_rnum[*]
   cr_peer_prop cr_peer_release[*] cr_seen_next[*] cr_report_valid}]
-set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+# cr_port_id is tied at the top and sets the ring node number, which the
+# ring node decodes on ring_clk, so it is timed as a ring input
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid cr_port_id[*]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set lane_outputs [get_ports {tx_lane[*]}]
 set lane_inputs [get_ports {rx_lane[*]}]
