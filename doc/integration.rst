@@ -341,7 +341,7 @@ on either side of 200 ps at its pins, and its receive lanes to data valid from
      - the pin
 
 ``cr_port_id`` is tied at the top and sets the port's ring node number, which
-the ring node decodes on ``ring_clk``. It is timed as a ``core_clk`` input. In
+the ring node decodes on ``ring_clk``. It is timed as a ring input. In
 ``shift`` the port's pins have 0 / 2000 ps, as at the top. Inputs are driven
 by ``BUFx4_ASAP7_75t_R`` and clocks by ``BUFx8_ASAP7_75t_R``. Outputs load
 4 fF, and the port's lanes and ``tx_fclk`` 2 fF, which is the top's lane
