@@ -78,3 +78,6 @@ c2,temari_d2d,detailed route,e2e2e70,8,210933 instances,152488.5,63.2,-571.7 (sh
 r4,temari_port,final (detailed route),1c7349b with flow/rx_tree.tcl,8,,,71.6 (after the trees),-31.7,,-28.5,,0,port_receive_tree.rst
 ci8,temari_d2d,detailed route (CI),718e343 (rtl-freeze),8,166151 instances (placed),147954 (placed),,-475.8 (shift; func -291.4),,-112.3,31,0,ci_frozen_rtl.rst
 so4,temari_port,whole sign-off (mutants, gate-level and DRC unfinished at the time of writing),layout of run r4,8,63993,,,-32.2,,-28.0,,,port_signoff_r4.rst
+ci9,temari_port,detailed route (CI),0a12160 (repairs after the freeze),8,66531,12924.7 (synthesis),,-33.1 (tx_fclk; core_clk +17.2),,-28.4,,0,repairs_after_freeze.rst
+ci9,temari_d2d,detailed route (CI),0a12160 (repairs after the freeze),8,88091 (synthesis),42735.6 (synthesis),,-553.8 (shift; func -315.7),,-83.9 (tx0_fclk; core_clk -43.7 fast),310,0,repairs_after_freeze.rst
+so5,temari_port,sign-off without DRC gate-level and bench group,layout of run ci9,8,66466,,,-34.0,,-27.3,,,repairs_after_freeze.rst
