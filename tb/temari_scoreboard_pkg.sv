@@ -22,6 +22,7 @@ package temari_scoreboard_pkg;
   bit sib_slip [4] = '{default: 1'b0};
   int sib_shape_percent = 0;
   bit sib_open_damage [4] = '{default: 1'b0};
+  bit sib_train_damage [4] = '{default: 1'b0};
   bit sib_hold_sync [4] = '{default: 1'b0};
   int sib_release_damage [4] = '{default: 0};
   int sib_pause_at [4] = '{default: -1};

@@ -117,6 +117,7 @@ module temari_sibling (
   longint vector_sent_at [4];
 
   int release_damage_gap [4] = '{default: 0};
+  int train_damage_count [4] = '{default: 0};
 
   int phase [4];
   int good_run [4];
@@ -787,6 +788,11 @@ module temari_sibling (
         board_disturb($realtime, $sformatf("sibling damages an OPEN training flit on link %0d", p));
       end
       if (link_state[p] == LINK_TRAIN && train_sent[p] < 4) train_sent[p]++;
+      // every fourth training flit fails its crc, so no four in a row pass
+      if (sib_train_damage[p]) begin
+        train_damage_count[p] = (train_damage_count[p] + 1) % 4;
+        if (train_damage_count[p] == 0) corrupt = 1'b1;
+      end
       if (sib_core_reset_when == 4 && propose) begin
         sib_core_reset_when = 0;
         $display("note %0.3f ns: the sibling's proposal %0d leaves on link %0d alone; the sibling is reset", $realtime,

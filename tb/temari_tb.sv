@@ -1189,9 +1189,36 @@ module temari_tb;
       wait_links(900.0, "rx reset");
       #(300.0);
     end
+    train_damage_case();
     credit_rx_cases();
     recovery_check($realtime - 250.0);
     drain(900.0);
+  endtask
+
+  // The sibling holds link 0 in TRAIN with every fourth TRAIN flit failing its crc while port 0's receive side
+  // is reset again and again, at both bit-time parities and with varied lengths. Framing starts afresh at each
+  // reset and needs four consecutive good training flits, so port 0 never aligns: LINK_STATUS reads not aligned
+  // and CRC_ERRORS, which counts only while aligned, stays put.
+  task automatic train_damage_case();
+    bit [63:0] errors_before;
+    register_read(1, 16'h0004, errors_before);
+    sib_train_damage[0] = 1'b1;
+    for (int t = 0; t < 16; t++) begin
+      if (t == 8) sib_slip[0] = 1'b1;
+      @(posedge rx_fclk[0]);
+      #(0.010);
+      set_rx_reset(0, 1'b0);
+      board_disturb($realtime, "rx0_rst_n asserted");
+      #(6.3 + 0.8 * real'(t % 4));
+      set_rx_reset(0, 1'b1);
+      board_disturb($realtime, "rx0_rst_n released");
+      #(24.0 + 0.8 * real'(t % 3));
+    end
+    register_expect(1, 16'h0001, 64'h10, 64'd0, "LINK_STATUS aligned of port 0 with no four good training flits in a row");
+    register_expect(1, 16'h0004, 64'hFFFF_FFFF, errors_before,
+                   "CRC_ERRORS of port 0 with no four good training flits in a row");
+    sib_train_damage[0] = 1'b0;
+    wait_link(0, 900.0, "the damaged training flits of link 0");
   endtask
 
   task automatic run_reset_ring();
