@@ -142,6 +142,17 @@ of 30 and 17 of 20; lines and branches 98.7% and 98.8% at the top, 98.0% and
         u_cross_returned base[4] stuck 1; extract is_data stuck 1;
         framer 'rst || clock_lost' stuck 0; link_control open_seen condition stuck 1
 
+After run ci9 one check was added to ``reset_rx``: the sibling fails every
+fourth training flit while port 0's receive side is reset sixteen times at
+both bit-time parities, and port 0 must never align (specification, Port
+receive: four good training flits in a row). A framer whose good-flit run
+survives a reset fails it (``CRC_ERRORS`` reads 3, expected 0, in a scratch
+copy of the RTL). Whether it catches the framer survivor in the form that
+sign-off draws was not measured. The other survivors have no new check: the
+count crossings' bases (one in the top's draw, one in the port's) show only
+across a hold, which comes only with a reset that also retrains the link
+and rebases the counts, so they may not be visible at the pins at all.
+
 Not run
 -------
 
