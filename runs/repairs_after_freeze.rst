@@ -142,6 +142,38 @@ of 30 and 17 of 20; lines and branches 98.7% and 98.8% at the top, 98.0% and
         u_cross_returned base[4] stuck 1; extract is_data stuck 1;
         framer 'rst || clock_lost' stuck 0; link_control open_seen condition stuck 1
 
+The port's sign-off also passed exceptions, clocks, constrained, SDC,
+power and IR (18 checks passed, slack open; ``SIGNOFF PARTIAL`` because DRC,
+the gate-level runs and the bench group were left out).
+
+CI took 75 min on 14 cores, the top's early checks (18.8 min) after its flow
+(30.6 min) being the long end. The flows of both levels were run a second
+time from a clean clone of the same commit, at the same 8 threads as CI's
+flow step, and gave the same routed DEF and the same slack table at both
+levels, so the slack gate's figures in the pending list repeat exactly.
+
+Die targets on the routed top
+-----------------------------
+
+The project's die scripts ran for the first time on a routed top (the route
+of run ci9, and its final stage built from it outside CI):
+
+.. code-block:: text
+
+   core_clk insertion             628.1 ps  under 650        met
+   core_clk skew, hierarchy        73.6 ps  under 120        met
+   tx_clk / tx_clk90 insertion    509.9 / 470.8 ps under 380  MISSED (slow)
+   launch against forwarding       23.2 ps at port 1 (slow)   MISSED
+   rxP_fclk insertion, spread     189.7 / 50.8 ps             MISSED (slow)
+   interface, ports 0 and 1 slow  least skew 162.9 / 162.5 ps (165 to 235), MISSED
+   interface, ports 2 and 3       every lane in budget at both corners
+   latency                        8.89 ns slow, 8.71 ns fast  met
+   flat timing, func slow         -836.6 setup / -361.3 hold  MISSED
+
+The flat session's worst paths are scan data paths inside the ports, timed
+in func, and ``core_rst_n`` into the reset synchronizers; the ports' own
+views do not carry those paths, and the cause was not followed further.
+
 After run ci9 one check was added to ``reset_rx``: the sibling fails every
 fourth training flit while port 0's receive side is reset sixteen times at
 both bit-time parities, and port 0 must never align (specification, Port
@@ -156,8 +188,8 @@ and rebases the counts, so they may not be visible at the pins at all.
 Not run
 -------
 
-DRC, the gate-level runs and the mutant check of the port's whole sign-off
-on this layout; the top's whole sign-off. The idle-clock counter case fails
+DRC and the gate-level runs of the port's sign-off on this layout; the
+top's whole sign-off and its IR drop. The idle-clock counter case fails
 on the frozen RTL only in the four-state simulator, because Verilator starts
 every flop at zero. The ``B = 16`` case runs only in the four-state
 simulator (``make sim-b16``, in CI's bench step of the top), outside
