@@ -596,8 +596,9 @@ Port registers (node 1 + P)
      - 0
      - vector flits sent, 32 bits, wrapping. A vector flit is counted once
        its last bit time has been launched. A transmit reset can stop
-       ``tx_fclk`` two bit times ahead of the lanes, so each transmit reset
-       can leave one counted flit that the sibling does not receive whole
+       ``tx_fclk`` up to two bit times earlier or later than the lanes, so
+       each transmit reset can leave one counted flit that the sibling does
+       not receive whole
    * - ``0x0003``
      - ``FLITS_RECEIVED``
      - RO

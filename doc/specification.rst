@@ -426,14 +426,15 @@ counts every idle and vector flit sent while the link is READY. The receiver's
 finished count counts every flit received while the link is OPEN: an idle or
 failed flit at once, a vector flit when it leaves the receive buffer. A
 vector flit leaves the receive buffer when the extractor takes it. The core
-side keeps a Gray-coded count of these flits, which a synchronizer brings
+side keeps a count of these flits, which a count crossing (see Resets) brings
 into ``rx_fclk``, where the finished count is kept. Training flits are not
 counted. The receiver stamps its finished count into every flit
 that it sends the other way.
 
 The sender may send a vector flit only while ``(sent - heard) mod 64`` is below
 32, the receive buffer's depth, where ``heard`` is the finished count of the
-newest good flit from the receiver. Idle flits need no credit. Counts travel as
+newest good idle, start or data flit from the receiver. The count fields of
+training flits are never taken. Idle flits need no credit. Counts travel as
 cumulative values, so a discarded header loses nothing.
 
 The credit round trip is about 26 ns: a flit time and its flight, capture,
@@ -637,6 +638,20 @@ Each dual-clock FIFO and each request and acknowledge crossing takes both
 sides' synchronized resets. Either side's reset is carried into the other side
 by a synchronizer, and the FIFO stays empty and not ready until both sides are
 out of reset.
+
+A count that crosses from a domain that can be reset alone (the finished and
+returned counts into ``tx_clk``, the taken count into ``rx_fclk``, the sent,
+received and error counts into ``core_clk`` and the open count into
+``tx_clk``) crosses in Gray code under the same reset handshake. A reset of
+either side stops both sides: the source holds its count until the
+destination has stopped, and only then clears it, and the destination holds
+the value that it shows, which only its own reset clears. When both sides are out of reset the destination
+takes the source's count as its new base and goes on from the value that it
+held, so the count that it shows never jumps or steps back. Steps that the
+source makes while the handshake is stopped are not carried across. Every
+such reset takes the link out of READY, so no vector flit is lost that way.
+While the other side's clock does not run, the handshake stays stopped and
+the destination shows its held count (0 from power-up).
 
 .. list-table::
    :header-rows: 1
@@ -1327,8 +1342,9 @@ at that rate:
   which it arrives and needs credit for a whole vector, so the buffer holds
   the three beats after the one whose credit is pending and the
   ``ceil(9 B / 16)`` beats that the packer takes meanwhile, rounded up to
-  whole vectors: 8 beats at ``B = 8`` and 12 at ``B`` = 9 to 16, where a port
-  takes a vector every four cycles.
+  whole vectors: 8 beats at ``B = 8`` and 12 at ``B`` = 9 to 16. At
+  ``B = 16`` the 12 beats cover the loop with no cycle to spare, so a port
+  alone takes a vector every four cycles.
 
 A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top and the ports
 set the throughput, at 0.5 vectors per cycle, when the four links together
