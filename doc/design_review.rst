@@ -621,3 +621,90 @@ fix came with a check in the testbench that fails on the frozen RTL.
      - Each listed miss is a row of its own with its figure, and the gate
        fails on a miss that is new or worse than its row.
      - ``tests/test_slack_gate.py``
+
+Review of the repaired plan
+---------------------------
+
+The specification and interface manual with the repairs of rows 49 to 56
+were reviewed against the requirements alone. Each finding that is not
+fixed stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - ``tx_rst_n`` alone with the transmit buffer's read count at 23 and
+       nine flits queued. The plan described the count crossings as a Gray
+       count behind a synchronizer, so the core side could see 41 slot
+       returns instead of 9, and the status counters could jump by up to 63.
+     - serious
+     - The reset handshake of the count crossings is stated in the
+       specification (Resets): the source holds its count until the
+       destination has stopped, and the destination holds what it shows.
+     - ``reset_tx``, ``reset_rx``, ``reset_core``; sign-off's crossing
+       check (21 of 21 on the layout of run ci9)
+   * - 58
+     - A one-way flight of 20 ns, which the head timer's margin allows,
+       makes the credit round trip about 39 flit times. With 32 vector
+       flits held at the receiver, ``sent - heard`` reaches 71, which is 7
+       modulo 64, and the sender overruns the receive buffer.
+     - moderate
+     - None yet. The specification must bound the flight time (about 12 ns
+       one way) or the counts must widen to 7 bits.
+     - pending ``credit_flight_time``
+   * - 59
+     - A ring reset one edge after a mask-map read starts is specified as
+       an exact outcome (16n + 2), while a write in the same position
+       (16n + 10) may have either outcome.
+     - moderate
+     - None yet. The two rows must agree, or the manual must give the
+       reason that they differ.
+     - pending ``ring_reset_read_edge``
+   * - 60
+     - The port's receive budget of 125 / 275 ps is not in the
+       specification, and the 5 ps a side that the top keeps must also
+       cover a clock stub that drives more load than a lane stub.
+     - moderate
+     - The budget and its derivation stand in the integration manual
+       (Receive window). The stub difference is measured, not derived.
+     - the die's interface table (run ci9): receive setup 94.6 ps and hold
+       57.8 ps or more at the bumps
+   * - 61
+     - After a transmit reset the sibling may also flush whole flits that
+       wait in its receive pipeline, so ``FLITS_SENT`` less the sibling's
+       ``FLITS_RECEIVED`` can exceed one a reset, and the two documents
+       disagreed on the forwarded clock's stop.
+     - minor
+     - Both documents say the clock can stop up to two bit times earlier
+       or later than the lanes. The bound against the sibling's receive
+       count is not stated.
+     - ``reset_tx`` bounds ``FLITS_SENT`` against the flits framed whole
+   * - 62
+     - A receive clock stopped for 30 or 36 core cycles. The plan gives no
+       tolerance on the 32 cycles, and a short stop can add up to four
+       ``CRC_ERRORS`` before the four-failure rule drops alignment.
+     - minor
+     - None yet.
+     - pending ``receive_clock_watch_window``
+   * - 63
+     - At ``B = 16`` the 12-beat buffer covers the 9-cycle loop with no
+       cycle to spare, and the loop's stage list does not match the
+       latency table's three cycles from acceptance to the station. One
+       more register would drop two ports' rate to 0.43 vectors a cycle.
+     - minor
+     - The specification states that the buffer has no slack at
+       ``B = 16``. The design is built at ``B = 8``, where the loop fits.
+     - ``make sim-b16 TEST=lowfill`` (0.250 vectors a cycle for one port)
+   * - 64
+     - The plan took ``heard`` from the newest good flit, which includes
+       training flits, whose count fields are free.
+     - minor
+     - ``heard`` is taken from idle, start and data flits only
+       (specification, Flow control).
+     - ``reset_core``, ``outage`` (links retrain with traffic)
