@@ -81,3 +81,4 @@ so4,temari_port,whole sign-off (mutants, gate-level and DRC unfinished at the ti
 ci9,temari_port,detailed route (CI),0a12160 (repairs after the freeze),8,66531,12924.7 (synthesis),,-33.1 (tx_fclk; core_clk +17.2),,-28.4,,0,repairs_after_freeze.rst
 ci9,temari_d2d,detailed route (CI),0a12160 (repairs after the freeze),8,88091 (synthesis),42735.6 (synthesis),,-553.8 (shift; func -315.7),,-83.9 (tx0_fclk; core_clk -43.7 fast),310,0,repairs_after_freeze.rst
 so5,temari_port,sign-off without DRC gate-level and bench group,layout of run ci9,8,66466,,,-34.0,,-27.3,,,repairs_after_freeze.rst
+so6,temari_port,sign-off DRC (50 of 250 windows) and gate-level runs,layout of run ci9,8,,,,,,,,0,repairs_after_freeze.rst
