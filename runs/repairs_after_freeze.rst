@@ -152,7 +152,11 @@ on the same layout took DRC and the gate-level runs:
    PASS  drc          note: the deck ran on 50 of the die's 250 windows
    PASS  gatesim      24 of 24 items passed, 2334 s
 
-CI took 75 min on 14 cores, the top's early checks (18.8 min) after its flow
+With those rows listed, CI on a clean clone of commit ``425928e`` (the
+repaired RTL, the added receive reset check and the pending rows) passed all
+17 steps in 64.0 min, both slack gates included; the commits after it change
+documents, run records and pending reasons only. Run ci9 took 75 min on 14
+cores, the top's early checks (18.8 min) after its flow
 (30.6 min) being the long end. The flows of both levels were run a second
 time from a clean clone of the same commit, at the same 8 threads as CI's
 flow step, and gave the same routed DEF and the same slack table at both
