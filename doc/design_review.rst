@@ -690,8 +690,11 @@ fixed stands in the pending list.
        tolerance on the 32 cycles, and a short stop can add up to four
        ``CRC_ERRORS`` before the four-failure rule drops alignment.
      - minor
-     - None yet.
-     - pending ``receive_clock_watch_window``
+     - The specification (Resets) gives the stops that the watch always
+       sees (21.7 ns and longer at nominal clocks) and never sees (19.6 ns
+       and shorter), and the up to four ``CRC_ERRORS`` of a stop that it
+       does not see. The bounds are counted from the RTL, not simulated.
+     - ``outage`` (a 300 ns stop)
    * - 63
      - At ``B = 16`` the 12-beat buffer covers the 9-cycle loop with no
        cycle to spare, and the loop's stage list does not match the

@@ -587,9 +587,9 @@ Port registers (node 1 + P)
      -
      - 1:0 state (0 TRAIN, 1 SYNC, 2 OPEN, 3 READY), 3:2 bit-time offset,
        4 aligned, 11:8 sibling's restart number, 13:12 open count (modulo
-       4), other bits zero. Bit 4 reads 0 once 32 core cycles pass without a
-       sign of life from ``rx_fclk``, until the framer has found the flit
-       boundary again
+       4), other bits zero. Bit 4 reads 0 once the receive clock watch sees
+       a stop of ``rx_fclk`` (specification, Resets), until the framer has
+       found the flit boundary again
    * - ``0x0002``
      - ``FLITS_SENT``
      - RO

@@ -630,9 +630,22 @@ A domain enters and leaves reset only on edges of its own clock, so each
 reset input must stay asserted until its clock has run for at least four
 cycles. For ``rxP_rst_n`` that clock is the sibling's forwarded clock, which
 stops while the sibling's ``tx_clk`` logic is in reset: the receive reset must
-be held until the sibling's lanes run again. The receive side also treats 32
-core cycles without a sign of life from its clock as lost alignment, and the
-framer searches for the flit boundary afresh when the clock returns.
+be held until the sibling's lanes run again.
+
+The receive side watches its clock from the core domain. A heartbeat flop in
+the receive domain toggles every four ``rx_fclk`` cycles and crosses on a
+two-flop synchronizer, and when no toggle has been seen for 32 core cycles
+alignment counts as lost. The framer then searches for the flit boundary
+afresh when the clock returns. A stop is the time between the last rising
+edge of ``rx_fclk`` before it and the first after it. Because a stop lengthens
+one heartbeat interval to the stop plus three clock periods, and each toggle
+is seen one cycle early or late, the watch always sees a stop of 34 core
+cycles less three ``rx_fclk`` periods or longer (21.7 ns at nominal clocks)
+and never sees one of 31 core cycles less three periods or shorter (19.6 ns).
+Between the two it depends on the phase. A stop that the watch does not see
+cuts the flit in flight while the framer keeps its offset, so up to four flits
+can fail their CRC while the link is aligned and count in ``CRC_ERRORS``
+before four failures in a row drop the alignment.
 
 Each dual-clock FIFO and each request and acknowledge crossing takes both
 sides' synchronized resets. Either side's reset is carried into the other side
@@ -662,7 +675,13 @@ the destination shows its held count (0 from power-up).
      - empties the top and the ports' core sides, initializes both maps
        (mask all ones, default zero) over 256 cycles, returns port settings
        and counters to their reset values, sets the restart number to 0 and
-       takes every link through training; the sibling restarts its window. A
+       takes every link through training; the sibling restarts its window. The
+       training payload crosses into ``tx_clk`` by a request and acknowledge
+       handshake that the reset stops, so training flits keep the restart
+       number and propose flag from before the reset, state TRAIN, while
+       ``core_clk`` is in reset. The 0 reaches the lanes only after the
+       release, within 9 ``core_clk`` and 13 ``tx_clk`` cycles (16.8 ns at
+       nominal clocks), and the sibling restarts its window when it arrives. A
        map write that the reset meets before it is done is lost, and the map
        reads back as initialized
    * - ``tx_rst_n``
