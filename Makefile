@@ -247,10 +247,13 @@ sim-b16:
 	$(call run_simulation,$(TEST),TEMARI_BENCH_B=16,$(TEST)_b16)
 
 # sign-off's lock, design, bench, mutant and coverage checks of this level,
-# and at the top the low-fill run with the ports built at B = 16
+# and at the top the low-fill run with the ports built at B = 16 and one
+# port's rate by vector shape at B = 16 and B = 8
 bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(OUT)/signoff_bench
 	$(if $(filter temari_d2d,$(LEVEL)),$(MAKE) sim-b16 TEST=lowfill)
+	$(if $(filter temari_d2d,$(LEVEL)),$(MAKE) sim-b16 TEST=port_rate)
+	$(if $(filter temari_d2d,$(LEVEL)),$(MAKE) sim TEST=port_rate)
 
 model:
 	$(MAKE) -C model/murphi

@@ -213,6 +213,7 @@ module temari_tb;
   int valid_percent = 100;
   int swap_percent = 0;
   bit lowfill_shapes = 1'b0;
+  bit [63:0] offer_region = '1;
   bit offer_held = 1'b0;
   bit single_request = 1'b0;
   int offer_containers = -1;
@@ -234,7 +235,7 @@ module temari_tb;
         1: masked = random_bitmap(mask & 64'hFFFF_FFFF_FFFF_0000, fill);
         default: masked = random_bitmap(mask, fill);
       endcase
-    end else masked = random_bitmap(mask, fill);
+    end else masked = random_bitmap(mask & offer_region, fill);
     extra = random_bitmap(~mask, random_range(0, extra_bits));
     // a vector of a given flit count: its first containers, profile 0
     if (offer_containers >= 0) begin
@@ -1941,6 +1942,7 @@ module temari_tb;
       "counters_tx_reset": watchdog_ns = 6000.0;
       "alignment_stop": watchdog_ns = 6000.0;
       "lowfill": watchdog_ns = 6500.0;
+      "port_rate": watchdog_ns = 13000.0;
       default: watchdog_ns = 5000.0;
     endcase
     sib_fill_min = 32;
@@ -1949,6 +1951,7 @@ module temari_tb;
       "workload": run_workload();
       "latency": run_latency();
       "lowfill": run_lowfill();
+      "port_rate": run_port_rate();
       "reset_core": run_reset_core();
       "reset_tx": run_reset_tx();
       "reset_rx": run_reset_rx();
