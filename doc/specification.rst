@@ -238,10 +238,15 @@ flit. Flits go straight into the transmit buffer, which is the dual-clock FIFO
 into ``tx_clk``.
 
 The packer takes the chunks of the next vector right behind those of the
-last one, into the next whole flit of its accumulator. The next vector's start
-flit waits until the last vector's data flits have been built, and the
-vector's last chunk waits for its start flit, so the flits of each vector stay
-together and in order.
+last one, into the next whole flit of its accumulator. A vector's start flit
+waits until the last vector's data flits have been built, so the flits of
+each vector stay together and in order. The start flit's fields stay in the
+input buffer, where the port's own registers on the beat credit's way out and
+the next beat's way in keep them for at least three cycles after the packer
+has taken the vector's last beat. The packer therefore takes a vector's last
+chunk ahead of its start flit only when every flit before that start flit
+has left the packer by the end of the cycle, and the start flit follows
+within two cycles. The next vector's chunks can be taken meanwhile.
 
 Each flit in the transmit buffer carries the link's open count (2 bits) of the
 moment that its vector's beat 0 was taken. The serializer sends a vector flit
@@ -1351,8 +1356,8 @@ per cycle, which is exactly the top's rate. Two conditions hold the ports
 at that rate:
 
 * The chunks of a vector follow those of the vector before it without a
-  gap. The vector's start flit waits until the last data flit of the vector
-  before it has been built, and its last chunk waits for its start flit.
+  gap. A vector's last chunk can wait for the flits ahead of its start flit
+  (see Port transmit), and at ``B = 8`` these have left the packer by then.
 * The input buffer covers the beat credit loop. Nine cycles pass from the
   packer's take of a beat to the arrival of a beat that its credit pays for:
   two registers in the port and two at the top on the way back, then the
@@ -1363,7 +1368,9 @@ at that rate:
   ``ceil(9 B / 16)`` beats that the packer takes meanwhile, rounded up to
   whole vectors: 8 beats at ``B = 8`` and 12 at ``B`` = 9 to 16. At
   ``B = 16`` the 12 beats cover the loop with no cycle to spare, so a port
-  alone takes a vector every four cycles.
+  alone takes a vector every four cycles, or as fast as its link carries the
+  vectors where that is slower, which is the case for every vector of two
+  flits or more.
 
 A link carries ``1 / (1.6 ns * flits)`` vectors per ns. The top and the ports
 set the throughput, at 0.5 vectors per cycle, when the four links together

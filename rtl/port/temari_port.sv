@@ -273,6 +273,7 @@ module temari_port #(
     .head_second_low(head_second_low),
     .head_first_gaps(head_first_gaps),
     .head_take(head_take),
+    .start_sent(start_valid),
     .read_entry(read_entry),
     .read_data(read_data),
     .beat_dropped(beat_dropped),

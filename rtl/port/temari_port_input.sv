@@ -31,6 +31,7 @@ module temari_port_input #(
   output logic [2:0]            head_second_low,
   output logic [STAGES*B-1:0]   head_first_gaps,
   input  logic                  head_take,
+  input  logic                  start_sent,
 
   input  logic [ENTRY_BITS-1:0] read_entry,
   output logic [511:0]          read_data,
@@ -79,6 +80,8 @@ module temari_port_input #(
   logic [COUNT_BITS-1:0] count;
   logic [VECTOR_BITS-1:0] read_vector;
   logic [VECTOR_BITS-1:0] start_side;
+  logic [VECTOR_BITS-1:0] write_vector;
+  logic [VECTORS-1:0]    start_owed;
   logic [ENTRIES-1:0]    beat_clk;
   logic [VECTORS-1:0]    info_clk;
 
@@ -216,7 +219,9 @@ module temari_port_input #(
       if (head_take) begin
         read_pointer <= read_next;
         read_vector <= read_next[ENTRY_BITS-1:2];
-        start_side <= read_next[ENTRY_BITS-1:2];
+      end
+      if (start_sent) begin
+        start_side <= (start_side == VECTOR_BITS'(VECTORS - 1)) ? '0 : start_side + 1'b1;
       end
       count <= count + COUNT_BITS'(accept) - COUNT_BITS'(head_take);
     end
@@ -227,8 +232,9 @@ module temari_port_input #(
   assign head_beat = read_pointer[1:0];
   assign head_entry = read_pointer;
 
-  // the start flit's fields have a copy of the head's vector slot of their
-  // own, because they feed the builder's crc
+  // the start flit's fields are read at the vector slot of their own
+  // pointer, which moves on as each start flit goes and so can be a vector
+  // behind or ahead of the head
   assign head_start_slots = info_start_slots[start_side];
   assign head_start_crc = info_start_crc[start_side];
   assign head_open_count = info_open_count[start_side];
@@ -249,6 +255,26 @@ module temari_port_input #(
   assert property (@(posedge clk) disable iff (rst) accept |-> (pin_beat == write_pointer[1:0]));
   assert property (@(posedge clk) disable iff (rst) accept |-> (count != COUNT_BITS'(ENTRIES)) || head_take);
   assert property (@(posedge clk) disable iff (rst) head_take |-> head_valid);
-  assert property (@(posedge clk) disable iff (rst) start_side == read_pointer[ENTRY_BITS-1:2]);
+
+  // a vector slot is written again only once its start flit has gone
+  assign write_vector = write_pointer[ENTRY_BITS-1:2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_owed <= '0;
+    end else begin
+      for (int v = 0; v < VECTORS; v++) begin
+        if (accept_vector && (write_vector == VECTOR_BITS'(v))) begin
+          start_owed[v] <= 1'b1;
+        end else if (start_sent && (start_side == VECTOR_BITS'(v))) begin
+          start_owed[v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) start_sent |-> start_owed[start_side]);
+  assert property (@(posedge clk) disable iff (rst) accept_vector
+    |-> !start_owed[write_vector] || (start_sent && (start_side == write_vector)));
 
 endmodule

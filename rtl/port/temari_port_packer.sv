@@ -82,6 +82,8 @@ module temari_port_packer #(
   logic                     engine_done;
   logic                     vector_start;
   logic                     start_due;
+  logic                     start_behind;
+  logic                     flits_leaving;
   logic                     room;
   logic                     chunk_accept;
   logic                     accept;
@@ -193,32 +195,45 @@ module temari_port_packer #(
 
   // a new vector's chunks go in behind the tail of the last one, from the
   // next whole flit of the accumulator, while its start flit waits for the
-  // last data flit to leave. Its last chunk waits for the start flit, so the
-  // head stays on the vector's buffer entries until the start flit is built.
-  // The room test allows for the last vector's unfilled flit, which is
-  // charged at the take
+  // last data flit to leave. The start flit's fields stay in the input
+  // buffer, which can rewrite them from the third cycle after the head has
+  // left the vector. So the last chunk goes ahead of its start flit only
+  // when every flit before that start flit has left by the end of the cycle,
+  // and the start flit follows within two cycles. The next vector can start
+  // meanwhile. The room test allows for the last vector's unfilled flit,
+  // which is charged at the take
+  assign flits_leaving = !start_behind && totals_ready
+    && ((emitted == entry_total) || ((emitted + 4'd1 == entry_total) && (written == data_total)));
   assign room = (space >= 6'(B + 5));
-  assign vector_start = head_valid && !active && !start_due && room;
+  assign vector_start = head_valid && !active && !start_behind && room;
   assign chunk_accept = active && head_valid && ({1'b0, next_count} <= space)
-    && !(start_due && (chunk == CHUNK_BITS'(CHUNK_COUNT - 1)));
+    && !(start_due && !flits_leaving && (chunk == CHUNK_BITS'(CHUNK_COUNT - 1)));
   assign accept = vector_start || chunk_accept;
   assign accept_chunk = vector_start ? '0 : chunk;
   assign accept_part = (CHUNKS == 2) ? accept_chunk[0] : 1'b0;
   assign head_take = accept && ((CHUNKS == 1) || accept_part);
   assign start_valid = (vector_start || start_due) && engine_done && builder_idle;
 
+  // start flits due: the oldest vector's, and one behind it
   always_ff @(posedge clk) begin
     if (rst) begin
       start_due <= 1'b0;
+      start_behind <= 1'b0;
       vector_tag <= 1'b0;
       emit_tag <= 1'b0;
     end else begin
-      start_due <= (vector_start || start_due) && !start_valid;
+      if (start_valid) begin
+        start_due <= start_behind || (start_due && vector_start);
+        start_behind <= 1'b0;
+      end else begin
+        start_due <= start_due || vector_start;
+        start_behind <= start_behind || (start_due && vector_start);
+      end
       if (vector_start) begin
         vector_tag <= !vector_tag;
       end
       if (start_valid) begin
-        emit_tag <= chunk_tag;
+        emit_tag <= !emit_tag;
       end
     end
   end
@@ -352,7 +367,7 @@ module temari_port_packer #(
     end
   end
 
-  // the head is still on the vector whose start flit goes now
+  // the input buffer shows the fields of the vector whose start flit goes now
   always_ff @(posedge clk) begin
     if (start_valid) begin
       vector_seq <= head_seq;
@@ -587,7 +602,7 @@ module temari_port_packer #(
 
   // containers written for the emitting vector, and those written ahead of
   // its start flit for the vector behind it
-  assign pack_own = pack_valid && (pack_tag == (start_valid ? chunk_tag : emit_tag));
+  assign pack_own = pack_valid && ((pack_tag != emit_tag) == start_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -618,14 +633,19 @@ module temari_port_packer #(
 
   assert property (@(posedge clk) disable iff (rst) accept |-> (head_beat == 2'(accept_chunk / CHUNK_BITS'(CHUNKS))));
   assert property (@(posedge clk) disable iff (rst) !(start_valid && emit));
-  assert property (@(posedge clk) disable iff (rst) start_valid |-> !(take_valid && take_tag == emit_tag && take_count != '0)
+  // a chunk in the take stage with the emitting vector's tag can also be the
+  // first of the vector behind the one whose start flit goes now
+  assert property (@(posedge clk) disable iff (rst) start_valid |-> !(take_valid && take_tag == emit_tag && take_count != '0 && !start_behind)
     && !(select_valid && select_tag == emit_tag && select_count != '0)
     && !(pack_valid && pack_tag == emit_tag && pack_count != '0));
-  assert property (@(posedge clk) disable iff (rst) vector_start |-> (totals_wait == 2'd0) && !base_step && !due_ready);
+  assert property (@(posedge clk) disable iff (rst) vector_start |-> (totals_wait == 2'd0) && !base_step && (!due_ready || start_due));
   assert property (@(posedge clk) disable iff (rst) emit |-> !totals_own && !start_valid);
   assert property (@(posedge clk) disable iff (rst) (totals_wait == 2'd1) |-> !due_ready);
-  assert property (@(posedge clk) disable iff (rst) vector_start && engine_done |-> (next_base == head_slot));
-  assert property (@(posedge clk) disable iff (rst) start_due |-> active);
+  assert property (@(posedge clk) disable iff (rst) vector_start && engine_done && !start_due |-> (next_base == head_slot));
+  assert property (@(posedge clk) disable iff (rst) start_behind |-> start_due && active);
+  assert property (@(posedge clk) disable iff (rst) start_due && !active |-> totals_ready && (emitted == entry_total));
+  assert property (@(posedge clk) disable iff (rst) start_due && !active && !start_valid |=> start_valid);
+  assert property (@(posedge clk) disable iff (rst) start_behind |-> !(pack_valid && (pack_tag == emit_tag)));
   assert property (@(posedge clk) disable iff (rst) vector_start |-> ({1'b0, space} >= 7'(pad) + 7'(head_plan[4:0])));
   assert property (@(posedge clk) disable iff (rst) !(written_ahead != '0 && !start_due));
 
