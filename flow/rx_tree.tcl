@@ -1,5 +1,5 @@
 # the port's receive tree, in place of the stock one: every rx_fclk register
-# within a root, a gate or driver and a leaf of the pin
+# within a root, a gate or drivers and a leaf of the pin
 
 set rx_source [[$block findBTerm rx_fclk] getNet]
 
@@ -82,10 +82,13 @@ proc rx_stage {master name source loads x y} {
 }
 
 # clock pins split in halves across the longer side of their box until each
-# part fits on one leaf; the parts are compact and nearly equal, so that the
-# leaves see like loads
-proc rx_split {iterms} {
-  if {[llength $iterms] <= $::env(RX_TREE_FANOUT)} {
+# part fits on one leaf, or under another limit; the parts are compact and
+# nearly equal, so that the leaves see like loads
+proc rx_split {iterms {limit {}}} {
+  if {$limit eq ""} {
+    set limit $::env(RX_TREE_FANOUT)
+  }
+  if {[llength $iterms] <= $limit} {
     return [list $iterms]
   }
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
@@ -97,7 +100,7 @@ proc rx_split {iterms} {
     list $iterm [lindex [[$iterm getInst] getLocation] $axis]
   }]] {lindex $entry 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [rx_split [lrange $sorted 0 [expr {$half - 1}]]] [rx_split [lrange $sorted $half end]]]
+  return [concat [rx_split [lrange $sorted 0 [expr {$half - 1}]] $limit] [rx_split [lrange $sorted $half end] $limit]]
 }
 
 proc rx_middle {iterms} {
@@ -148,6 +151,7 @@ dict for {gate iterms} $rx_gates {
   }
 }
 set rx_groups {}
+set trunk_index 0
 foreach gate $wide_gates {
   set iterms [dict get $rx_gates $gate]
   if {$::env(RX_TREE_GATE) ne ""} {
@@ -157,7 +161,8 @@ foreach gate $wide_gates {
   $gate setPlacementStatus PLACED
   set clock_pin [pin_of $gate CLK]
   $clock_pin disconnect
-  $clock_pin connect [lindex $rx_trunks [expr {[llength $rx_groups] % [llength $rx_trunks]}]]
+  $clock_pin connect [lindex $rx_trunks [expr {$trunk_index % [llength $rx_trunks]}]]
+  incr trunk_index
   foreach iterm $iterms {
     $iterm disconnect
   }
@@ -167,11 +172,16 @@ foreach gate $wide_gates {
 }
 
 # the narrow gates on a leaf of their own, so that each gated register sees
-# a buffer and a gate as the wide gates' registers do
+# a buffer and a gate as the wide gates' registers do. They are made SLVT as
+# the wide gates are, since behind the kit's RVT gate their registers arrive
+# 12 ps apart at the slow corner and after the wide gates' latest
 if {[llength $narrow_gates]} {
   set clock_pins {}
   set sinks {}
   foreach gate $narrow_gates {
+    if {$::env(RX_TREE_NARROW_GATE) ne ""} {
+      $gate swapMaster [master $::env(RX_TREE_NARROW_GATE)]
+    }
     lappend clock_pins [pin_of $gate CLK]
     set gated [[output_of $gate] getNet]
     foreach iterm [dict get $rx_gates $gate] {
@@ -184,20 +194,31 @@ if {[llength $narrow_gates]} {
   lappend rx_groups [list narrow_gates [pin_of $leaf A] $sinks]
 }
 
-# registers without a gate behind a driver that stands in for one; each of
-# its leaves is balanced alone below
-set free_driver [rx_stage $::env(RX_TREE_DRIVER) rx_tree_free $rx_trunk {} {*}[rx_middle $rx_free]]
+# registers without a gate behind a buffer and a driver, which stand in for
+# the trunk and a gate. Each driver serves one compact part of the registers
+# from its middle, because the ungated registers lie at both ends of the
+# domain (the count crossings' own at the edge beside their peers), and a
+# single driver leaves the far leaves at the end of a long wire, which a
+# delay cell can match at one corner only. Each leaf is balanced alone below
+set free_buffer [rx_stage $::env(RX_TREE_DRIVER) rx_tree_free $rx_trunk {} {*}[rx_middle $rx_free]]
 foreach iterm $rx_free {
   $iterm disconnect
 }
-foreach leaf [rx_leaves rx_tree_free [[pin_of $free_driver Y] getNet] $rx_free] {
-  set sinks {}
-  foreach iterm [[[output_of $leaf] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+set free_parts [rx_split $rx_free [expr {$::env(RX_TREE_FANOUT) * $::env(RX_TREE_DRIVER_FANOUT)}]]
+set part_index 0
+foreach part $free_parts {
+  set driver [rx_stage $::env(RX_TREE_DRIVER) rx_tree_free_$part_index [[pin_of $free_buffer Y] getNet] {} \
+    {*}[rx_middle $part]]
+  foreach leaf [rx_leaves rx_tree_free_$part_index [[pin_of $driver Y] getNet] $part] {
+    set sinks {}
+    foreach iterm [[[output_of $leaf] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
     }
+    lappend rx_groups [list [$leaf getName] [pin_of $leaf A] $sinks]
   }
-  lappend rx_groups [list [$leaf getName] [pin_of $leaf A] $sinks]
+  incr part_index
 }
 
 # the capture branch as built, from its trunk
@@ -220,7 +241,7 @@ foreach name $stock_nets {
     odb::dbNet_destroy $net
   }
 }
-puts "rx tree: removed $stock_count stock buffers; [llength $wide_gates] wide gates, [llength $narrow_gates] narrow gates, [llength $rx_free] free clock pins, [llength $capture_sinks] capture flops"
+puts "rx tree: removed $stock_count stock buffers; [llength $wide_gates] wide gates, [llength $narrow_gates] narrow gates, [llength $rx_free] free clock pins on [llength $free_parts] drivers, [llength $capture_sinks] capture flops"
 
 # the capture branch is delayed towards the rest of the tree below, so each
 # receive lane gets a cell between its pin buffer and its capture flops,
@@ -262,38 +283,97 @@ proc rx_span {iterms} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# balance: a group whose earliest register is more than RX_TREE_SPREAD_PS
-# ahead of the latest register of the first round gets a delay cell in front
-# of its input pin, as long as its own latest register stays within that
-# mark. The capture branch gets its cells in front of its root, and stays at
-# least RX_TREE_CAPTURE_LEAD_PS ahead of the mark, because each ps of later
-# capture costs the receive lanes a ps of hold margin.
+# balance, on placement wires at the first timing corner. The mark is
+# the latest register of the tree as it stands in each round, since every
+# delay cell takes load off the net in front of it and brings the rest of
+# that net earlier. A group whose earliest register is more than
+# RX_TREE_SPREAD_PS ahead of the mark gets a delay cell in front of its
+# input pin, and the cell comes out again if the group's latest register has
+# then passed the mark, since a BUFx2 in front of a wide gate gives about
+# 30 ps, not the 20 of RX_TREE_DELAY_PS. The capture branch gets its cells in
+# front of its root while it stays RX_TREE_CAPTURE_LEAD_PS ahead of the
+# tree's earliest register, since each ps of later capture costs the
+# receive lanes a ps of hold margin.
 lappend rx_groups [list capture [pin_of $capture_root A] $capture_sinks]
 set_propagated_clock [get_clocks rx_fclk]
 set limit $::env(RX_TREE_SPREAD_PS)
 set step $::env(RX_TREE_DELAY_PS)
-set delay_count 0
-set mark {}
-for {set round 0} {$round < $::env(RX_TREE_ROUNDS)} {incr round} {
+set lead $::env(RX_TREE_CAPTURE_LEAD_PS)
+
+proc rx_measure {} {
   estimate_parasitics -placement
   set spans {}
-  foreach group $rx_groups {
+  foreach group $::rx_groups {
     lassign $group name input sinks
     dict set spans $name [rx_span $sinks]
   }
-  set earliest [tcl::mathfunc::min {*}[lmap {name span} $spans {lindex $span 0}]]
-  set latest [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 1}]]
-  if {$mark eq ""} {
-    set mark $latest
+  return $spans
+}
+
+# a delay cell out again, its loads back on the net in front of it
+proc rx_remove {name} {
+  set index [lsearch -exact -index 0 $::rx_groups $name]
+  set cell [[lindex $::rx_groups $index 1] getInst]
+  set delayed [[pin_of $cell Y] getNet]
+  set source [[pin_of $cell A] getNet]
+  set loads {}
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  puts [format "rx tree round %d: %.1f to %.1f ps" $round $earliest $latest]
-  set added 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  set ::branch_insts [lsearch -all -inline -not -exact $::branch_insts $cell]
+  set ::branch_nets [lsearch -all -inline -not -exact $::branch_nets $delayed]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $delayed
+  lset ::rx_groups $index 1 [lindex $loads 0]
+}
+
+# the cells of the last round that overshot, out again
+proc rx_check {spans trials earliest mark} {
+  set removed {}
+  foreach name $trials {
+    lassign [dict get $spans $name] early late
+    if {$name eq "capture" ? $early > $earliest - $::lead : $late > $mark} {
+      puts [format "rx tree: delay cell in front of %s taken out, %.1f to %.1f ps" $name $early $late]
+      rx_remove $name
+      lappend removed $name
+    }
+  }
+  return $removed
+}
+
+set delay_count 0
+set trials {}
+set settled {}
+set spans [rx_measure]
+for {set round 0} {$round < $::env(RX_TREE_ROUNDS)} {incr round} {
+  if {[llength $trials]} {
+    set removed [rx_check $spans $trials $earliest $mark]
+    lappend settled {*}$removed
+    if {[llength $removed]} {
+      set spans [rx_measure]
+    }
+  }
+  set tree [dict remove $spans capture]
+  set earliest [tcl::mathfunc::min {*}[lmap {name span} $tree {lindex $span 0}]]
+  set mark [tcl::mathfunc::max {*}[lmap {name span} $tree {lindex $span 1}]]
+  puts [format "rx tree round %d: %.1f to %.1f ps, capture %.1f to %.1f ps" $round $earliest $mark \
+    {*}[dict get $spans capture]]
+
+  set trials {}
   set next {}
   foreach group $rx_groups {
     lassign $group name input sinks
     lassign [dict get $spans $name] early late
-    if {$name eq "capture"} {
-      set wanted [expr {$early + $step <= $mark - $::env(RX_TREE_CAPTURE_LEAD_PS)}]
+    if {$name in $settled} {
+      set wanted 0
+    } elseif {$name eq "capture"} {
+      set wanted [expr {$early + $step <= $earliest - $lead}]
     } else {
       set wanted [expr {$mark - $early > $limit && $late + $step <= $mark}]
     }
@@ -307,13 +387,19 @@ for {set round 0} {$round < $::env(RX_TREE_ROUNDS)} {incr round} {
         lappend ::branch_nets [[pin_of $cell Y] getNet]
       }
       set input [pin_of $cell A]
-      incr added
+      lappend trials $name
     }
     lappend next [list $name $input $sinks]
   }
   set rx_groups $next
-  if {!$added} {
+  if {![llength $trials]} {
     break
+  }
+  set spans [rx_measure]
+}
+if {[llength $trials]} {
+  if {[llength [rx_check $spans $trials $earliest $mark]]} {
+    set spans [rx_measure]
   }
 }
 foreach {name span} $spans {

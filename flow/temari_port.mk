@@ -66,21 +66,24 @@ export FORWARD_BRANCH_DELAY := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7
 # the receive tree, built again over the whole rx_fclk domain after the
 # stock trees and the lane branches: two roots in the middle of the domain,
 # the wide clock gates beside them in SLVT and driving their leaves directly,
-# the ungated registers behind a driver, and delay cells wherever a group
-# runs early. The capture branch is held ahead of the rest, so that the
-# receive lanes keep their hold margin, and each lane gets one cell more on
-# its data path
+# the narrow gates in SLVT on one leaf, the ungated registers behind a buffer
+# and one driver for each part of at most eight leaves, and delay cells
+# wherever a group runs early. The capture branch is held no later than the
+# tree's earliest register, so that the receive lanes keep their hold
+# margin, and each lane gets one cell more on its data path
 export CTS_LEVEL_SCRIPT := flow/rx_tree.tcl
 export RX_TREE_ROOTS := 2
 export RX_TREE_ROOT := BUFx16f_ASAP7_75t_SL
 export RX_TREE_GATE := ICGx8DC_ASAP7_75t_SL
+export RX_TREE_NARROW_GATE := ICGx2_ASAP7_75t_SL
 export RX_TREE_DRIVER := BUFx16f_ASAP7_75t_SL
+export RX_TREE_DRIVER_FANOUT := 8
 export RX_TREE_LEAF := BUFx12f_ASAP7_75t_SL
 export RX_TREE_FANOUT := 16
 export RX_TREE_DELAY := BUFx2_ASAP7_75t_SL
 export RX_TREE_DELAY_PS := 20
 export RX_TREE_SPREAD_PS := 14
-export RX_TREE_CAPTURE_LEAD_PS := 30
+export RX_TREE_CAPTURE_LEAD_PS := 0
 export RX_TREE_ROUNDS := 8
 export RX_LANE_DELAY := BUFx2_ASAP7_75t_R
 
