@@ -82,3 +82,8 @@ ci9,temari_port,detailed route (CI),0a12160 (repairs after the freeze),8,66531,1
 ci9,temari_d2d,detailed route (CI),0a12160 (repairs after the freeze),8,88091 (synthesis),42735.6 (synthesis),,-553.8 (shift; func -315.7),,-83.9 (tx0_fclk; core_clk -43.7 fast),310,0,repairs_after_freeze.rst
 so5,temari_port,sign-off without DRC gate-level and bench group,layout of run ci9,8,66466,,,-34.0,,-27.3,,,repairs_after_freeze.rst
 so6,temari_port,sign-off DRC (50 of 250 windows) and gate-level runs,layout of run ci9,8,,,,,,,,0,repairs_after_freeze.rst
+rx1,temari_port,final (detailed route of the flow on 06b0b18; fill and final after it),06b0b18 (as run ci9),8,,,72.6,-33.1 (tx_fclk; core_clk +17.2),,-28.4,,0,port_receive_spread.rst
+rx2,temari_port,final (trees to final from the placement of run rx1),06b0b18 with the receive tree of the record,8,,,72.6,-33.0 (tx_fclk; core_clk +30.8),,-28.6,,0,port_receive_spread.rst
+rx3,temari_port,final,830f780 (frozen RTL) with the flow and constraints of 06b0b18,8,,,72.5,-1499.1 (cr_port_id timed as a ring input),,-92.3 (shift),,0,port_receive_spread.rst
+rx4,temari_port,trees (the same 4_cts.def as run rx2),06b0b18 with the receive tree of the record,8,,,,-37.7 (tx_fclk),,-25.6,,,port_receive_spread.rst
+rx5,temari_port,trees (the same 4_cts.def as run rx2),06b0b18 with the receive tree of the record as committed,8,,,,-37.7 (tx_fclk),,-25.6,,,port_receive_spread.rst
