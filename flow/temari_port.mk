@@ -106,8 +106,10 @@ export GDS_PIN_LAYERS := 20/251:20/0 30/251:30/0 40/251:40/0 50/251:50/0 60/251:
 # clocks for the equivalence check
 export EQUIV_CLOCKS := core_clk tx_clk tx_clk90 rx_fclk ring_clk
 
-# the furthest stage that the flow reaches so far
-LAST_STAGE := route
+# the furthest stage that the flow reaches so far. The floorplan check and
+# the equivalence check both read the final stage, so the flow builds it and
+# they never build it side by side
+LAST_STAGE := final
 CHECK_DEF := $(OUT)/final/final.def
 EQUIV_STAGE := final/final
 LAST_FIGURES := 5_3_route
