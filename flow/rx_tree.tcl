@@ -266,16 +266,33 @@ dict for {name unused} $lane_nets {
 }
 puts "rx tree: $lane_cells lane delay cells"
 
-# late arrival of the rising edge at a clock pin, at the session's first corner
-proc rx_arrival {iterm} {
-  set pin [sta::db_to_sta_pin $iterm]
+# late arrival of the edge that triggers a clock pin, from that edge at the
+# clock's pin, at the session's first corner. The negative-edge capture flops
+# and the scan lockup latches are judged by the falling edge, which runs
+# about 5 ps behind the rising one through the tree's large buffers
+set rx_falling {}
+foreach pin [all_registers -fall_clock rx_fclk -clock_pins] {
+  dict set rx_falling [get_full_name $pin] 1
+}
+
+proc rx_edge_arrival {pin edge} {
   sta::redirect_string_begin
   report_arrival -scene [lindex $::env(TIMING_CORNERS) 0] -digits 2 $pin
   set text [sta::redirect_string_end]
-  if {![regexp {\(rx_fclk \^\) r \S+:(\S+)} $text -> late] || ![string is double -strict $late]} {
-    error "no rx_fclk arrival at [$iterm getName]: $text"
+  set pattern [expr {$edge eq "rise" ? {\(rx_fclk \^\) r \S+:(\S+)} : {\(rx_fclk v\) r \S+ f \S+:(\S+)}}]
+  if {![regexp $pattern $text -> late] || ![string is double -strict $late]} {
+    error "no rx_fclk $edge arrival at [get_full_name $pin]: $text"
   }
   return $late
+}
+
+set rx_edge_time [dict create rise [rx_edge_arrival [get_ports rx_fclk] rise] \
+  fall [rx_edge_arrival [get_ports rx_fclk] fall]]
+
+proc rx_arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  set edge [expr {[dict exists $::rx_falling [get_full_name $pin]] ? "fall" : "rise"}]
+  return [expr {[rx_edge_arrival $pin $edge] - [dict get $::rx_edge_time $edge]}]
 }
 
 proc rx_span {iterms} {
@@ -290,10 +307,13 @@ proc rx_span {iterms} {
 # RX_TREE_SPREAD_PS ahead of the mark gets a delay cell in front of its
 # input pin, and the cell comes out again if the group's latest register has
 # then passed the mark, since a BUFx2 in front of a wide gate gives about
-# 30 ps, not the 20 of RX_TREE_DELAY_PS. The capture branch gets its cells in
-# front of its root while it stays RX_TREE_CAPTURE_LEAD_PS ahead of the
-# tree's earliest register, since each ps of later capture costs the
-# receive lanes a ps of hold margin.
+# 30 ps, not the 20 of RX_TREE_DELAY_PS. The capture branch gets a cell in
+# front of its root while its earliest register is ahead of a point
+# RX_TREE_CAPTURE_LEAD_PS before the tree's earliest, and the cell comes out
+# again if it leaves the branch further past that point than it was short
+# of it, or past the mark. A cell there gives 15 to 19 ps, not the nominal
+# step, and each ps of later capture costs the receive lanes a ps of hold
+# margin.
 lappend rx_groups [list capture [pin_of $capture_root A] $capture_sinks]
 set_propagated_clock [get_clocks rx_fclk]
 set limit $::env(RX_TREE_SPREAD_PS)
@@ -336,9 +356,15 @@ proc rx_remove {name} {
 # the cells of the last round that overshot, out again
 proc rx_check {spans trials earliest mark} {
   set removed {}
+  set target [expr {$earliest - $::lead}]
   foreach name $trials {
     lassign [dict get $spans $name] early late
-    if {$name eq "capture" ? $early > $earliest - $::lead : $late > $mark} {
+    if {$name eq "capture"} {
+      set overshot [expr {$early - $target > $target - $::capture_before || $late > $mark}]
+    } else {
+      set overshot [expr {$late > $mark}]
+    }
+    if {$overshot} {
       puts [format "rx tree: delay cell in front of %s taken out, %.1f to %.1f ps" $name $early $late]
       rx_remove $name
       lappend removed $name
@@ -373,7 +399,8 @@ for {set round 0} {$round < $::env(RX_TREE_ROUNDS)} {incr round} {
     if {$name in $settled} {
       set wanted 0
     } elseif {$name eq "capture"} {
-      set wanted [expr {$early + $step <= $earliest - $lead}]
+      set wanted [expr {$early < $earliest - $lead}]
+      set capture_before $early
     } else {
       set wanted [expr {$mark - $early > $limit && $late + $step <= $mark}]
     }

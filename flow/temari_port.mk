@@ -68,9 +68,9 @@ export FORWARD_BRANCH_DELAY := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7
 # the wide clock gates beside them in SLVT and driving their leaves directly,
 # the narrow gates in SLVT on one leaf, the ungated registers behind a buffer
 # and one driver for each part of at most eight leaves, and delay cells
-# wherever a group runs early. The capture branch is held no later than the
-# tree's earliest register, so that the receive lanes keep their hold
-# margin, and each lane gets one cell more on its data path
+# wherever a group runs early. The capture branch is brought as near to the
+# tree's earliest register as its delay cells allow, never past the latest,
+# and each lane gets one cell more on its data path for its hold margin
 export CTS_LEVEL_SCRIPT := flow/rx_tree.tcl
 export RX_TREE_ROOTS := 2
 export RX_TREE_ROOT := BUFx16f_ASAP7_75t_SL
