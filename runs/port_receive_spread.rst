@@ -229,3 +229,198 @@ the corner reports and the gate-level runs were not run on this layout. The
 tree variants were compared in trials of the tree stage alone on placement
 wires, which are not runs of the flow. Gathering each wide gate's registers
 in placement was not tried.
+
+Spread on the placement of the present RTL
+==========================================
+
+The RTL of commit ``5607a28``, whose packer takes a vector's last chunk
+ahead of its start flit, places the port and its receive domain anew. Run
+rx6 read ``make targets`` on the port build of a CI run of that commit
+(the tree script and settings of the fix above): 32.4 ps of spread at the
+slow corner and 24.3 ps at the fast corner. The capture flops came first at
+both corners, and by the clock path of each sink in the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - 64 rising-edge capture flops
+     - 98.5 to 102.3 ps
+     - 57.7 to 61.7 ps
+   * - 64 falling-edge capture flops
+     - 103.4 to 107.3 ps
+     - 58.7 to 62.8 ps
+   * - gated registers, nine wide gates and the narrow gates' leaf
+     - 114.2 to 130.9 ps
+     - 67.0 to 80.8 ps
+   * - 411 ungated registers on 32 leaves
+     - 119.6 to 124.9 ps
+     - 76.5 to 80.2 ps
+   * - scan lockup latch ``scan_lockup_0`` (falling edge)
+     - 127.2 ps
+     - 82.0 ps
+
+Cause
+-----
+
+The capture branch took a delay cell only while the branch, moved by the
+nominal 20 ps of ``RX_TREE_DELAY_PS``, stayed ahead of the tree's earliest
+register. A ``BUFx2`` in front of the capture root gives 19.2 ps the first
+time and 15.6 ps the second, so after two cells the branch stood 19.9 ps
+short of the earliest register and a third did not fit the nominal step:
+
+.. code-block:: text
+
+   rx tree round 0: 118.1 to 152.5 ps, capture 73.5 to 77.9 ps
+   rx tree round 1: 128.2 to 149.3 ps, capture 92.7 to 97.0 ps
+   rx tree round 2: 128.2 to 149.3 ps, capture 108.3 to 112.7 ps
+
+On the placement of run rx1 the gap after two cells happened to be wide
+enough for the third. How many cells the branch gets therefore turned on a
+few ps of placement, and a branch a whole cell ahead of the tree adds about
+15 ps at the slow corner and 9 ps at the fast corner to the spread.
+
+The balance also read the rising edge at every clock pin, while the target
+reads each register at the edge that triggers it. The 64 falling-edge
+capture flops and the lockup latch (``DLLx1``, transparent while the clock is
+low) are judged on the falling edge, which runs 4 to 5.5 ps behind the rising
+one through the tree's large buffers (at the output of the latch's leaf
+138.97 and 144.39 ps at the slow corner, 90.53 and 94.54 ps at the fast
+corner, placement wires). The latch also sits at the end of 3 ps of wire, so
+it was the latest sink at the fast corner, 1.2 ps after the latest rising
+one. It set the insertion there but not the spread, which came from the
+capture branch.
+
+Fix
+---
+
+The tree script now reads every register at its triggering edge, from the
+same edge at the ``rx_fclk`` pin, so the balance counts the falling-edge
+capture flops and the lockup latches as the target does. The capture branch
+takes a cell while its earliest register is ahead of the point
+``RX_TREE_CAPTURE_LEAD_PS`` before the tree's earliest, whatever the cell's
+nominal delay. The cell comes out again if it leaves the branch further past
+that point than it was short of it, or past the tree's latest register, so
+the branch ends within about half a cell of that point on any placement
+while the rounds last. The setting stays at 0 ps.
+
+.. code-block:: text
+
+   rx tree round 2: 128.2 to 149.3 ps, capture 108.4 to 118.0 ps
+   rx tree round 3: 128.2 to 149.3 ps, capture 123.8 to 135.1 ps
+   rx tree: delay cell in front of capture taken out, 139.3 to 152.2 ps
+   rx tree round 4: 128.2 to 149.3 ps, capture 123.8 to 135.1 ps
+
+Run rx7 took the placement of run rx6 through the trees, routing, fill and
+the final stage at four threads, then ``make targets``. The capture branch
+has three cells in front of its root, one more than before, and every other
+group took the same cells as in run rx6. Run rx8 ran the tree stage again
+with the script as committed, whose comments were reworded after run rx7,
+and wrote the same ``4_cts.def`` as run rx7, so the later stages stood.
+
+Results
+-------
+
+Clock targets and interface table from ``make targets`` (nominal,
+extracted), slack from the final stage's corner reports (5% derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rx6, slow
+     - rx7, slow
+     - rx6, fast
+     - rx7, fast
+   * - ``rx_fclk`` spread (under 25 ps)
+     - 32.4 ps
+     - 17.3 ps
+     - 24.3 ps
+     - 15.7 ps
+   * - ``rx_fclk`` insertion (under 180 ps, plan 150 ps)
+     - 130.9 ps
+     - 131.1 ps
+     - 82.0 ps
+     - 82.1 ps
+   * - capture flops
+     - 98.5 to 107.3 ps
+     - 113.8 to 124.3 ps
+     - 57.7 to 62.8 ps
+     - 66.8 to 72.3 ps
+   * - receive setup, hold (interface table)
+     - 100.5, 61.7 ps
+     - 86.1, 58.3 ps
+     - 123.9, 83.1 ps
+     - 119.5, 76.7 ps
+   * - transmit skew, spread (interface table)
+     - 185.3 to 226.5, 27.5 ps
+     - 185.2 to 226.6, 27.5 ps
+     - 190.4 to 211.2, 15.0 ps
+     - 190.5 to 211.2, 15.0 ps
+   * - launch flops against forwarding
+     - 12.3 ps
+     - 12.0 ps
+     - 5.1 ps
+     - 4.9 ps
+   * - ``core_clk`` insertion, skew in the port
+     - 228.7, 27.5 ps
+     - 227.5, 26.4 ps
+     - 141.6, 18.3 ps
+     - 141.0, 17.5 ps
+   * - ``core_clk`` setup, hold slack
+     - 22.6, 23.1 ps
+     - 49.4, 17.4 ps
+     - 163.8, 5.5 ps
+     - 171.8, 5.2 ps
+   * - transmit lanes, setup and hold slack
+     - -29.3, -29.6 ps
+     - -29.4, -29.7 ps
+     - -16.2, -1.7 ps
+     - -16.1, -1.7 ps
+   * - ``rx_fclk`` setup, hold slack
+     - 25.1, 21.5 ps
+     - 50.1, 18.2 ps
+     - 94.9, 6.3 ps
+     - 89.3, 7.2 ps
+   * - router violations
+     - 0
+     - 0
+     -
+     -
+   * - SLVT share (at most 28%)
+     - 7.4%
+     - 9.1%
+     -
+     -
+   * - utilization, start and final
+     - 64.0%, 72.2%
+     - 64.0%, 72.2%
+     -
+     -
+
+At the slow corner the earliest sink is now a rising-edge capture flop
+(113.8 ps) and the latest a word of receive FIFO entry 7 (131.1 ps). At the
+fast corner the earliest is a framer register (66.4 ps) and the latest is
+still the lockup latch (82.1 ps).
+
+What failed or went unchecked
+-----------------------------
+
+The later capture clock took 9.2 ps of hold margin on average from the
+rising-edge captures and 11.0 ps of setup margin from the falling-edge ones
+at the slow corner, so the receive margins fell to 86.1 ps setup and 58.3 ps
+hold. The hold slack of ``core_clk`` fell by 5.7 ps at the slow corner and
+by 0.3 ps at the fast corner, on the same endpoint as in run rx6
+(``u_txbuf.g_entry[3].word[113]``), after the repairs that follow the tree
+placed and sized cells anew. The SLVT share rose by 1.7 points, mostly in
+filler cells (2,946 more ``FILLER`` SLVT cells than in run rx6). The slack
+gate fails on the transmit lanes' hold at both corners in rx6 and rx7 alike
+(-1.7 ps fast, unlisted, and -29.7 ps slow against -28.4 ps listed).
+
+Runs rx7 and rx8 ran at four threads. Sign-off, the
+die's flow and targets, the shift mode beyond the corner reports, the
+gate-level runs and the equivalence check were not run on this layout. The
+specification's account of the receive tree still describes the balance of
+run r4.

@@ -87,3 +87,6 @@ rx2,temari_port,final (trees to final from the placement of run rx1),06b0b18 wit
 rx3,temari_port,final,830f780 (frozen RTL) with the flow and constraints of 06b0b18,8,,,72.5,-1499.1 (cr_port_id timed as a ring input),,-92.3 (shift),,0,port_receive_spread.rst
 rx4,temari_port,trees (the same 4_cts.def as run rx2),06b0b18 with the receive tree of the record,8,,,,-37.7 (tx_fclk),,-25.6,,,port_receive_spread.rst
 rx5,temari_port,trees (the same 4_cts.def as run rx2),06b0b18 with the receive tree of the record as committed,8,,,,-37.7 (tx_fclk),,-25.6,,,port_receive_spread.rst
+rx6,temari_port,final (the port build of CI on 5607a28; make targets only),5607a28,8,,,72.2,-29.3 (tx_fclk; core_clk +22.6),,-29.6,,0,port_receive_spread.rst
+rx7,temari_port,final (trees to final from the placement of run rx6 at 4 threads),5607a28 with the capture balance and triggering edges of the record,8,,,72.2,-29.4 (tx_fclk; core_clk +49.4),,-29.7,,0,port_receive_spread.rst
+rx8,temari_port,trees (the same 4_cts.def as run rx7 at 4 threads),5607a28 with the receive tree of the record as committed,8,,,,-34.8 (tx_fclk),,-26.8,,,port_receive_spread.rst
