@@ -319,6 +319,7 @@ has three cells in front of its root, one more than before, and every other
 group took the same cells as in run rx6. Run rx8 ran the tree stage again
 with the script as committed, whose comments were reworded after run rx7,
 and wrote the same ``4_cts.def`` as run rx7, so the later stages stood.
+Run rx9 ran it once more at eight threads and wrote the same file again.
 
 Results
 -------
@@ -419,7 +420,8 @@ filler cells (2,946 more ``FILLER`` SLVT cells than in run rx6). The slack
 gate fails on the transmit lanes' hold at both corners in rx6 and rx7 alike
 (-1.7 ps fast, unlisted, and -29.7 ps slow against -28.4 ps listed).
 
-Runs rx7 and rx8 ran at four threads. Sign-off, the
+Routing, fill and the final stage ran at four threads only (run rx7).
+Sign-off, the
 die's flow and targets, the shift mode beyond the corner reports, the
 gate-level runs and the equivalence check were not run on this layout. The
 specification's account of the receive tree still describes the balance of

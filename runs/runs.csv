@@ -90,3 +90,4 @@ rx5,temari_port,trees (the same 4_cts.def as run rx2),06b0b18 with the receive t
 rx6,temari_port,final (the port build of CI on 5607a28; make targets only),5607a28,8,,,72.2,-29.3 (tx_fclk; core_clk +22.6),,-29.6,,0,port_receive_spread.rst
 rx7,temari_port,final (trees to final from the placement of run rx6 at 4 threads),5607a28 with the capture balance and triggering edges of the record,8,,,72.2,-29.4 (tx_fclk; core_clk +49.4),,-29.7,,0,port_receive_spread.rst
 rx8,temari_port,trees (the same 4_cts.def as run rx7 at 4 threads),5607a28 with the receive tree of the record as committed,8,,,,-34.8 (tx_fclk),,-26.8,,,port_receive_spread.rst
+rx9,temari_port,trees at 8 threads (the same 4_cts.def as run rx7),5607a28 with the receive tree of the record as committed,8,,,,-34.8 (tx_fclk),,-26.8,,,port_receive_spread.rst
