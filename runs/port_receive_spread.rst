@@ -413,16 +413,16 @@ The later capture clock took 9.2 ps of hold margin on average from the
 rising-edge captures and 11.0 ps of setup margin from the falling-edge ones
 at the slow corner, so the receive margins fell to 86.1 ps setup and 58.3 ps
 hold. The hold slack of ``core_clk`` fell by 5.7 ps at the slow corner and
-by 0.3 ps at the fast corner, on the same endpoint as in run rx6
-(``u_txbuf.g_entry[3].word[113]``), after the repairs that follow the tree
-placed and sized cells anew. The SLVT share rose by 1.7 points, mostly in
+by 0.3 ps at the fast corner, where the worst endpoint is the same as in run
+rx6 (``u_txbuf.g_entry[3].word[113]``), after the repairs that follow the
+tree placed and sized cells anew. The SLVT share rose by 1.7 points, mostly in
 filler cells (2,946 more ``FILLER`` SLVT cells than in run rx6). The slack
 gate fails on the transmit lanes' hold at both corners in rx6 and rx7 alike
-(-1.7 ps fast, unlisted, and -29.7 ps slow against -28.4 ps listed).
+(-1.7 ps at the fast corner, which is not listed, and -29.6 and -29.7 ps at
+the slow corner against the -28.4 ps listed).
 
 Routing, fill and the final stage ran at four threads only (run rx7).
-Sign-off, the
-die's flow and targets, the shift mode beyond the corner reports, the
+Sign-off, the die's flow and targets, the shift mode beyond the corner reports, the
 gate-level runs and the equivalence check were not run on this layout. The
 specification's account of the receive tree still describes the balance of
 run r4.
