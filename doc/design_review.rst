@@ -711,3 +711,52 @@ fixed stands in the pending list.
      - ``heard`` is taken from idle, start and data flits only
        (specification, Flow control).
      - ``reset_core``, ``outage`` (links retrain with traffic)
+
+Findings on the repaired RTL and its layout
+-------------------------------------------
+
+Simulation of the port at ``B = 16`` and the figures of the repaired port's
+layout found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 65
+     - At ``B = 16`` one port alone takes vectors of a start flit and a
+       data flit at 0.160 a cycle against the link's 0.2216. A start flit
+       waits for the last data flit of the vector ahead, and the vector's
+       last chunk waits for its start flit, so each vector behind one with
+       a data flit loses about two cycles.
+     - moderate
+     - The start flit's fields are read through a vector slot pointer of
+       their own, and the last chunk goes ahead of its start flit when
+       every flit ahead of that start flit leaves in the same cycle
+       (specification, Port transmit).
+     - ``make sim-b16 TEST=port_rate``, four shapes
+   * - 66
+     - The port's receive tree spread grew from 38.0 to 50.7 ps (slow) and
+       from 24.9 to 37.3 ps (fast) when the count crossings' registers
+       joined the receive domain. The tree script balanced to a mark taken
+       in its first round and counted every delay cell as 20 ps, so three
+       clock gates ended 10 ps past the mark.
+     - moderate
+     - The balance measures its mark again every round and takes out a
+       cell that overshoots it, reads each register at its triggering
+       edge, and brings the capture branch to the tree's earliest register
+       by measured cell delays. The ungated registers hang on one driver
+       for each part of at most eight leaves, and the narrow gates are
+       SLVT. The spread is 17.3 ps (slow) and 15.7 ps (fast).
+     - ``make LEVEL=temari_port targets``, run ci11
+   * - 67
+     - At ``B`` = 9 to 15 a port alone takes a vector every eight cycles,
+       not every ``64/B``, because each beat is packed as two chunks
+       whenever ``B`` is below 16.
+     - minor
+     - None. The design is built at ``B = 8``, where the rate is met.
+     - pending ``port_rate_mid_b``

@@ -1217,17 +1217,18 @@ branches. Two ``BUFx16f`` roots stand in the middle of the receive domain and
 are fed from the ``rx_fclk`` pin. The nine clock gates that serve more than
 16 registers (the receive FIFO's eight entries and the framer's flit
 register) are placed beside them as ``ICGx8DC`` SLVT cells and drive
-``BUFx12f`` leaves of at most 16 registers directly. The twelve small gates
-share one leaf, and the 370 ungated registers sit on leaves behind a
-``BUFx16f`` driver. A gate, leaf or root whose registers arrive more than
-14 ps before the latest register gets ``BUFx2`` cells in front of it. The
-capture branch gets them in front of its root, but stays 30 ps ahead of the
-latest register, because each ps of later capture takes a ps of the receive
+``BUFx12f`` leaves of at most 16 registers directly. The small gates are
+``ICGx2`` SLVT cells on one leaf of their own, and the ungated registers hang
+on leaves behind a buffer and one ``BUFx16f`` driver for each compact part of
+at most eight leaves. Each register is measured at the edge that triggers it.
+In each round the latest register sets the mark again, a gate, leaf or root
+whose registers arrive more than 14 ps before it gets a ``BUFx2`` in front,
+and a cell that takes its group past the mark comes out again. The capture
+branch gets cells in front of its root until it reaches the tree's earliest
+register, and a cell comes out again if it overshoots by more than the
+branch was short, because each ps of later capture takes a ps of the receive
 lanes' hold margin. Each lane carries one ``BUFx2`` between its pin buffer
-and its capture flops. The registers behind each receive FIFO gate are
-placed over the whole receive domain, so they arrive no earlier than about
-140 ps at the slow corner, and the spread misses at the slow corner by 13 ps
-(r4).
+and its capture flops.
 
 At the top, sign-off counts the ``in_*`` and ``out_*`` budgets from the mean
 arrival of the top's own registers, which the ports' views do not enter, so
@@ -1239,12 +1240,11 @@ corner after routing in c2.
 Measured figures
 ^^^^^^^^^^^^^^^^
 
-The figures below are nominal arrivals without derates on r1's routed and
-extracted layout, from the target scripts' run on that layout (recorded as
-"Target scripts before the die is routed"), except the rows marked r1, which
-come from r1's own corner reports and count the 5% derate. The targets are
-the specification's, and those of insertion and of skew across the hierarchy
-apply to the die.
+The figures below are nominal arrivals without derates on the routed and
+extracted layout of run ci11, from the target scripts' run on that layout,
+except the rows marked r1, which come from run r1's own corner reports and
+count the 5% derate. The targets are the specification's, and those of
+insertion and of skew across the hierarchy apply to the die.
 
 .. list-table:: Clock trees of the port
    :header-rows: 1
@@ -1256,44 +1256,43 @@ apply to the die.
    * - ``core_clk`` insertion from the port's pin
      - under 650 ps
      - 227.5 ps
-     - 141.1 ps
+     - 141.0 ps
    * - ``core_clk`` skew within the port
      - under 60 ps
-     - 27.1 ps
-     - 19.5 ps
+     - 26.4 ps
+     - 17.5 ps
    * - pin registers from their mean arrival (r1)
      - within 35 ps
      - 11.5 ps
      - 9.6 ps
    * - ``tx_clk`` and ``tx_clk90`` insertion
      - under 380 ps
-     - 153.0, 132.0 ps
-     - 91.1, 74.3 ps
+     - 156.3, 131.0 ps
+     - 96.3, 73.7 ps
    * - launch flops against the forwarding flops
      - within 20 ps
-     - 13.0 ps
-     - 5.5 ps
+     - 12.0 ps
+     - 4.9 ps
    * - ``rx_fclk`` insertion
      - under 180 ps
-     - 195.4 ps, missed
-     - 119.4 ps
-   * - ``rx_fclk`` spread over all 7,488 sinks
+     - 131.1 ps
+     - 82.1 ps
+   * - ``rx_fclk`` spread over all 2,566 sinks
      - under 25 ps
-     - 130.3 ps, missed
-     - 81.9 ps, missed
+     - 17.3 ps
+     - 15.7 ps
    * - ``rx_fclk`` at the 128 capture flops
      -
-     - 65.1 to 71.0 ps
-     -
+     - 113.8 to 124.3 ps
+     - 66.8 to 72.3 ps
    * - ``ring_clk`` arrival (r1)
      - slew only
      - 147.1 to 157.9 ps
      - 95.4 to 102.3 ps
 
-The receive tree reaches its capture flops within 6 ps of each other and the
-framer and the receive buffer up to 130 ps later. The spread target counts
-every sink of the tree, so it is missed while the lanes themselves are close,
-and the insertion misses at the slow corner on the same late sinks.
+The receive tree meets its targets at both corners. Its 128 capture flops
+arrive within 10.5 ps of each other at the slow corner, at the early end of
+the tree, so the receive lanes keep their hold margin.
 
 Shares left to the top
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1302,12 +1301,12 @@ The port's figures fix what is left to the top's trees at the slow corner.
 
 * The ``core_clk`` trunk from the west pin to each port's ``core_clk`` pin has
   650 - 227.5 = 422.5 ps of insertion, and the differences between the four
-  port pins and the top's own registers have 120 - 27.1 = 92.9 ps of skew.
-* The ``tx_clk`` and ``tx_clk90`` trunks have 380 - 153.0 = 227 ps to the
+  port pins and the top's own registers have 120 - 26.4 = 93.6 ps of skew.
+* The ``tx_clk`` and ``tx_clk90`` trunks have 380 - 156.3 = 223.7 ps to the
   farthest port, port 0, whose clock pins lie about 962 um from the die's,
-  and may differ by 20 - 13.0 = 7 ps at any port's pins.
-* The ``rxP_fclk`` stubs have nothing left. The port alone exceeds the
-  insertion target, before the lane buffer and stub at the top are counted.
+  and may differ by 20 - 12.0 = 8 ps at any port's pins.
+* The ``rxP_fclk`` stubs from the bump to the port's pin have
+  180 - 131.1 = 48.9 ps of insertion.
 
 These shares are derived, not measured. The die's insertion, skew across the
 hierarchy, transmit match and receive figures, and the transmit window at the
