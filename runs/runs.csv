@@ -91,3 +91,7 @@ rx6,temari_port,final (the port build of CI on 5607a28; make targets only),5607a
 rx7,temari_port,final (trees to final from the placement of run rx6 at 4 threads),5607a28 with the capture balance and triggering edges of the record,8,,,72.2,-29.4 (tx_fclk; core_clk +49.4),,-29.7,,0,port_receive_spread.rst
 rx8,temari_port,trees (the same 4_cts.def as run rx7 at 4 threads),5607a28 with the receive tree of the record as committed,8,,,,-34.8 (tx_fclk),,-26.8,,,port_receive_spread.rst
 rx9,temari_port,trees at 8 threads (the same 4_cts.def as run rx7),5607a28 with the receive tree of the record as committed,8,,,,-34.8 (tx_fclk),,-26.8,,,port_receive_spread.rst
+ci10,temari_port,detailed route (CI),8d1d50f (packer rate fix; first tree mend),8,66386,12914.9 (synthesis),,-29.3 (tx_fclk; core_clk +22.6),,-29.6,,,ci_port_rate_receive_tree.rst
+ci10,temari_d2d,detailed route (CI),8d1d50f (packer rate fix; first tree mend),8,88091 (synthesis),42735.6 (synthesis),,-514.8 (shift; func -366.9),,-125.0 (tx0_fclk; core_clk -58.0 fast),,,ci_port_rate_receive_tree.rst
+ci11,temari_port,detailed route (CI),3cb18f3 (capture balance of the receive tree),8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-29.7,,0,ci_port_rate_receive_tree.rst
+ci11,temari_d2d,detailed route (CI),3cb18f3 (capture balance of the receive tree),8,88091 (synthesis),42735.6 (synthesis),,-532.6 (shift; func -311.1),,-116.9 (tx0_fclk; core_clk -61.5 fast),151,0,ci_port_rate_receive_tree.rst
