@@ -1175,9 +1175,10 @@ the die has been measured by the project's clock-target script yet.
    * - ``rxP_fclk``
      - one lane buffer from the feed point to port P's ``rx_fclk`` pin,
        placed in o15
-     - two roots in the middle of the receive domain over its 2,512
-       registers, the nine wide clock gates driving their leaves, and the
-       capture flops' branch from the pin, delayed towards the rest (r4)
+     - two roots in the middle of the receive domain over its 2,566 clock
+       sinks, the nine wide clock gates driving their leaves, and the
+       capture flops' branch from the pin, delayed to the tree's earliest
+       register (ci11)
    * - ``ring_clk``
      - the tree builder's tree over 512 registers and the ports' pins (c2)
      - a plain tree over 384 registers
