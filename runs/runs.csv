@@ -95,3 +95,5 @@ ci10,temari_port,detailed route (CI),8d1d50f (packer rate fix; first tree mend),
 ci10,temari_d2d,detailed route (CI),8d1d50f (packer rate fix; first tree mend),8,88091 (synthesis),42735.6 (synthesis),,-514.8 (shift; func -366.9),,-125.0 (tx0_fclk; core_clk -58.0 fast),,,ci_port_rate_receive_tree.rst
 ci11,temari_port,detailed route (CI),3cb18f3 (capture balance of the receive tree),8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-29.7,,0,ci_port_rate_receive_tree.rst
 ci11,temari_d2d,detailed route (CI),3cb18f3 (capture balance of the receive tree),8,88091 (synthesis),42735.6 (synthesis),,-532.6 (shift; func -311.1),,-116.9 (tx0_fclk; core_clk -61.5 fast),151,0,ci_port_rate_receive_tree.rst
+so7,temari_port,sign-off without the bench group (one partial run),layout of run ci11,8,66386,,,-31.2,,-28.1,,0,ci_port_rate_receive_tree.rst
+t4,temari_d2d,targets (clocks interface flat latency),route of run ci11 with its final stage,8,,,,-823.3 (flat func slow),,-344.6 (flat),,,ci_port_rate_receive_tree.rst
