@@ -602,7 +602,7 @@ fix came with a check in the testbench that fails on the frozen RTL.
        8 beats at every ``B`` and the beat credit loop is 9 cycles.
      - moderate
      - The buffer holds 3 + ``ceil(9 B / 16)`` beats rounded up to whole
-       vectors (8 at ``B = 8``, 12 at 9 to 16), and the top's beat credit
+       vectors (8 at ``B = 8``, 12 at ``B = 16``), and the top's beat credit
        starts at that depth.
      - ``lowfill`` built at ``B = 16`` (``make sim-b16``), one port's rate
    * - 55
@@ -692,8 +692,9 @@ fixed stands in the pending list.
      - minor
      - The specification (Resets) gives the stops that the watch always
        sees (21.7 ns and longer at nominal clocks) and never sees (19.6 ns
-       and shorter), and the up to four ``CRC_ERRORS`` of a stop that it
-       does not see. The bounds are counted from the RTL, not simulated.
+       and shorter), and the stop from which none adds ``CRC_ERRORS``
+       (26.2 ns), below which any stop can add up to four. The bounds are
+       counted from the RTL, not simulated.
      - ``outage`` (a 300 ns stop)
    * - 63
      - At ``B = 16`` the 12-beat buffer covers the 9-cycle loop with no
@@ -758,5 +759,6 @@ layout found these faults.
        not every ``64/B``, because each beat is packed as two chunks
        whenever ``B`` is below 16.
      - minor
-     - None. The design is built at ``B = 8``, where the rate is met.
-     - pending ``port_rate_mid_b``
+     - ``B`` is 8 or 16 (the specification's Levels and parameters and
+       Throughput), and the design is built at 8. Both meet the rate.
+     - ``port_rate`` at ``B = 8`` and ``B = 16``

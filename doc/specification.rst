@@ -43,7 +43,7 @@ Levels and parameters
      - Value
      - Meaning
    * - ``B``
-     - 8 to 16, set from the first synthesis
+     - 8 or 16, set from the first synthesis (built at 8)
      - containers packed per core cycle in a port
    * - transmit buffer
      - 32 flits
@@ -53,7 +53,7 @@ Levels and parameters
      - an 8-flit dual-clock FIFO from ``rx_fclk`` to ``core_clk`` and a
        24-flit buffer on ``core_clk``
    * - port input buffer
-     - 8 beats at ``B = 8``, 12 beats at ``B`` = 9 to 16
+     - 8 beats at ``B = 8``, 12 beats at ``B = 16``
      - whole vectors, held by beat credit (see Throughput)
    * - sequence window
      - 128 vectors
@@ -261,6 +261,19 @@ completes the CRC, and sends a vector flit only while its credit allows (see
 Flow control). It sends an idle flit when the link is READY and it has no
 vector flit that it may send, and training flits when the link is not READY.
 
+The port's copies of the top's release count and next sequence number
+(``cr_release`` and ``cr_next_seq``) move one step a cycle towards the top's
+values the short way round, and the link enters READY once each copy is at
+most one step behind. The release count and next sequence number stamped
+into a flit can therefore be one step behind the top's, also in the first
+flits after the link enters READY. After a window restart takes a count
+from 140 to 0, say, the copy comes up through 255, so the first idle flits
+in READY can carry 255 while the top drives 0. The receiver's rules ignore
+such a value: a release report is taken only within
+``(next_seq - peer_released) mod 256`` of ``peer_released``, and the head
+timer counts a next sequence number ``n`` only when
+``1 <= (n - head) mod 256 <= 128``.
+
 Lane launch
 ^^^^^^^^^^^
 
@@ -465,7 +478,8 @@ among those with ``(r - peer_released) mod 256 <= (next_seq - peer_released) mod
 The window is full when ``(next_seq - peer_released) mod 256 = 128``.
 
 The die's own release count is the head's sequence number. It goes to every
-port and is stamped into each outgoing flit.
+port, whose copy of it is stamped into each outgoing flit and can be one step
+behind (see Port transmit).
 
 Link state
 ----------
@@ -647,10 +661,21 @@ one heartbeat interval to the stop plus three clock periods, and each toggle
 is seen one cycle early or late, the watch always sees a stop of 34 core
 cycles less three ``rx_fclk`` periods or longer (21.7 ns at nominal clocks)
 and never sees one of 31 core cycles less three periods or shorter (19.6 ns).
-Between the two it depends on the phase. A stop that the watch does not see
-cuts the flit in flight while the framer keeps its offset, so up to four flits
-can fail their CRC while the link is aligned and count in ``CRC_ERRORS``
-before four failures in a row drop the alignment.
+Between the two it depends on the phase.
+
+The watch's flag crosses into the receive domain on a two-flop synchronizer.
+A flag set before the first rising edge of ``rx_fclk`` after the stop
+reaches the receive side on the second, which is when the first flit put
+together across the stop is checked, and no flit from then on is counted.
+The flag is set 35 core cycles after the synchronizer's first stage takes the
+last toggle, and that stage takes it at most two core cycles after it (one
+cycle late), so with the toggle on the last rising edge before the stop the
+flag is set at most 37 core cycles after that edge. A stop
+of 37 core cycles or longer (26.2 ns at nominal clocks) therefore adds no
+``CRC_ERRORS``. Every shorter stop, whether the watch sees it only after the
+clock has come back or not at all, cuts the flit in flight while the framer
+keeps its offset, so it can add up to four ``CRC_ERRORS`` before the flag
+arrives or four failures in a row drop the alignment.
 
 Each dual-clock FIFO and each request and acknowledge crossing takes both
 sides' synchronized resets. Either side's reset is carried into the other side
@@ -1366,7 +1391,7 @@ at that rate:
   which it arrives and needs credit for a whole vector, so the buffer holds
   the three beats after the one whose credit is pending and the
   ``ceil(9 B / 16)`` beats that the packer takes meanwhile, rounded up to
-  whole vectors: 8 beats at ``B = 8`` and 12 at ``B`` = 9 to 16. At
+  whole vectors: 8 beats at ``B = 8`` and 12 at ``B = 16``. At
   ``B = 16`` the 12 beats cover the loop with no cycle to spare, so a port
   alone takes a vector every four cycles, or as fast as its link carries the
   vectors where that is slower, which is the case for every vector of two
