@@ -38,7 +38,7 @@ upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 views: $(OUT)/views/$(DESIGN_NAME)_slow.lib
 
-.PHONY: all flow synth floorplan scan io pdn place views groute cts grt route fill final check equiv early gate congestion picture sim sim-b16 bench model ci clean FORCE
+.PHONY: all flow synth floorplan scan io pdn place views groute cts grt route eco fill final check equiv early gate congestion picture sim sim-b16 bench model ci clean FORCE
 all: place
 
 # the furthest stage that this level reaches so far
@@ -54,6 +54,7 @@ groute: $(OUT)/5_1_groute.def
 cts: $(OUT)/4_cts.def
 grt: $(OUT)/5_2_grt.def
 route: $(OUT)/5_3_route.def
+eco: $(OUT)/5_4_eco.def
 fill: $(OUT)/6_1_fill.def
 final: $(OUT)/final/final.gds
 
@@ -156,8 +157,18 @@ $(OUT)/5_3_route.def: $(STAMPS)/route
 	$(PYTHON) flow/route_count.py $(OUT)/reports/5_3_route_drc.rpt > $(OUT)/reports/5_3_route_drc.figures
 	$(call corner_reports,5_3_route,$(OUT)/5_3_route.def,extract)
 
+# the level's edits and repair on the routed database
+$(STAMPS)/eco: $(OUT)/5_3_route.def flow/eco.tcl $(wildcard flow/eco_$(LEVEL).tcl) flow/cts_modes.tcl $(REPORT_FILES) \
+  flow/route_figures.py $(wildcard tools/hooks/routed_repair.tcl) FORCE $(DIRS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+	  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS ROUTED_REPAIR $(ECO_VALUES))
+$(OUT)/5_4_eco.def: $(STAMPS)/eco
+	@echo "$(LEVEL): $@" && $(REPAIR) $(call run_layout,flow/eco.tcl,5_4_eco)
+	$(PYTHON) flow/route_count.py $(OUT)/reports/5_4_eco_drc.rpt > $(OUT)/reports/5_4_eco_drc.figures
+	$(call corner_reports,5_4_eco,$(OUT)/5_4_eco.def,extract)
+
 # filler cells in the gaps of the rows
-$(STAMPS)/fill: $(OUT)/5_3_route.def flow/final_fill.tcl flow/load.tcl FORCE $(DIRS)
+$(STAMPS)/fill: $(OUT)/5_4_eco.def flow/final_fill.tcl flow/load.tcl FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,FILL_CELLS)
 $(OUT)/6_1_fill.def: $(STAMPS)/fill
 	@echo "$(LEVEL): $@" && $(call run_layout,flow/final_fill.tcl,6_1_fill)
@@ -344,7 +355,7 @@ TARGETS_FROM ?= $(BUILD)
 TARGETS_OUT := $(BUILD)/targets
 TARGETS_THREADS ?= 2
 export TARGETS_TIMER := $(LAYOUT_EXE)
-TARGETS_STAGES := final/final 6_1_fill 5_3_route 5_2_grt 4_cts 3_place
+TARGETS_STAGES := final/final 6_1_fill 5_4_eco 5_3_route 5_2_grt 4_cts 3_place
 targets_def = $(firstword $(wildcard $(foreach stage,$(TARGETS_STAGES),$(TARGETS_FROM)/$(1)/$(stage).def)))
 TARGETS_PORT_DEF ?= $(call targets_def,temari_port)
 TARGETS_TOP_DEF ?= $(call targets_def,temari_d2d)

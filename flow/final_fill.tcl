@@ -1,4 +1,4 @@
-set flow_input $::env(OUT)/5_3_route.odb
+set flow_input $::env(OUT)/5_4_eco.odb
 source flow/load.tcl
 
 filler_placement $::env(FILL_CELLS)

@@ -82,6 +82,10 @@ export HOLD_MARGIN_PS := 5
 export HOLD_BUFFER_PERCENT := 20
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# repair on the routed database, whose extracted wires show the hold
+# misses that detailed routing leaves
+export ROUTED_REPAIR := 1
+
 # fill and the GDS: the cells', the port's own, and pin shapes (x/251)
 # copied to the drawing datatype; the memories are abstracts with no layout
 export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -94,7 +98,7 @@ $(STAMPS)/final: $(PORT_OUT)/final/final.gds
 export EQUIV_CLOCKS := core_clk tx_clk tx_clk90 rx0_fclk rx1_fclk rx2_fclk rx3_fclk ring_clk
 
 # the furthest stage that the flow reaches so far
-LAST_STAGE := route
-CHECK_DEF := $(OUT)/5_3_route.def
-EQUIV_STAGE := 5_3_route
-LAST_FIGURES := 5_3_route
+LAST_STAGE := eco
+CHECK_DEF := $(OUT)/5_4_eco.def
+EQUIV_STAGE := 5_4_eco
+LAST_FIGURES := 5_4_eco
