@@ -106,7 +106,7 @@ $(OUT)/2_4_pdn.def: $(STAMPS)/pdn
 # placement, timed at the slow corner
 $(STAMPS)/place: $(OUT)/2_4_pdn.def $(SDC_FILE) $(BLOCK_LIBS) flow/place.tcl flow/place_lanes.py flow/scan_stitch.tcl flow/timing_summary.py \
   flow/load.tcl FORCE $(DIRS)
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER TX_TRUNK_BUFFER \
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER TX_TRUNK_BUFFER TX_TRUNK_LAYERS \
 	  ARRIVAL_REGION_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
 $(OUT)/3_place.def: $(STAMPS)/place
 	$(if $(LANE_ROWS),$(DB_PYTHON) flow/place_lanes.py > $(OUT)/logs/3_lanes.log 2>&1 || { tail -20 $(OUT)/logs/3_lanes.log; exit 1; })
@@ -130,7 +130,8 @@ CTS_VALUES := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_NDR CTS_MAX_SKEW LANE_GATE_S
   LANE_BRANCH_ROOT LANE_BRANCH_LEAF LANE_BRANCH_FANOUT LANE_BRANCH_DELAY FORWARD_BRANCH_DELAY SETUP_MARGIN_PS HOLD_MARGIN_PS \
   HOLD_BUFFER_PERCENT HOLD_CELLS MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER CTS_LEVEL_SCRIPT RX_TREE_ROOTS RX_TREE_ROOT \
   RX_TREE_GATE RX_TREE_NARROW_GATE RX_TREE_DRIVER RX_TREE_DRIVER_FANOUT RX_TREE_LEAF RX_TREE_FANOUT RX_TREE_DELAY \
-  RX_TREE_DELAY_PS RX_TREE_SPREAD_PS RX_TREE_CAPTURE_LEAD_PS RX_TREE_ROUNDS RX_LANE_DELAY
+  RX_TREE_DELAY_PS RX_TREE_SPREAD_PS RX_TREE_CAPTURE_LEAD_PS RX_TREE_ROUNDS RX_LANE_DELAY RING_BALANCE_BUFFER \
+  RING_BALANCE_TOLERANCE_PS RING_BALANCE_MOST SHIFT_HOLD_GUARD_PS
 REPORT_FILES := flow/corner_report.tcl flow/cts_branches.tcl flow/load.tcl
 
 # clock trees, the lanes' own branches, repair and legal placement
@@ -142,9 +143,11 @@ $(OUT)/4_cts.def: $(STAMPS)/cts
 	$(call corner_reports,4_cts,$(OUT)/4_cts.def,placement)
 
 # global route, repair on its wires, antenna count
-$(STAMPS)/grt: $(OUT)/4_cts.def flow/route_global.tcl flow/cts_modes.tcl $(REPORT_FILES) flow/route_figures.py FORCE $(DIRS)
+$(STAMPS)/grt: $(OUT)/4_cts.def flow/route_global.tcl flow/cts_modes.tcl $(REPORT_FILES) flow/route_figures.py \
+  $(wildcard tools/hooks/before_global_route.tcl) FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  ROUTING_LAYER_ADJUSTMENT LAYER_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS)
+	  ROUTING_LAYER_ADJUSTMENT LAYER_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
+	  TX_TRUNK_LAYERS SHIFT_HOLD_GUARD_PS)
 $(OUT)/5_2_grt.def: $(STAMPS)/grt
 	@echo "$(LEVEL): $@" && $(REPAIR) $(call run_layout,flow/route_global.tcl,5_2_grt)
 	$(call corner_reports,5_2_grt,$(OUT)/5_2_grt.odb,global_routing)
@@ -159,9 +162,9 @@ $(OUT)/5_3_route.def: $(STAMPS)/route
 
 # the level's edits and repair on the routed database
 $(STAMPS)/eco: $(OUT)/5_3_route.def flow/eco.tcl $(wildcard flow/eco_$(LEVEL).tcl) flow/cts_modes.tcl $(REPORT_FILES) \
-  flow/route_figures.py $(wildcard tools/hooks/routed_repair.tcl) FORCE $(DIRS)
+  flow/route_figures.py FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS ROUTED_REPAIR $(ECO_VALUES))
+	  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS $(ECO_VALUES))
 $(OUT)/5_4_eco.def: $(STAMPS)/eco
 	@echo "$(LEVEL): $@" && $(REPAIR) $(call run_layout,flow/eco.tcl,5_4_eco)
 	$(PYTHON) flow/route_count.py $(OUT)/reports/5_4_eco_drc.rpt > $(OUT)/reports/5_4_eco_drc.figures

@@ -63,9 +63,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
 if {$::env(SHIFT_SDC_FILE) ne ""} {
-  set_mode shift
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
-  set_mode func
+  repair_shift_hold
 }
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement

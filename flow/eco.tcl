@@ -1,5 +1,5 @@
 # changes on the routed database, judged on extracted wires: the level's own
-# edits first, then repair of what still misses, routed incrementally
+# edits, routed incrementally
 set clock_tree_built 1
 set flow_input $::env(OUT)/5_3_route.odb
 source flow/load.tcl
@@ -22,14 +22,6 @@ if {[file exists flow/eco_$::env(DESIGN_NAME).tcl]} {
   source flow/eco_$::env(DESIGN_NAME).tcl
 }
 
-# the repair itself is the router's own command, so a hook must supply it
-if {$::env(ROUTED_REPAIR)} {
-  set routed_repair_done 0
-  flow_hook routed_repair
-  if {!$routed_repair_done} {
-    error "no routed repair: the hook routed_repair is missing for this router"
-  }
-}
 connect_supplies
 check_placement -verbose
 drt::check_drc -output_file $out/reports/5_4_eco_drc.rpt

@@ -97,6 +97,18 @@ if {[info exists ::env(PLACE_LEVEL_SCRIPT)]} {
   source $::env(PLACE_LEVEL_SCRIPT)
 }
 
+# nets that the level keeps on given layers (flow/nets_LEVEL.tcl), set by
+# the router's own command in a hook
+if {[file exists flow/nets_$::env(DESIGN_NAME).tcl]} {
+  source flow/nets_$::env(DESIGN_NAME).tcl
+  set layer_nets [layer_nets]
+  set layer_nets_done 0
+  flow_hook net_layers
+  if {!$layer_nets_done} {
+    error "no layers set for the level's nets: the hook net_layers is missing for this router"
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

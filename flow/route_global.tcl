@@ -19,6 +19,17 @@ set route_args {}
 if {[info exists ::env(GLOBAL_ROUTE_ROUNDS)]} {
   lappend route_args -congestion_iterations $::env(GLOBAL_ROUTE_ROUNDS)
 }
+# nets that the level keeps on given layers (flow/nets_LEVEL.tcl), set by
+# the router's own command in a hook
+if {[file exists flow/nets_$::env(DESIGN_NAME).tcl]} {
+  source flow/nets_$::env(DESIGN_NAME).tcl
+  set layer_nets [layer_nets]
+  set layer_nets_done 0
+  flow_hook net_layers
+  if {!$layer_nets_done} {
+    error "no layers set for the level's nets: the hook net_layers is missing for this router"
+  }
+}
 flow_hook before_global_route
 global_route -congestion_report_file $out/reports/5_2_grt_congestion.rpt -verbose {*}$route_args
 
@@ -35,9 +46,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
 if {$::env(SHIFT_SDC_FILE) ne ""} {
-  set_mode shift
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
-  set_mode func
+  repair_shift_hold
 }
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement

@@ -61,10 +61,14 @@ export PLACE_DENSITY := 0.65
 export PLACE_REPAIR_TIMING := 1
 export LANE_BUFFER := BUFx4_ASAP7_75t_SL
 
-# the transmit trunks' buffers, and the width of the arrival queues' regions
+# the transmit trunks' buffers and layers, and the width of the arrival
+# queues' regions. Both trunks run on M6 with M5 for the steps, because the
+# router otherwise put some segments of one trunk on M4, whose resistance
+# made that clock later at every port downstream
 export TX_TRUNK_BUFFER := BUFx12f_ASAP7_75t_SL
+export TX_TRUNK_LAYERS := M5-M6
 export ARRIVAL_REGION_UM := 25
-$(STAMPS)/place: flow/place_temari_d2d.tcl
+$(STAMPS)/place: flow/place_temari_d2d.tcl flow/nets_temari_d2d.tcl tools/hooks/net_layers.tcl
 
 # clock trees: SLVT buffers with a non-default rule on the upper levels; the
 # ports' core_clk pins are balanced by the insertion that their views give
@@ -72,19 +76,32 @@ export CLOCK_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75
 export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CLOCK_NDR := half
 export CTS_MAX_SKEW := 30
+# buffers in front of the leaves of the top's ring registers bring them to
+# core_clk's mean arrival within half a buffer, or within this tolerance
+# before the first; SLVT, as the core_clk tree, so that both scale alike
+# between the corners
+export RING_BALANCE_BUFFER := BUFx4_ASAP7_75t_SL
+export RING_BALANCE_TOLERANCE_PS := 15
+export RING_BALANCE_MOST := 12
 $(STAMPS)/cts: flow/cts_temari_d2d.tcl
-$(STAMPS)/grt: flow/cts_temari_d2d.tcl
+$(STAMPS)/grt: flow/cts_temari_d2d.tcl flow/nets_temari_d2d.tcl tools/hooks/net_layers.tcl
 
 # repair after the tree and the global route, at both corners; the memories'
 # inputs need about 50 ps of hold
 export SETUP_MARGIN_PS := 10
 export HOLD_MARGIN_PS := 5
 export HOLD_BUFFER_PERCENT := 20
+# shift's hold repair leaves the nets of paths within this much of func's
+# setup as they are
+export SHIFT_HOLD_GUARD_PS := 100
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# repair on the routed database, whose extracted wires show the hold
-# misses that detailed routing leaves
-export ROUTED_REPAIR := 1
+# hold cells after detailed routing in front of the memory pins that it
+# left short, counted at the cell's least fast delay and its slow delay
+export ECO_HOLD_CELL := HB4xp67_ASAP7_75t_R
+export ECO_HOLD_CELL_FAST_PS := 36
+export ECO_HOLD_CELL_SLOW_PS := 85
+ECO_VALUES := ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS ECO_HOLD_CELL_SLOW_PS
 
 # fill and the GDS: the cells', the port's own, and pin shapes (x/251)
 # copied to the drawing datatype; the memories are abstracts with no layout

@@ -98,9 +98,6 @@ export HOLD_MARGIN_PS := 5
 export HOLD_BUFFER_PERCENT := 20
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# the routed database keeps its cells; the level's own edits only
-export ROUTED_REPAIR := 0
-
 # fill and the GDS: pin shapes (x/251) copied to the drawing datatype
 export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
