@@ -98,6 +98,18 @@ export HOLD_MARGIN_PS := 5
 export HOLD_BUFFER_PERCENT := 20
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# transmit lanes whose data leaves early: the pin buffer, then the XOR, steps
+# to the next slower flavour while the lane's setup slack at every corner
+# stays this far above the worst lane's before the edit. The room covers the
+# gap between the stage's timing and sign-off's, which was up to 0.3 ps wider
+# on some lanes than on the worst one (run ci11). The steps stop at LVT,
+# because the kit's fast RVT Liberty gives the XOR an A to Y arc that its
+# slow one lacks, and the timer passes that arc by
+export ECO_LANE_CELLS := buffer gate
+export ECO_LANE_FLAVOURS := SL L
+export ECO_LANE_SETUP_ROOM_PS := 0.3
+ECO_VALUES := ECO_LANE_CELLS ECO_LANE_FLAVOURS ECO_LANE_SETUP_ROOM_PS
+
 # fill and the GDS: pin shapes (x/251) copied to the drawing datatype
 export FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
