@@ -97,3 +97,4 @@ ci11,temari_port,detailed route (CI),3cb18f3 (capture balance of the receive tre
 ci11,temari_d2d,detailed route (CI),3cb18f3 (capture balance of the receive tree),8,88091 (synthesis),42735.6 (synthesis),,-532.6 (shift; func -311.1),,-116.9 (tx0_fclk; core_clk -61.5 fast),151,0,ci_port_rate_receive_tree.rst
 so7,temari_port,sign-off without the bench group (one partial run),layout of run ci11,8,66386,,,-31.2,,-28.1,,0,ci_port_rate_receive_tree.rst
 t4,temari_d2d,targets (clocks interface flat latency),route of run ci11 with its final stage,8,,,,-823.3 (flat func slow),,-344.6 (flat),,,ci_port_rate_receive_tree.rst
+eco1,temari_port,ECO after detailed route (pin buffer flavours; fill and final after it; sign-off slack),route of run ci11 (92024b8),8,66386,,,-31.2 (SS; -17.2 FF),,-27.5 (SS; -0.3 FF),,0,port_lane_hold_eco.rst
