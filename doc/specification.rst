@@ -1086,16 +1086,40 @@ Routing layers and supplies
      - 25%
    * - top
      - M2 to M7
-     - M4 to M7
+     - M4 to M7, the transmit trunks M5 and M6
      - as in the port, with M7 straps over the ports' M6 pins and the mesh on
        M8 and M9
-     - 25% on M2 to M4, 15% on M5 to M7
+     - 20% on M2 to M4, 15% on M5 to M7
 
 M1 carries only the rails and the cells' own pins at both levels. M8 and M9
 carry the top's power mesh, fed at VDD and VSS bumps that stand on a 50 um
 square pitch for each supply, the VSS array 25 um from the VDD array in both
 directions. Run o15 has 84 VDD and 88 VSS bumps. The mesh and its bumps are
 described in the integration manual (Power).
+
+Timing repair
+^^^^^^^^^^^^^
+
+After the clock trees and again on the global routes, setup is repaired
+first, then hold at both corners in mode ``func``, then hold in mode
+``shift``. The hold repair of ``func`` keeps the setup that it finds, but that
+of ``shift`` sees only ``shift``'s setup checks. While it runs, the nets of
+every path within 100 ps of ``func``'s setup at the slow corner are held, so
+that its padding goes on branches that only ``shift`` needs. The lane chains,
+lane buffers and trunks are held through every repair.
+
+Detailed routing is followed by a stage of changes on the routed database,
+judged on extracted wires at both corners, whose new cells are routed
+incrementally:
+
+* At the top, a memory input pin that routing left short of its hold
+  requirement gets ``HB4xp67`` cells in front of it, enough for the deficit
+  at the fast corner counted at 36 ps each, where its setup spares 85 ps for
+  each cell at the slow corner.
+* In the port, a transmit lane whose hold slack is below its setup slack at
+  some corner has its pin buffer, then its XOR, stepped from SLVT to LVT, as
+  long as its setup at every corner stays 0.3 ps above the worst lane's. The
+  swap keeps the footprint, so the lane's wires stay.
 
 Sizes from measured areas
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1194,7 +1218,8 @@ the die has been measured by the project's clock-target script yet.
    * - ``tx_clk``, ``tx_clk90``
      - two chains of ``BUFx12f`` SLVT cells in the second and fourth rows
        of the lane band, a repeater under each port's ``tx_clk`` pin and
-       one between, with a tap under each port pin (c2)
+       one between, with a tap under each port pin (c2), both routed on M6
+       with M5 for the steps
      - trees over the transmit domains, and short branches for the 128
        launch flops and the 2 forwarding flops
    * - ``rxP_fclk``
@@ -1205,11 +1230,26 @@ the die has been measured by the project's clock-target script yet.
        capture flops' branch from the pin, delayed to the tree's earliest
        register (ci11)
    * - ``ring_clk``
-     - the tree builder's tree over 512 registers and the ports' pins (c2)
+     - the tree builder's tree over 512 registers and the ports' pins (c2),
+       with a chain of ``BUFx4`` SLVT cells in front of each leaf of the
+       top's own ring registers
      - a plain tree over 384 registers
 
 In mode ``shift`` every root carries the test clock, so the same trees serve
-both modes.
+both modes. Paths between two roots are then timed like paths inside one
+clock, and their hold needs the roots' insertion to match. The top's ring
+registers would otherwise reach ring_clk about 140 ps before its registers
+reach core_clk, and every path from the ring node into the core side would
+take that much hold padding on nets that the crossing's one-period bound
+also times. After the tree is built, one ``BUFx4`` is put in front of each
+leaf of the top's ring registers at a time until their mean arrival lies
+within half a buffer's delay of the mean arrival of the top's ``core_clk``
+registers at the slow corner. The ports' ``ring_clk`` pins keep their place
+in the tree, since each port's own crossings were closed against its pins.
+
+The router is held to M6 for both transmit trunks, with M5 for the steps to
+the cells, because it otherwise put segments of one trunk on M4, whose
+resistance made that clock later at every port downstream of the segment.
 
 Port trees
 ^^^^^^^^^^
