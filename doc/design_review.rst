@@ -762,3 +762,149 @@ layout found these faults.
      - ``B`` is 8 or 16 (the specification's Levels and parameters and
        Throughput), and the design is built at 8. Both meet the rate.
      - ``port_rate`` at ``B = 8`` and ``B = 16``
+
+Findings on the die's layout on the repaired ports
+--------------------------------------------------
+
+The top, whose RTL and flow had not changed, was laid out again on the
+repaired ports' views, and several of its figures grew. These are the causes
+found in its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 68
+     - The router put two ``tx_clk90`` trunk segments on M4 and every
+       ``tx_clk`` segment on M6, so ``tx_clk90`` reached port 0 up to 43 ps
+       later than in the run before: launch match 60.6 ps, lane hold
+       -116.9 ps at port 0, every port's transmit skew out of the window.
+     - moderate
+     - Both trunks keep to M6, with M5 for the steps, set before placement
+       repair and global routing (specification, Clock trees).
+     - the flow's transmit lane figures and ``make LEVEL=temari_d2d
+       targets``, run ci12
+   * - 69
+     - The top's ring registers reached ``ring_clk`` about 140 ps before its
+       registers reached ``core_clk``. In shift one test clock drives both
+       roots, so hold repair padded the ring request nets, and the
+       crossing's 709 ps bound missed by 141.1 ps.
+     - moderate
+     - Buffers in front of the leaves of the top's ring registers bring
+       their mean arrival to ``core_clk``'s (specification, Clock trees).
+     - the crossing's path group in the flow's reports, run ci12
+   * - 70
+     - Hold repair in shift sees only shift's setup checks and put 108 ps
+       of hold buffers on ``out_ready``'s net ahead of the egress clock
+       gates, on a path that misses ``func`` setup.
+     - moderate
+     - The nets of paths within 100 ps of ``func``'s setup are held while
+       it runs (specification, Timing repair).
+     - the flow's reports, run ci12
+   * - 71
+     - Detailed routing left a reassembly memory data pin 61.5 ps short of
+       its hold requirement at the fast corner, and no repair followed it.
+     - moderate
+     - A stage after detailed routing puts hold cells in front of the
+       memory pins that are short, where their setup spares the cells
+       (specification, Timing repair).
+     - the stage's reports, run ci12
+   * - 72
+     - The port's new layout moved its transmit lanes' hold at sign-off
+       from -28.0 to -28.1 ps at SS and from -0.5 to -0.8 ps at FF.
+     - minor
+     - The lanes whose data leaves early get a slower flavour of their
+       pin buffer where their setup keeps its room (specification, Timing
+       repair).
+     - ``signoff`` slack on run eco1
+   * - 73
+     - The top's ``core_clk`` setup moved from -291.4 ps (ci8) to between
+       -311.1 and -358.9 ps over five layouts of the same RTL. The egress
+       clock gates, which ``out_ready`` enables, take their clock about
+       260 ps before the top's registers, and the buffering of
+       ``out_ready`` across the storage row varies by 40 ps between
+       layouts.
+     - serious
+     - None in the flow. Holding shift's hold repair off the path, routing
+       ``out_ready`` on M6 and M7, and a repair on extracted wires did not
+       bring it back; rows 47 and 48 need RTL changes.
+     - pending ``slack/temari_d2d/func/*/core_clk/setup``
+
+Review of the changed clock plan
+--------------------------------
+
+The changes of rows 68 to 71, with two that were tried and dropped
+(inverter trunks at twice the wire width, and the ring balance at the tree's
+root), were reviewed against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 74
+     - With the ``out_ready`` nets held, shift's hold at the egress enables
+       could stay about 100 ps short.
+     - serious
+     - None needed: ``func`` and shift time ``out_ready`` from the same
+       mean arrival, and ``func``'s hold repair covers it. Hold at the
+       ``core_clk`` registers meets in both modes at both corners.
+     - the flow's shift hold reports, run ci12
+   * - 75
+     - Holding whole nets also holds a flop's scan branch when its output
+       feeds a near-critical ``func`` path, so a chain link could be left
+       short of hold in shift.
+     - serious
+     - None needed so far: no chain link misses hold in shift at either
+       corner. A miss would show in the gate and in the scan shift run.
+     - the flow's shift hold reports and ``make scan-shift``, run ci12
+   * - 76
+     - A session with both corners mixes their latencies on a generated
+       clock, so the forwarded clock's timing in the stage after routing
+       can be off.
+     - moderate
+     - At the top the lanes and their buffers are held in the stage. The
+       port's lane step judges its lanes in such a session; sign-off,
+       one corner a session, confirmed every step on run eco1, but on a
+       later layout the step's figures can differ from sign-off's.
+     - ``signoff`` slack on the port
+   * - 77
+     - Incremental routing in the stage after routing could move the
+       trunks off M6.
+     - moderate
+     - The trunks' nets are held in the stage. After it, every segment of
+       both trunks runs on M6 (102.6 to 130.5 um each).
+     - the stage's DEF, run tr3
+   * - 78
+     - A repair of shift hold on routed wires would need the held nets of
+       row 70 again.
+     - serious
+     - The stage repairs no shift hold. It adds cells only at memory pins
+       whose setup at the slow corner spares them.
+     - the stage's reports, run ci12
+   * - 79
+     - Buffers at ``ring_clk``'s root would also delay the ports'
+       ``ring_clk`` pins by about 140 ps, against the pins that each port's
+       crossings were closed on.
+     - moderate
+     - The buffers stand in front of the leaves of the top's own ring
+       registers only.
+     - flat timing, ``make LEVEL=temari_d2d targets``
+   * - 80
+     - The balance is measured at the slow corner, and RVT buffers shrink
+       more than the SLVT tree between corners, so the ring registers would
+       come out about 25 ps early at the fast corner.
+     - minor
+     - The buffers are SLVT, like the ``core_clk`` tree. The ring registers
+       arrive 17.7 ps after ``core_clk``'s at the slow corner and 7.7 ps
+       after at the fast corner.
+     - the flow's clock arrival figures, run ci12

@@ -1199,8 +1199,12 @@ Every clock enters at a pin of the top, and no clock is divided. Each port
 has its own trees from its clock pins, built and measured on the routed port
 (r1, and r4 for the receive tree). The top's trees carry each clock from its
 pin to the ports' clock pins and the top's own registers; they were first
-built and routed in run c2 on the RTL before the freeze. No clock figure of
-the die has been measured by the project's clock-target script yet.
+built and routed in run c2 on the RTL before the freeze. On the layout of
+run ci12 the clock-target script reads the die's ``core_clk`` insertion at
+609.4 ps with 67.9 ps of skew across the hierarchy, ``tx_clk`` and
+``tx_clk90`` at 505.2 and 474.5 ps with every port's launch flops within
+19.0 ps of its forwarding flops, and the receive clocks at 155.8 ps with
+17.4 ps of spread (slow corner, nominal arrivals).
 
 .. list-table:: Trees by clock
    :header-rows: 1
@@ -1307,7 +1311,7 @@ Measured figures
 ^^^^^^^^^^^^^^^^
 
 The figures below are nominal arrivals without derates on the routed and
-extracted layout of run ci11, from the target scripts' run on that layout,
+extracted layout of run ci12, from the target scripts' run on that layout,
 except the rows marked r1, which come from run r1's own corner reports and
 count the 5% derate. The targets are the specification's, and those of
 insertion and of skew across the hierarchy apply to the die.

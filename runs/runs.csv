@@ -98,3 +98,7 @@ ci11,temari_d2d,detailed route (CI),3cb18f3 (capture balance of the receive tree
 so7,temari_port,sign-off without the bench group (one partial run),layout of run ci11,8,66386,,,-31.2,,-28.1,,0,ci_port_rate_receive_tree.rst
 t4,temari_d2d,targets (clocks interface flat latency),route of run ci11 with its final stage,8,,,,-823.3 (flat func slow),,-344.6 (flat),,,ci_port_rate_receive_tree.rst
 eco1,temari_port,ECO after detailed route (pin buffer flavours; fill and final after it; sign-off slack),route of run ci11 (92024b8),8,66386,,,-31.2 (SS; -17.2 FF),,-27.5 (SS; -0.3 FF),,0,port_lane_hold_eco.rst
+tr1,temari_d2d,stage after detailed route (router's repair on extracted wires),trunks on M6 and ring balance at the root (port of run ci11),8,88091 (synthesis),,,-530.0 (shift; func -468.7),,-79.9 (shift rx2_fclk; tx0_fclk -73.7),,0,top_trunks_ring_repair.rst
+tr2,temari_d2d,stage after detailed route (router's repair; rounds undone),inverter trunks at twice the width; out_ready and scan inputs on M6 and M7; held nets in shift's hold repair,8,88091 (synthesis),,,-681.0 (shift; func -335.2),,-123.8 (tx0_fclk),,0,top_trunks_ring_repair.rst
+tr3,temari_d2d,stage after detailed route (hold cells at the memories),trunks on M6; ring balance at the top's leaves; held nets in shift's hold repair (port of run eco1),8,88091 (synthesis),,,-490.7 (shift; func -348.0),,-87.9 (tx0_fclk; core_clk +5.9 fast),461,0,top_trunks_ring_repair.rst
+t5,temari_d2d,targets (physical clocks interface flat latency),layout of run tr3 with its final stage,8,,,,-821.2 (flat func slow),,-343.1 (flat),,,top_trunks_ring_repair.rst
