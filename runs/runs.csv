@@ -102,3 +102,5 @@ tr1,temari_d2d,stage after detailed route (router's repair on extracted wires),t
 tr2,temari_d2d,stage after detailed route (router's repair; rounds undone),inverter trunks at twice the width; out_ready and scan inputs on M6 and M7; held nets in shift's hold repair,8,88091 (synthesis),,,-681.0 (shift; func -335.2),,-123.8 (tx0_fclk),,0,top_trunks_ring_repair.rst
 tr3,temari_d2d,stage after detailed route (hold cells at the memories),trunks on M6; ring balance at the top's leaves; held nets in shift's hold repair (port of run eco1),8,88091 (synthesis),,,-490.7 (shift; func -348.0),,-87.9 (tx0_fclk; core_clk +5.9 fast),461,0,top_trunks_ring_repair.rst
 t5,temari_d2d,targets (physical clocks interface flat latency),layout of run tr3 with its final stage,8,,,,-821.2 (flat func slow),,-343.1 (flat),,,top_trunks_ring_repair.rst
+ci12,temari_port,stage after detailed route (CI),ac43506 (lane flavours after routing),8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-28.9 (tx_fclk),,0,top_trunks_ring_repair.rst
+ci12,temari_d2d,stage after detailed route (CI),ac43506 (matched trunks; ring balance; hold cells at the memories),8,88091 (synthesis),42735.6 (synthesis),,-490.7 (shift; func -348.0),,-87.9 (tx0_fclk; core_clk +5.9 fast),461,0,top_trunks_ring_repair.rst

@@ -124,6 +124,23 @@ worse by 0.7 to 9.4 ps; no single shift of one trunk against the other puts
 every port within run ci9's figures, because ports 1 and 2 would need
 shifts of at least 9.4 and at most 4.1 ps.
 
+CI run ci12
+-----------
+
+CI on a clean clone of commit ``ac43506`` passed all 17 steps in 65.1 min
+on 14 cores. Its routed and changed DEF of each level is the same as that
+of runs eco1 and tr3, so the figures above and below are run ci12's:
+
+.. code-block:: text
+
+   temari_port: setup and hold of 48 items read, 4 negative, each within its listed figure
+   temari_d2d: setup and hold of 76 items read, 37 negative, each within its listed figure
+   CI PASS: 17 of 17 steps passed in 65.1 min
+
+Mutants and coverage are those of run ci11 (top 27 of 30 and 16 of 20, port
+27 of 30 and 17 of 20; lines and branches 98.7% and 98.8% at the top, 98.0%
+and 98.6% in the port), since the RTL did not change.
+
 Die targets
 -----------
 
