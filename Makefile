@@ -107,7 +107,7 @@ $(OUT)/2_4_pdn.def: $(STAMPS)/pdn
 $(STAMPS)/place: $(OUT)/2_4_pdn.def $(SDC_FILE) $(BLOCK_LIBS) flow/place.tcl flow/place_lanes.py flow/scan_stitch.tcl flow/timing_summary.py \
   flow/load.tcl FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,PLACE_DENSITY PLACE_REPAIR_TIMING LANE_BUFFER PLACE_LEVEL_SCRIPT PORT_BUFFER LANE_PORT_BUFFER TX_TRUNK_BUFFER TX_TRUNK_LAYERS \
-	  ARRIVAL_REGION_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM)
+	  ARRIVAL_REGION_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_ROWS LINK_BAND_UM $(PLACE_LEVEL_VALUES))
 $(OUT)/3_place.def: $(STAMPS)/place
 	$(if $(LANE_ROWS),$(DB_PYTHON) flow/place_lanes.py > $(OUT)/logs/3_lanes.log 2>&1 || { tail -20 $(OUT)/logs/3_lanes.log; exit 1; })
 	$(call run_layout,flow/place.tcl,3_place)
@@ -144,10 +144,10 @@ $(OUT)/4_cts.def: $(STAMPS)/cts
 
 # global route, repair on its wires, antenna count
 $(STAMPS)/grt: $(OUT)/4_cts.def flow/route_global.tcl flow/cts_modes.tcl $(REPORT_FILES) flow/route_figures.py \
-  $(wildcard tools/hooks/before_global_route.tcl) FORCE $(DIRS)
+  $(wildcard tools/hooks/before_global_route.tcl) $(wildcard tools/hooks/route_again.tcl) FORCE $(DIRS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call values,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
 	  ROUTING_LAYER_ADJUSTMENT LAYER_ADJUSTMENTS GLOBAL_ROUTE_ROUNDS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
-	  TX_TRUNK_LAYERS SHIFT_HOLD_GUARD_PS)
+	  TX_TRUNK_LAYERS SHIFT_HOLD_GUARD_PS GLOBAL_ROUTE_AGAIN)
 $(OUT)/5_2_grt.def: $(STAMPS)/grt
 	@echo "$(LEVEL): $@" && $(REPAIR) $(call run_layout,flow/route_global.tcl,5_2_grt)
 	$(call corner_reports,5_2_grt,$(OUT)/5_2_grt.odb,global_routing)

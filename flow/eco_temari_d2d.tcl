@@ -1,8 +1,132 @@
-# top: hold cells in front of the memories' input pins that detailed routing
-# left short of their hold requirement, judged on extracted wires. A pin
-# gets them only while its setup keeps the margin after the cells' slow
-# delay, and the cells take new wires of their own.
+# top: the transmit window of each port, then hold cells in front of the
+# memories' input pins that detailed routing left short of their hold
+# requirement, judged on extracted wires. A pin gets them only while its
+# setup keeps the margin after the cells' slow delay, and the cells take
+# new wires of their own.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Transmit window of each port. After routing the lanes' window leans
+# towards hold, by up to 20 ps at port 0, and by an amount that changes with
+# each layout's trunk routes. Each port's lane buffers and its forwarded clock's
+# buffer take the flavours that centre the window best, judged from the
+# route's figures of one session a corner (a session with both corners
+# mixes the forwarded clocks' latencies) and from the flavours' delays,
+# which are measured here on one lane. Only the flavour changes, so the
+# wires stay as they are.
+proc route_figures {} {
+  set path $::out/reports/5_3_route_groups.txt
+  if {![file exists $path]} {
+    error "no group figures of the route: $path"
+  }
+  set figures {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(setup|hold)\s+func\s+(slow|fast)\s+tx(\d)_fclk\s+(-?[\d.]+)$} $line -> check corner port slack]} {
+      dict set figures $port $corner $check $slack
+    }
+  }
+  close $handle
+  return $figures
+}
+
+proc port_driver {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "nothing drives $name"
+}
+
+proc flavour {master name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$name" swapped
+  return $swapped
+}
+
+# the lane buffers are held, and swapMaster refuses a held cell
+proc swap {inst name} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  $inst setDoNotTouch 1
+}
+
+# latest arrival at the slow corner and earliest at the fast corner
+proc lane_arrivals {port} {
+  set pin [get_ports $port]
+  return [list [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] \
+    [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]]
+}
+
+set figures [route_figures]
+set flavours $::env(ECO_TRIM_FLAVOURS)
+set probe [port_driver {tx0_lane[0]}]
+set probe_master [[$probe getMaster] getName]
+lassign [lane_arrivals {tx0_lane[0]}] slow_base fast_base
+set added {}
+foreach name $flavours {
+  swap $probe [flavour $probe_master $name]
+  lassign [lane_arrivals {tx0_lane[0]}] slow fast
+  dict set added $name [list [expr {$slow - $slow_base}] [expr {$fast - $fast_base}]]
+  puts [format "window trim: %s adds %.1f ps slow, %.1f ps fast" [flavour $probe_master $name] {*}[dict get $added $name]]
+}
+swap $probe $probe_master
+
+set trimmed 0
+for {set port 0} {$port < 4} {incr port} {
+  if {![dict exists $figures $port]} {
+    error "no route figures for the lanes of port $port"
+  }
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      if {![dict exists $figures $port $corner $check]} {
+        error "no $check figure of port $port at the $corner corner"
+      }
+    }
+  }
+
+  # the lanes move later by their buffers' delay less the forwarded clock's
+  set best {}
+  foreach lanes $flavours {
+    foreach clock $flavours {
+      set worst 1e9
+      set text {}
+      foreach corner {slow fast} index {0 1} {
+        set shift [expr {[lindex [dict get $added $lanes] $index] - [lindex [dict get $added $clock] $index]}]
+        set setup [expr {[dict get $figures $port $corner setup] - $shift}]
+        set hold [expr {[dict get $figures $port $corner hold] + $shift}]
+        set worst [expr {min($worst, $setup, $hold)}]
+        append text [format " %s %.1f/%.1f" $corner $setup $hold]
+      }
+      if {$best eq "" || $worst > [lindex $best 0] + 0.05} {
+        set best [list $worst $lanes $clock $text]
+      }
+    }
+  }
+  lassign $best worst lanes clock text
+  set before [format " slow %.1f/%.1f fast %.1f/%.1f" [dict get $figures $port slow setup] [dict get $figures $port slow hold] \
+    [dict get $figures $port fast setup] [dict get $figures $port fast hold]]
+  puts "window trim: port $port lanes $lanes, forwarded clock $clock; setup/hold$before ->$text"
+
+  for {set lane 0} {$lane < 64} {incr lane} {
+    set inst [port_driver "tx${port}_lane\[$lane\]"]
+    set master [[$inst getMaster] getName]
+    if {[flavour $master $lanes] ne $master} {
+      swap $inst [flavour $master $lanes]
+      incr trimmed
+    }
+  }
+  set inst [port_driver tx${port}_fclk]
+  set master [[$inst getMaster] getName]
+  if {[flavour $master $clock] ne $master} {
+    swap $inst [flavour $master $clock]
+    incr trimmed
+  }
+}
+puts "window trim: $trimmed buffers changed"
 
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELL)]
 

@@ -269,14 +269,16 @@ else:
     for offset, name in enumerate(select("tx_clk") + select("tx_clk90") + select("tx_rst_n")):
         place_at(name, "south", clock_x + 1.5 * offset, vertical[0])
 
-    # north: the containers of pair k over its channel, where the egress
-    # reads them; the egress's other outputs at the east end of the gap, by
-    # the default map and the egress control, and the ingress's control,
-    # profile and bitmap at its west end, by the mask map
+    # north: the containers of pair k and their bitmap bits over its
+    # channel, where the egress reads them; the egress's other outputs at
+    # the east end of the gap, by the default map and the egress control,
+    # and the ingress's control, profile and bitmap at its west end, by the
+    # mask map
     pin_step = max(min_tracks * um(db_tech.findLayer(name).getPitch()) for name in vertical) / len(vertical)
     for macro in range(8):
         left, right = pair_span[macro]
-        containers = select(f"out_data[{256 * macro}:{256 * macro + 255}]")
+        containers = select(f"out_data[{256 * macro}:{256 * macro + 255}]") \
+            + select(f"out_bitmap[{8 * macro}:{8 * macro + 7}]")
         centre, half = (left + right) / 2, max(channel, 1.2 * pin_step * len(containers)) / 2
         place_pins(containers, "north", centre - half, centre + half, vertical)
 
@@ -289,8 +291,8 @@ else:
     half_vector = len(vector) // 2
     place_pins(select("in_profile*") + select("in_bitmap*") + vector[:half_vector]
                + select("in_valid") + select("in_ready") + vector[half_vector:]
-               + select("out_valid") + select("out_ready") + select("out_err") + select("out_profile*")
-               + select("out_bitmap*"), "north", gap_x0, gap_x1, vertical)
+               + select("out_valid") + select("out_ready") + select("out_err") + select("out_profile*"),
+               "north", gap_x0, gap_x1, vertical)
 
     # west: clocks, resets, ring and scan; the core clock at the station band
     station = (port_y + port_height + row_y) / 2

@@ -130,7 +130,17 @@ foreach net $trunk_nets {
 }
 set_dont_touch [lmap cell $trunk_cells {$cell getName}]
 set_dont_touch [lmap net $trunk_nets {$net getName}]
-puts "transmit trunks: [llength $trunk_cells] buffers"
+
+# The trunks' wires keep their neighbours at a distance, so that the
+# coupling to whatever the router puts beside them is small at every port
+# and alike on both trunks. Without it, one layout had 333 um of other wires
+# two tracks from tx_clk and 54 um beside tx_clk90, and the next the
+# reverse, which moved tx_clk90 against tx_clk by up to 30 ps at port 0.
+create_ndr -name tx_trunk -spacing [list [string map {- :} $::env(TX_TRUNK_LAYERS)] $::env(TX_TRUNK_SPACING_UM)]
+foreach net $trunk_nets {
+  assign_ndr -ndr tx_trunk -net [$net getName]
+}
+puts "transmit trunks: [llength $trunk_cells] buffers, [llength $trunk_nets] nets at $::env(TX_TRUNK_SPACING_UM) um from others"
 
 # arrival queues
 # each hub's arrival queue offers words to the writers of its own half, whose
@@ -173,3 +183,17 @@ foreach {hub pair bank side} {0 3 1 east 1 4 0 west} {
   }
   puts "arrival $hub: $members registers in [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}]"
 }
+
+# clock gates
+# the RTL names the kit's RVT clock gate; at the top the gates take the
+# SLVT one, whose enable needs about 25 ps less setup at the slow corner,
+# because out_ready reaches the egress gates' enables across the storage row
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_TOP_CELL)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "clock gates as $::env(CLOCK_GATE_TOP_CELL): $swapped"

@@ -54,6 +54,20 @@ check_placement -verbose
 connect_supplies
 global_route -end_incremental -guide_file $out/5_2_grt.guide
 
+# the incremental update after the top's repair has left up to ten times
+# the overflow of a full route, and a full route of the repaired netlist
+# up to six times that of the update; the top tries both and keeps the
+# route with less, by the router's own trial in a hook
+if {[info exists ::env(GLOBAL_ROUTE_AGAIN)]} {
+  set route_again_report $out/reports/5_2_grt_congestion.rpt
+  set route_again_guide $out/5_2_grt.guide
+  set route_again_done 0
+  flow_hook route_again
+  if {!$route_again_done} {
+    error "GLOBAL_ROUTE_AGAIN is set but the hook route_again is missing for this router"
+  }
+}
+
 # the kit's LEF has no antenna rules, so this counts what a later kit would show
 estimate_parasitics -global_routing
 check_antennas -report_file $out/reports/5_2_grt_antenna.txt

@@ -54,6 +54,8 @@ export ROUTING_LAYER_ADJUSTMENT := 0.2
 export LAYER_ADJUSTMENTS := M5-M7 0.15
 # the overflow still falls after the router's default 50 rounds
 export GLOBAL_ROUTE_ROUNDS := 100
+# the incremental routes after repair keep more overflow than a new route
+export GLOBAL_ROUTE_AGAIN := 1
 
 # placement with setup repair for the long hops, and one lane buffer between
 # each lane's pin and its port's pin
@@ -61,13 +63,17 @@ export PLACE_DENSITY := 0.65
 export PLACE_REPAIR_TIMING := 1
 export LANE_BUFFER := BUFx4_ASAP7_75t_SL
 
-# the transmit trunks' buffers and layers, and the width of the arrival
-# queues' regions. Both trunks run on M6 with M5 for the steps, because the
-# router otherwise put some segments of one trunk on M4, whose resistance
-# made that clock later at every port downstream
+# the transmit trunks' buffers, layers and spacing from other wires, and the
+# width of the arrival queues' regions. Both trunks run on M6 with M5 for
+# the steps, because the router otherwise put some segments of one trunk on
+# M4, whose resistance made that clock later at every port downstream
 export TX_TRUNK_BUFFER := BUFx12f_ASAP7_75t_SL
 export TX_TRUNK_LAYERS := M5-M6
+export TX_TRUNK_SPACING_UM := 0.2
 export ARRIVAL_REGION_UM := 25
+# the clock gates' cell at the top
+export CLOCK_GATE_TOP_CELL := ICGx1_ASAP7_75t_SL
+PLACE_LEVEL_VALUES := CLOCK_GATE_TOP_CELL TX_TRUNK_SPACING_UM
 $(STAMPS)/place: flow/place_temari_d2d.tcl flow/nets_temari_d2d.tcl tools/hooks/net_layers.tcl
 
 # clock trees: SLVT buffers with a non-default rule on the upper levels; the
@@ -101,7 +107,10 @@ export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 export ECO_HOLD_CELL := HB4xp67_ASAP7_75t_R
 export ECO_HOLD_CELL_FAST_PS := 36
 export ECO_HOLD_CELL_SLOW_PS := 85
-ECO_VALUES := ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS ECO_HOLD_CELL_SLOW_PS
+# flavours of the lane and forwarded clock buffers, fastest first, from
+# which the stage after routing centres each port's transmit window
+export ECO_TRIM_FLAVOURS := SL L R
+ECO_VALUES := ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS ECO_HOLD_CELL_SLOW_PS ECO_TRIM_FLAVOURS
 
 # fill and the GDS: the cells', the port's own, and pin shapes (x/251)
 # copied to the drawing datatype; the memories are abstracts with no layout
