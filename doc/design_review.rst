@@ -830,10 +830,12 @@ found in its layout.
        ``out_ready`` across the storage row varies by 40 ps between
        layouts.
      - serious
-     - None in the flow. Holding shift's hold repair off the path, routing
-       ``out_ready`` on M6 and M7, and a repair on extracted wires did not
-       bring it back; rows 47 and 48 need RTL changes.
-     - pending ``slack/temari_d2d/func/*/core_clk/setup``
+     - The bitmap pins over their pairs and the SLVT clock gates (rows 81
+       and 82) bring it to -267.6 ps slow and -30.1 ps fast, better than
+       run ci8. Lane 0's gates, 570 um from ``out_ready``, still take their
+       clock about 210 ps ahead of the registers; rows 47 and 48 need RTL
+       changes.
+     - pending ``slack/temari_d2d/func/*/core_clk/setup``, run ci13
 
 Review of the changed clock plan
 --------------------------------
@@ -872,8 +874,10 @@ root), were reviewed against the requirements alone.
        clock, so the forwarded clock's timing in the stage after routing
        can be off.
      - moderate
-     - At the top the lanes and their buffers are held in the stage. The
-       port's lane step judges its lanes in such a session; sign-off,
+     - At the top the stage judges the lanes from the route's reports of
+       one corner a session and measures in its own session only what a
+       buffer's flavour adds (row 85). The port's lane step judges its
+       lanes in such a session; sign-off,
        one corner a session, confirmed every step on run eco1, but on a
        later layout the step's figures can differ from sign-off's.
      - ``signoff`` slack on the port
@@ -908,3 +912,123 @@ root), were reviewed against the requirements alone.
        arrive 17.7 ps after ``core_clk``'s at the slow corner and 7.7 ps
        after at the fast corner.
      - the flow's clock arrival figures, run ci12
+
+Review of the changed top layout
+--------------------------------
+
+Run ci12's top was laid out again with the changes of rows 81 to 84, and the
+changed plan was reviewed against the requirements alone. Rows 81 to 84 give
+the changes with the faults that they answer. Rows 85 to 92 are the review's
+findings, checked against the layouts of runs eg5 to eg9 and ci13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 81
+     - With ``out_bitmap`` in the middle gap, each egress lane's 32 bitmap
+       registers stood by the pins and its 1,024 container registers by
+       their pair, up to 570 um apart. The tree builder gave each lane's
+       clock gates a deep tree over both places and clocked the gates about
+       256 ps ahead of their registers, which came off the enable path from
+       ``out_ready`` (-348.0 ps, run ci12).
+     - serious
+     - ``out_bitmap[8k+7:8k]`` leave over pair ``k`` with the slice of
+       ``out_data`` whose containers they mark (specification, Pins of the
+       top). The bitmap registers' own paths keep at least 36 ps.
+     - the flow's ``core_clk`` figures, runs eg1 and ci13
+   * - 82
+     - The RVT clock gate that the wrapper names needs about 60 ps of enable
+       setup at the slow corner.
+     - moderate
+     - The top's 1,160 gates take the SLVT ``ICGx1`` of the same footprint
+       before placement (about 35 ps).
+     - run eg3; equivalence in CI, run ci13
+   * - 83
+     - The other M6 wires beside the transmit trunks changed from layout to
+       layout (333 um two tracks from ``tx_clk`` in run ci12, 266 um beside
+       ``tx_clk90`` in run eg5), and the coupling moved ``tx_clk90`` against
+       ``tx_clk`` at port 0 by about 30 ps: launch match 50.0 ps in run eg5.
+     - serious
+     - A non-default rule keeps other wires 0.2 um from both trunks. No
+       other wire lies within 0.19 um of them in run ci13, and ``tx_clk``
+       and ``tx_clk90`` reach the ports in 449.8 and 436.7 ps (slow).
+     - ``make LEVEL=temari_d2d targets``, run t7
+   * - 84
+     - After the repair on the global routes, the incremental update left
+       461 tracks over the reserved share (run ci12) against 38 for the
+       first route.
+     - moderate
+     - The top also routes the repaired netlist in full and keeps the route
+       with fewer tracks: 34 in run ci13, where the full route left 108.
+     - the flow's global route log, run ci13
+   * - 85
+     - The stage's own session has both corners loaded, which mixes the
+       forwarded clocks' latencies, so a trim judged there could centre
+       the wrong window.
+     - moderate
+     - The trim reads each port's setup and hold from the route's reports,
+       one corner a session, and measures in its session only the delay
+       that a flavour adds on one lane (LVT 6.2 and RVT 16.9 ps slow). Its
+       predictions came within 1.5 ps of the stage's own reports.
+     - the stage's log and reports, run ci13
+   * - 86
+     - The transmit trunks carry about 420 ps to port 0 at the slow corner,
+       so ``tx_clk`` and ``tx_clk90`` cannot reach port 0 within the
+       specification's 380 ps.
+     - serious
+     - None within the floorplan: the clocks enter at the south-east corner
+       (architecture, Floorplan). Listed with its figure.
+     - pending ``die_transmit_clocks``
+   * - 87
+     - The trim moves data only. Where the trunks shift ``tx_clk90`` against
+       ``tx_clk``, the launch match is not restored by it.
+     - serious
+     - The trunks' spacing rule (row 83) holds the match to 16.8 to
+       22.5 ps at the slow corner; ports 1 and 2 still miss by 2.5 and
+       1.3 ps (run t7).
+     - pending ``die_transmit_clocks``
+   * - 88
+     - The path from ``out_ready`` to lane 0's gates, about 570 um, cannot
+       meet the 709 ps period with a 285 ps outside delay at any gate
+       placement.
+     - serious
+     - None in the flow; rows 47 and 48.
+     - pending ``slack/temari_d2d/func/*/core_clk/setup``
+   * - 89
+     - The scan inputs' repeater chains from the west edge to port 3 vary
+       from layout to layout, so the shift hops into port 3 can grow.
+     - moderate
+     - None. In run ci13 they read -463.8 ps at worst, better than runs
+       ci8 and ci12; listed.
+     - pending ``top_shift_scan_roots``
+   * - 90
+     - The RVT and LVT flavours cannot centre port 0's window: it needs
+       about 25 ps, and the largest step is 16.9 ps at the slow corner and
+       4.9 ps at the fast corner.
+     - moderate
+     - None beyond the flavours. The window's sum is unchanged by the trim,
+       and port 0 reads -75.8 ps setup and -81.0 ps hold (slow) in run
+       ci13.
+     - pending ``tx_window``
+   * - 91
+     - The bitmap registers' path from the egress control in the middle to
+       lane ``k`` may no longer meet with the pins moved.
+     - moderate
+     - None needed: none of those paths is among the 2,000 worst
+       ``core_clk`` ends, whose last keeps 36.4 ps (run eg6).
+     - the flow's reports
+   * - 92
+     - A full route of the repaired netlist after repair replaces the
+       routes whose parasitics the repair used.
+     - moderate
+     - The flow keeps the full route only if it leaves fewer tracks, and
+       the detailed route's own reports judge the result. In run ci13 the
+       update was kept.
+     - the flow's global route log, run ci13
+

@@ -126,9 +126,10 @@ four beats of each data bit stand side by side (``in_data[j]``,
 down trunks take a bit at one place, with ``in_valid`` and ``in_ready`` in the
 middle and ``in_profile`` and ``in_bitmap`` at the west end, by the mask map.
 Each 256-bit slice of ``out_data`` leaves over the channel of the reassembly
-pair that stores the same containers, where the egress reads them.
-``out_valid``, ``out_ready``, ``out_err``, ``out_profile`` and ``out_bitmap``
-leave at the east end of the middle, by the default map.
+pair that stores the same containers, where the egress reads them, with the
+eight bits of ``out_bitmap`` that mark those containers. ``out_valid``,
+``out_ready``, ``out_err`` and ``out_profile`` leave at the east end of the
+middle, by the default map.
 ``core_clk``, ``core_rst_n``, ``ring_*``, ``ring_rst_n`` and ``scan_*`` are on
 the west edge. ``tx_clk``, ``tx_clk90``, ``tx_rst_n`` and ``rxP_rst_n`` are on
 the south edge.

@@ -803,8 +803,10 @@ The lane band lies between the south edge of the core and the ports. It is
 set at 3 um and comes out at 3.24 um (12 rows), because the ports' origins
 lie on a 2.16 um grid in y, the pitch at which the rows and the M4 and M5
 tracks of the port and the top coincide. Every lane, forwarded-clock and
-received-clock pin of the top is wired through exactly one
-``BUFx4_ASAP7_75t_SL`` to the port pin straight above it. The buffer is fixed
+received-clock pin of the top is wired through exactly one ``BUFx4`` cell
+to the port pin straight above it, placed in SLVT. The stage after routing
+may step the transmit lane buffers or the forwarded-clock buffer of a port
+to LVT or RVT (Timing repair). The buffer is fixed
 in the first row of the band under its pin and kept from repair, 520 in all
 (4 x 130). Each lane pin of the top lies directly below the port pin that it
 serves, so that every stub from feed point to port pin has the same cell and
@@ -987,7 +989,7 @@ pins.
 Pins of the top
 ^^^^^^^^^^^^^^^
 
-.. list-table:: Pins of the top (run o15)
+.. list-table:: Pins of the top (run ci13)
    :header-rows: 1
 
    * - Pins
@@ -996,20 +998,19 @@ Pins of the top
      - Layer
    * - ``in_profile``, ``in_bitmap``
      - north
-     - x = 458.9 to 463.8, by the mask map
+     - x = 467.0 to 472.0, by the mask map
      - M5 and M7
    * - ``in_data`` with ``in_valid`` and ``in_ready`` in its middle
      - north
-     - x = 463.8 to 603.7
+     - x = 472.0 to 616.1
      - M5 and M7
-   * - ``out_valid``, ``out_ready``, ``out_err``, ``out_profile``,
-       ``out_bitmap``
+   * - ``out_valid``, ``out_ready``, ``out_err``, ``out_profile``
      - north
-     - x = 603.8 to 608.8, by the default map
+     - x = 616.2 to 616.9, by the default map
      - M5 and M7
-   * - ``out_data[256*k+255:256*k]``
+   * - ``out_data[256*k+255:256*k]``, ``out_bitmap[8*k+7:8*k]``
      - north
-     - 19.6 um centred on the channel of pair ``k``
+     - 20.2 um centred on the channel of pair ``k``
      - M5 and M7
    * - ``txP_lane``, ``txP_fclk``, ``rxP_lane``, ``rxP_fclk``, ``rxP_rst_n``
      - south
@@ -1017,19 +1018,19 @@ Pins of the top
      - M5
    * - ``tx_clk``, ``tx_clk90``, ``tx_rst_n``
      - south
-     - x = 1,021.6 to 1,024.7
+     - x = 1,037.9 to 1,040.8
      - M5
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - west
-     - y = 3.7 to 98.4, beside port 0
+     - y = 3.7 to 99.8, beside port 0
      - M4
    * - ``core_clk``, ``core_rst_n``
      - west
-     - y = 135.0 and 137.1, the middle of the station band
+     - y = 136.4 and 138.4, the middle of the station band
      - M4
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - west
-     - y = 172.5 to 224.6, beside the storage row
+     - y = 173.8 to 225.9, beside the storage row
      - M4
 
 The north pins alternate between M5 and M7. The four beats of each data bit
@@ -1038,9 +1039,13 @@ stand side by side (``in_data[j]``, ``in_data[512+j]``, ``in_data[1024+j]``,
 lie under its four pins. In bit order the four pins of a bit would stand
 37.5 um apart, and both trunks would cross the middle of the die nearly
 whole. Each 256-bit slice of ``out_data`` stands over the channel of the pair
-that holds the same containers, where the egress reads them. The slice takes
-19.6 um, a little more than the channel, because its pins stand two tracks
-apart on M5 and M7.
+that holds the same containers, where the egress reads them, with the eight
+bits of ``out_bitmap`` that mark those containers. The slice takes 20.2 um,
+a little more than the channel, because its pins stand two tracks apart on
+M5 and M7. With the bitmap bits in the middle of the die, each egress lane's
+registers stood in two places up to 570 um apart, and the tree builder gave
+the lane's clock gates trees deep enough to clock them about 256 ps ahead of
+their registers, which came off the enable path from ``out_ready``.
 
 Port layout
 ^^^^^^^^^^^
@@ -1108,6 +1113,13 @@ every path within 100 ps of ``func``'s setup at the slow corner are held, so
 that its padding goes on branches that only ``shift`` needs. The lane chains,
 lane buffers and trunks are held through every repair.
 
+The routes of the repaired netlist come from an incremental update of the
+first global route. At the top that update has left several times the
+overflow of a full route, and a full route of the repaired netlist has
+sometimes left more than the update. The top therefore routes the repaired
+netlist again in full and keeps whichever of the two routes leaves fewer
+tracks over the reserved share.
+
 Detailed routing is followed by a stage of changes on the routed database,
 judged on extracted wires at both corners, whose new cells are routed
 incrementally:
@@ -1116,6 +1128,17 @@ incrementally:
   requirement gets ``HB4xp67`` cells in front of it, enough for the deficit
   at the fast corner counted at 36 ps each, where its setup spares 85 ps for
   each cell at the slow corner.
+* At the top, each port's transmit window is centred. The trunks reach the
+  ports with ``tx_clk`` and ``tx_clk90`` a few picoseconds apart, which
+  tilts the lanes' window towards setup or hold. The stage reads each port's
+  lane setup and hold at both corners from the detailed route's reports,
+  made in one timing session per corner, because a session with both
+  corners mixes the forwarded clocks' latencies. It measures on one lane
+  what an LVT and an RVT ``BUFx4`` add to the SLVT one. It then gives the
+  port's 64 lane buffers one flavour and its forwarded-clock buffer one
+  flavour, the pair that leaves the best worst figure of the four. The
+  lanes move later by their buffers' added delay less the forwarded clock
+  buffer's. The footprint is the same, so no wire changes.
 * In the port, a transmit lane whose hold slack is below its setup slack at
   some corner has its pin buffer, then its XOR, stepped from SLVT to LVT, as
   long as its setup at every corner stays 0.3 ps above the worst lane's. The
@@ -1200,11 +1223,11 @@ has its own trees from its clock pins, built and measured on the routed port
 (r1, and r4 for the receive tree). The top's trees carry each clock from its
 pin to the ports' clock pins and the top's own registers; they were first
 built and routed in run c2 on the RTL before the freeze. On the layout of
-run ci12 the clock-target script reads the die's ``core_clk`` insertion at
-609.4 ps with 67.9 ps of skew across the hierarchy, ``tx_clk`` and
-``tx_clk90`` at 505.2 and 474.5 ps with every port's launch flops within
-19.0 ps of its forwarding flops, and the receive clocks at 155.8 ps with
-17.4 ps of spread (slow corner, nominal arrivals).
+run ci13 the clock-target script reads the die's ``core_clk`` insertion at
+571.4 ps with 71.4 ps of skew across the hierarchy, ``tx_clk`` and
+``tx_clk90`` at 449.8 and 436.7 ps with the launch flops within 19.0, 22.5,
+21.3 and 16.8 ps of the forwarding flops at ports 0 to 3, and the receive
+clocks at 155.8 ps with 17.4 ps of spread (slow corner, nominal arrivals).
 
 .. list-table:: Trees by clock
    :header-rows: 1
@@ -1217,13 +1240,13 @@ run ci12 the clock-target script reads the die's ``core_clk`` insertion at
        ``BUFx16f`` cells from the west pin over 34,662 registers, with the
        ports' ``core_clk`` pins as sinks balanced by their views' insertion
        and each memory clocked from a copy of its nearest register leaf's
-       buffer (c2)
+       buffer (c2); the top's clock gates are the SLVT ``ICGx1``
      - one tree over 19,886 registers
    * - ``tx_clk``, ``tx_clk90``
      - two chains of ``BUFx12f`` SLVT cells in the second and fourth rows
        of the lane band, a repeater under each port's ``tx_clk`` pin and
        one between, with a tap under each port pin (c2), both routed on M6
-       with M5 for the steps
+       with M5 for the steps and 0.2 um clear of other wires
      - trees over the transmit domains, and short branches for the 128
        launch flops and the 2 forwarding flops
    * - ``rxP_fclk``
@@ -1254,6 +1277,17 @@ in the tree, since each port's own crossings were closed against its pins.
 The router is held to M6 for both transmit trunks, with M5 for the steps to
 the cells, because it otherwise put segments of one trunk on M4, whose
 resistance made that clock later at every port downstream of the segment.
+A non-default rule keeps other wires 0.2 um from both trunks. Without it the
+router laid other M6 wires two tracks from one trunk or the other, 333 um
+beside ``tx_clk`` in one layout and 266 um beside ``tx_clk90`` in the next,
+and the coupling moved ``tx_clk90`` against ``tx_clk`` at port 0 by about
+30 ps between them.
+
+The top's clock gates are the kit's SLVT ``ICGx1``, swapped for the RVT cell
+that the RTL's wrapper names before placement, because the enable of the
+SLVT gate needs about 35 ps of setup at the slow corner against about 60 ps.
+The egress gates take ``out_ready`` from the north edge across the storage
+row (review rows 47 and 73).
 
 Port trees
 ^^^^^^^^^^
