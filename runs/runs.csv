@@ -104,3 +104,19 @@ tr3,temari_d2d,stage after detailed route (hold cells at the memories),trunks on
 t5,temari_d2d,targets (physical clocks interface flat latency),layout of run tr3 with its final stage,8,,,,-821.2 (flat func slow),,-343.1 (flat),,,top_trunks_ring_repair.rst
 ci12,temari_port,stage after detailed route (CI),ac43506 (lane flavours after routing),8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-28.9 (tx_fclk),,0,top_trunks_ring_repair.rst
 ci12,temari_d2d,stage after detailed route (CI),ac43506 (matched trunks; ring balance; hold cells at the memories),8,88091 (synthesis),42735.6 (synthesis),,-490.7 (shift; func -348.0),,-87.9 (tx0_fclk; core_clk +5.9 fast),461,0,top_trunks_ring_repair.rst
+b0,temari_d2d,stage after detailed route,ac43506 rebuilt,8,88091 (synthesis),,,-490.7 (shift; func -348.0),,-87.9 (tx0_fclk),461,0,top_egress_gates_window.rst
+eg1,temari_d2d,stage after detailed route,out_bitmap over the pairs,8,88091 (synthesis),,,-523.9 (shift; func -294.1),,-97.5 (tx0_fclk),,0,top_egress_gates_window.rst
+eg2,temari_d2d,stage after detailed route,eg1 with clock gates split by place (dropped),8,88091 (synthesis),,,-502.0 (shift; func -282.4),,-99.1 (tx0_fclk),,0,top_egress_gates_window.rst
+eg3,temari_d2d,stage after detailed route,eg1 with SLVT clock gates and a full global route after repair,8,88091 (synthesis),,,-230.7 (func; shift not read),,-106.5 (tx0_fclk),262,0,top_egress_gates_window.rst
+eg4,temari_d2d,stage after detailed route,eg2 with SLVT clock gates and a full global route after repair,8,88091 (synthesis),,,-527.5 (shift; func -247.3),,-105.2 (tx0_fclk),60,0,top_egress_gates_window.rst
+eg5,temari_d2d,stage after detailed route,eg4 with the transmit window trim,8,88091 (synthesis),,,-527.5 (shift; func -247.3),,-89.8 (tx0_fclk),60,0,top_egress_gates_window.rst
+t6,temari_d2d,targets (physical clocks interface flat latency),layout of run eg5 with its final stage,8,,,,-799.9 (flat func slow),,-324.8 (flat),,,top_egress_gates_window.rst
+eg6,temari_d2d,stage after detailed route,eg3 with the better of two global routes and the window trim,8,88091 (synthesis),,,-517.1 (shift; func -237.7),,-84.0 (tx0_fclk),45,0,top_egress_gates_window.rst
+eg7,temari_d2d,stage after detailed route,eg6 with the trunks' spacing rule,8,88091 (synthesis),,,-463.8 (shift; func -267.6),,-81.0 (tx0_fclk),34,0,top_egress_gates_window.rst
+eg8,temari_d2d,stage after detailed route,eg7 with RVT tx_clk taps (dropped),8,88091 (synthesis),,,-463.8 (shift; func -267.6),,-80.0 (shift rx1_fclk; tx0_fclk -76.5),34,0,top_egress_gates_window.rst
+eg9,temari_d2d,stage after detailed route,eg7 with LVT tx_clk taps (dropped),8,88091 (synthesis),,,-463.8 (shift; func -267.6),,-80.0 (shift rx1_fclk; tx0_fclk -76.8),34,0,top_egress_gates_window.rst
+t7,temari_d2d,targets (physical clocks interface flat latency),layout of run ci13 with its final stage,8,,,,-784.0 (flat func slow),,-308.9 (flat),,,top_egress_gates_window.rst
+ci13,temari_port,stage after detailed route (CI),7dfefe8,8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-28.9 (tx_fclk),,0,top_egress_gates_window.rst
+ci13,temari_d2d,stage after detailed route (CI),7dfefe8 (bitmap pins over the pairs; SLVT gates; spaced trunks; better of two routes; window trim),8,88091 (synthesis),42735.6 (synthesis),,-463.8 (shift; func -267.6),,-81.0 (tx0_fclk; core_clk +1.9 fast),34,0,top_egress_gates_window.rst
+t8,temari_d2d,targets (clocks interface flat latency),layout of run eg8 with its final stage,8,,,,-772.3 (flat func slow),,-308.9 (flat),,,top_egress_gates_window.rst
+t9,temari_d2d,targets (clocks interface flat latency),layout of run eg9 with its final stage,8,,,,-779.7 (flat func slow),,-308.9 (flat),,,top_egress_gates_window.rst
