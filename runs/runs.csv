@@ -120,3 +120,5 @@ ci13,temari_port,stage after detailed route (CI),7dfefe8,8,66386,12914.9 (synthe
 ci13,temari_d2d,stage after detailed route (CI),7dfefe8 (bitmap pins over the pairs; SLVT gates; spaced trunks; better of two routes; window trim),8,88091 (synthesis),42735.6 (synthesis),,-463.8 (shift; func -267.6),,-81.0 (tx0_fclk; core_clk +1.9 fast),34,0,top_egress_gates_window.rst
 t8,temari_d2d,targets (clocks interface flat latency),layout of run eg8 with its final stage,8,,,,-772.3 (flat func slow),,-308.9 (flat),,,top_egress_gates_window.rst
 t9,temari_d2d,targets (clocks interface flat latency),layout of run eg9 with its final stage,8,,,,-779.7 (flat func slow),,-308.9 (flat),,,top_egress_gates_window.rst
+ci14,temari_port,stage after detailed route (CI),ed64ab1,8,66386,12914.9 (synthesis),72.2,-29.4 (tx_fclk; core_clk +49.4),,-28.9 (tx_fclk),,0,top_egress_gates_window.rst
+ci14,temari_d2d,stage after detailed route (CI),ed64ab1 (documents after ci13; the same DEF),8,88091 (synthesis),42735.6 (synthesis),,-463.8 (shift; func -267.6),,-81.0 (tx0_fclk; core_clk +1.9 fast),34,0,top_egress_gates_window.rst

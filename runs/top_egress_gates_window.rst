@@ -203,6 +203,11 @@ port's DEF after that stage is the same as run ci12's:
    temari_d2d: setup and hold of 76 items read, 36 negative, each within its listed figure
    CI PASS: 17 of 17 steps passed in 36.7 min
 
+CI on a clean clone of commit ``ed64ab1``, whose later changes are
+documents, run records and pending rows that the slack gate does not read,
+passed all 17 steps in 34.5 min (run ci14), with the same DEFs at both
+levels as run ci13.
+
 Not mended
 ----------
 
